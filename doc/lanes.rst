@@ -1,0 +1,568 @@
+Lanes and alignment
+===================
+
+Each of the four lanes has a front end on its own recovered clock. It captures the PHY's words,
+finds the word boundary from the training pattern and writes every word, with its status, into
+its two-port buffer. In the core domain, one ``lane_control`` per lane carries the lane's
+settings across by a handshake, and ``deskew`` reads the four buffers, finds a common marker and
+then reads all four in lock-step. The only signals that cross from a lane to the core are its
+Gray write pointer, its reset and its acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - files
+     - clock
+     - cells (trial synthesis)
+   * - ``lane_frontend`` (x4)
+     - ``lane_frontend.sv``, ``bit_slip.sv``, ``prbs_checker.sv``, ``marker_lock.sv``
+     - ``lane_clk<k>``
+     - 618 each
+   * - ``lane_buffer`` (x4)
+     - ``lane_buffer.sv``
+     - both
+     - SRAM and 16 flip-flops
+   * - ``lane_control`` (x4)
+     - ``lane_control.sv``
+     - ``core_clk``
+     - 56 each
+   * - ``deskew``
+     - ``deskew.sv``, ``lane_reader.sv`` (x4)
+     - ``core_clk``
+     - 1,449
+   * - wrappers
+     - ``sync_2ff.sv``, ``reset_sync.sv``, ``clock_gate.sv``
+     - any
+     -
+
+The cell counts come from a Yosys run mapped to the slow library, before buffering.
+
+Training pattern
+----------------
+
+A lane word holds ten serial bits. Bit 9 is the earliest in time and bit 0 the latest. During
+training every lane carries the PRBS-15 sequence of x^15 + x^14 + 1, b[n] = b[n-14] xor b[n-15],
+so the word sequence repeats every 32,767 words. The generator state before a word is the 15
+bits sent just before it.
+
+Once per sequence the transmitter inverts the bit at the marker position P (0 to 9) of the word
+whose generator state is the seed, all ones (``15'h7FFF``). The inversion is applied after the
+generator and never enters its feedback, as in Bit Synchronization and Lane Alignment with PRBS
+Patterns, sections II.C and III. The three words that follow the seed state are ``10'h000``,
+``10'h020`` and ``10'h003`` without the marker, so the marker word for P = 0 is ``10'h001``.
+
+Lane front end
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - lane clock, lane reset from ``reset_sync``
+   * - ``lane_data``
+     - in
+     - 10
+     - word from the PHY
+   * - ``control_request``
+     - in
+     - 1
+     - handshake request from the core, synchronized inside
+   * - ``control_arm``, ``control_marker_position``, ``control_check_enable``
+     - in
+     - 1, 4, 1
+     - fields, stable while the request is high
+   * - ``control_acknowledge``
+     - out
+     - 1
+     - handshake acknowledge, registered
+   * - ``buffer_write``, ``buffer_address``, ``buffer_data``
+     - out
+     - 1, 8, 16
+     - buffer write port, registered
+   * - ``write_pointer_gray``
+     - out
+     - 9
+     - words written, Gray code, registered
+
+The front end works through four lane edges. Counting from the edge that captures a word at the
+pins as edge 0, the slipped word and the raw checker word are registered at edge 1, the buffer
+word with its tag at edge 2, and at edge 3 the SRAM writes it while the Gray pointer advances.
+
+Bit slip
+~~~~~~~~
+
+The front end keeps the previous raw word. For a slip s (0 to 9) the aligned word is
+window[s+9:s], where window is {previous, current} with bit 19 the earliest. A slip of s
+therefore starts the aligned word s bits before the current raw word. A lane whose stream arrives
+d bits late needs the slip (10 - d mod 10) mod 10.
+
+Checker and marker search
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The self-synchronizing checker computes e[n] = r[n] xor r[n-14] xor r[n-15] over the received
+bits. A clean PRBS gives no error. One inverted bit at position n gives exactly three errors, at
+n, n + 14 and n + 15, with none between the first two. The first of these is the inverted bit
+itself.
+
+The front end runs one checker on the raw words and one on the aligned words. The marker search
+looks at three raw checker words and finds a single inverted bit in the oldest of them. If it
+lies at raw bit position j (bit 9 of a word is position 9), the slip is s = (j - P) mod 10. For
+j at least P the inverted bit lies at bit P of the aligned word formed with its own raw word as
+the current word, and for j below P it lies in the aligned word one lane cycle later. That word
+is the marker word.
+
+Lock and tag
+~~~~~~~~~~~~
+
+The first marker found becomes a candidate. The front end takes its slip and the marker
+position at once and counts words to the next marker. Exactly 32,767 words after the candidate's
+marker word, the aligned checker must show an error at bit P of the aligned word. If it does, the
+lane locks and tags that word, the marker word that confirmed the lock. If it does not, the
+candidate is dropped and the search goes on. Markers found while a candidate is waiting are
+ignored.
+
+A locked lane keeps its slip and marker position and tags every later word at the expected
+sequence position whose aligned checker shows the error at bit P. The tag sits on the marker
+word itself, the word that carries the inverted bit. Lock holds through data mode and through
+changes of the fields, until an arm or a lane reset. A lane therefore tags for the first time at
+the second complete marker after it was armed or reset.
+
+The search and the tags need ``check_enable`` set and fields received since the last lane reset.
+Marker positions 10 to 15 stop the search. An arm clears the candidate and the lock, and the
+slip stays as it was until the next candidate.
+
+The PRBS error flag is set on a word when the lane is locked, ``check_enable`` is set and the
+aligned checker shows an error outside the marker's own pattern. That pattern is bit P of the
+expected marker word and the two errors 14 and 15 bits after it, in the next one or two words.
+One bit error on the line therefore flags two or three consecutive words. An unlocked lane never
+sets the flag, because it cannot tell a bit error from a marker.
+
+Buffer word
+~~~~~~~~~~~
+
+The front end writes one word on every lane edge from the first edge after its reset ends, at
+the address given by bits 7:0 of its 9-bit write pointer. A lane in reset writes nothing. Each
+write advances the pointer, and the Gray code of the new count is registered on the same edge.
+
+=====  ============================================================
+bits   content
+=====  ============================================================
+9:0    aligned word (10-bit two's complement sample in data mode)
+10     marker tag
+11     PRBS error flag
+15:12  slip
+=====  ============================================================
+
+Lane control handshake
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``lane_reset``
+     - in
+     - 1
+     - the lane's synchronized reset from ``deskew``
+   * - ``arm``
+     - in
+     - 1
+     - one-cycle command to re-arm the lane
+   * - ``marker_position``, ``check_enable``
+     - in
+     - 4, 1
+     - current register fields
+   * - ``request``
+     - out
+     - 1
+     - handshake request, registered
+   * - ``request_arm``, ``request_marker_position``, ``request_check_enable``
+     - out
+     - 1, 4, 1
+     - fields sent, held while ``request`` is high
+   * - ``acknowledge``
+     - in
+     - 1
+     - from the lane, synchronized inside
+   * - ``busy``
+     - out
+     - 1
+     - a transfer is running or due
+
+The handshake has four phases. The core loads the fields and raises ``request``. The lane, once
+its synchronized request is high and its acknowledge low, takes the fields and raises
+``control_acknowledge``. The core then drops ``request``, and the lane drops the acknowledge,
+which returns the core to idle. An arm is acted on once, when the lane takes fields with the arm
+bit set. Arms and field changes that arrive during a transfer are sent after it.
+
+A transfer starts when the core side is idle, sees the acknowledge low and the lane out of reset,
+and one of these is due. The current fields are resent after every lane reset and after every
+core reset, any change of ``marker_position`` or ``check_enable`` sends them, and an arm sends
+them with the arm bit set. A resend never carries an arm, so no reset re-arms a lane. Both sides
+are idle while either is in reset, and a lane sees no request while the core is in reset.
+
+The field registers on the core side have no reset. A core reset in mid-transfer drops the
+request at once while the lane may still see it high for two cycles, and the fields must not
+change under it. After a core reset no transfer starts for two cycles, until the acknowledge
+synchronizer shows the lane's real state rather than its own reset value.
+
+Deskew
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``write_pointer_gray``
+     - in
+     - 4 x 9
+     - Gray write pointers from the lanes, synchronized inside
+   * - ``lane_reset_async``
+     - in
+     - 4
+     - lane resets from the core-domain ``reset_sync`` outputs (1 is in reset), synchronized
+       inside
+   * - ``lane_reset``
+     - out
+     - 4
+     - synchronized lane reset levels
+   * - ``read_enable``, ``read_address``
+     - out
+     - 4 x 1, 4 x 8
+     - buffer read ports, registered
+   * - ``read_data``
+     - in
+     - 4 x 16
+     - buffer words, two cycles after the address
+   * - ``aligned``, ``sample_valid``
+     - out
+     - 1
+     - the four lanes are aligned, and ``sample`` holds a new set (equal)
+   * - ``sample``
+     - out
+     - 4 x 10
+     - aligned sample register
+   * - ``lane_tagged``, ``lane_offset``, ``occupancy``
+     - out
+     - 4 x 1, 4 x 4, 4 x 8
+     - lane status
+   * - ``overflow_event``, ``underflow_event``, ``prbs_error_event``, ``misalign_event``
+     - out
+     - 4 x 1, 4 x 1, 4 x 1, 1
+     - one-cycle flags
+
+Readers
+~~~~~~~
+
+Each lane has a reader with the lane's synchronized write pointer converted back to binary. The
+distance is that pointer minus the address of the next word to read, taken modulo 512, and values
+of 256 and above mean that the reader is ahead of its writer. Before alignment every reader
+follows its own writer and reads one word whenever the distance is at least two. Each read
+carries its address through the SRAM and the read data register, so that the address of every
+word arrives with the word.
+
+Acquisition
+~~~~~~~~~~~
+
+While the lanes are not aligned, every reader records the address of the first tagged word it
+reads and keeps following its writer. The first tag from any lane opens the acceptance window. A
+tag read up to 67 cycles after the first is accepted, and the window closes after that cycle
+(DR-2). When the fourth lane's tag is read, every reader restarts on the next edge at its own
+marker address plus two, all in the same cycle (SR-5). The reads still in flight are dropped,
+and from then on the four readers read every cycle. ``aligned`` and ``sample_valid`` rise three
+cycles after the restart, with the words at marker plus two in ``sample``.
+
+The window covers 64 words plus 9 bits of skew, up to one word of capture phase and up to two
+cycles of synchronizer uncertainty, which is less than 68 cycles. If it closes with a lane
+missing, the recorded addresses are discarded and acquisition retries with the next sequence.
+No reader ever waits for a marker, so a missed marker or a lane held in reset cannot let a writer
+overrun its reader (DR-3).
+
+Once aligned, a tag must be read on all four lanes in the same cycle, or ``misalign_event`` is
+set. A lane reset drops the alignment on the next edge after ``lane_reset`` rises, and every
+reader of a lane that is not in reset then reloads from its write pointer, so that it follows
+again two words behind. A core reset drops it at once.
+
+Flags and status
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rule
+   * - ``occupancy``
+     - the reader's distance, zero when the reader is ahead, masked or in reset
+   * - ``overflow_event``
+     - distance of 252 to 255, four words short of the buffer depth to cover the words that the
+       synchronizer does not show yet
+   * - ``underflow_event``
+     - an aligned read of a word not yet shown written (distance zero, or the reader ahead)
+   * - ``prbs_error_event``
+     - a word read with its PRBS error flag
+   * - ``misalign_event``
+     - tags read on some but not all lanes in one aligned cycle
+   * - ``lane_tagged``
+     - a tag was read from the lane since its last reset or the last core reset
+   * - ``lane_offset``
+     - slip field of the latest word read
+
+``occupancy``, ``overflow_event`` and ``underflow_event`` come from the pointer and reach the
+outputs two cycles after the distance that causes them. A lane that is masked, because it is in
+reset or waiting for its reload, reads nothing and raises no flag. The delay lets the mask cover
+the pointer's jump to zero at a lane reset even when the pointer's synchronizer resolves a cycle
+before the reset's (SR-2).
+
+Latency
+-------
+
+The latency is counted from the lane edge that captures a word at the pins to the core edge that
+loads it into the aligned sample register. The latest lane sets it, and every other lane's words
+wait longer by that lane's skew. The table follows the latest lane's marker word M and the first
+aligned word M + 2. Here phi, in (0, 1], is the time from the Gray pointer's change to the next
+core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - time after M is captured
+   * - capture of the raw word that completes M
+     - lane
+     - 0
+   * - slipped word and raw checker word registered
+     - lane
+     - 1
+   * - buffer word registered, with the tag
+     - lane
+     - 2
+   * - SRAM write of M
+     - lane
+     - 3
+   * - SRAM write of M + 1, Gray pointer M + 2, so that M is readable
+     - lane
+     - 4
+   * - first synchronizer stage
+     - core
+     - 4 + phi
+   * - second synchronizer stage
+     - core
+     - 5 + phi
+   * - read of M issued
+     - core
+     - 6 + phi
+   * - SRAM read
+     - core
+     - 7 + phi
+   * - read data register, tag read
+     - core
+     - 8 + phi
+   * - restart, read of M + 2 issued in every reader
+     - core
+     - 9 + phi
+   * - SRAM read
+     - core
+     - 10 + phi
+   * - read data register
+     - core
+     - 11 + phi
+   * - aligned sample register holds M + 2
+     - core
+     - 12 + phi
+
+M + 2 is captured two cycles after M, so its latency and that of every later word is 10 + phi,
+at most 11 cycles at a fixed phase. Lane clock wander of up to one word adds at most one cycle.
+A reader in follow mode reads at most one word per cycle, so a lane that drifts earlier leaves
+its reader up to one word further behind, and that lag is carried into the restart. The lag and
+any later drift together stay within the wander of one word, so the latency stays below 12 core
+cycles, the specification's limit. After the restart the latest lane's occupancy is three words,
+and wander moves it between two and four.
+
+Resets
+------
+
+A lane reset alone stops that lane's writes at once and clears its lock, candidate, fields and
+pointer. In the core domain the lane's reset passes ``reset_sync``, asserted asynchronously,
+and then the ``sync_2ff`` inside ``deskew``, so ``lane_reset`` rises two or three cycles after
+the pin and no core logic sees the reset any other way (SR-2). From then on the lane's reader
+is masked, alignment is dropped and the other readers follow their writers. ``lane_reset`` falls
+four or five cycles after the pin is released. The reader reloads from the synchronized write
+pointer three cycles later, a fixed time with no stability test (SR-3), and ``lane_control``
+resends the fields on the first edge after ``lane_reset`` falls (SR-4). The lane then locks at
+the second complete marker after its release, and the lanes align again at that marker.
+
+A core reset alone clears the readers, the window, the flags and the handshake state, while the
+lanes keep writing and keep their lock. ``aligned``, ``sample_valid`` and every flag are low
+during the reset and in the first cycle after it. Every reader reloads from its synchronized
+write pointer three cycles after the release, once the pointer synchronizer holds real values,
+so no overflow is flagged (DR-5). ``lane_control`` resends the current fields on the third edge
+after the release. Because the lanes stay locked, the lanes align again at the next marker.
+
+Clock-domain crossings
+----------------------
+
+Each synchronizer is a ``sync_2ff`` whose flip-flops are the registers ``sync_stage1`` and
+``sync_stage2``, and each ``reset_sync`` holds ``release_stage1`` and ``release_stage2``. The
+constraints and the Gray-bus report find the first stages by these names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - synchronizer instance
+     - timing
+   * - Gray write pointer, 9 bits
+     - ``lane_clk<k>``
+     - ``core_clk``
+     - ``u_deskew.u_reader<k>.u_pointer_sync``
+     - 4.0 ns maximum, hold not checked
+   * - lane reset level
+     - ``reset_sync`` in the core domain
+     - ``core_clk``
+     - ``u_deskew.u_lane_reset_sync`` (bit k for lane k)
+     - asynchronous assertion, then two flops
+   * - control request
+     - ``core_clk``
+     - ``lane_clk<k>``
+     - ``u_lane_frontend.u_request_sync``
+     - two flops
+   * - control fields, 6 bits
+     - ``core_clk``
+     - ``lane_clk<k>``
+     - none, stable while the request is high
+     - at most one lane clock period, since the lane takes them two edges after the request
+   * - control acknowledge
+     - ``lane_clk<k>``
+     - ``core_clk``
+     - ``u_lane_control.u_acknowledge_sync``
+     - two flops
+
+Wrappers
+--------
+
+``sync_2ff`` (parameter ``WIDTH``, ports ``clk``, ``rst_n``, ``d``, ``q``) is two flip-flops per
+bit, reset to zero. ``reset_sync`` (ports ``clk``, ``rst_n``, ``test_mode``, ``rst_sync_n``)
+asserts its output with ``rst_n`` and releases it on the second edge after ``rst_n`` rises.
+With ``test_mode`` set its output follows ``rst_n`` directly, so scan controls every reset from
+the pin. ``clock_gate`` (ports ``clk``, ``enable``, ``test_mode``, ``gated_clk``) is the kit cell
+``sg13g2_slgcp_1`` as instance ``u_cell``, with ``enable`` on ``GATE`` and ``test_mode`` on
+``SCE``, so that ``test_mode`` forces the clock on.
+
+``lane_buffer`` wraps ``RM_IHPSG13_2P_256x16_c2_bm_bist`` as instance ``u_ram``. Port A writes on
+``write_clk`` and port B reads on ``read_clk``. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
+inputs are inactive and the bit masks are all ones. The port B output goes straight into the
+read data register, so ``read_data`` holds the word two edges after its address is registered.
+The ports have no collision logic, and the reader never reads the address being written.
+
+Figures for testbenches
+-----------------------
+
+=============================================================  ====================================
+figure                                                         value
+=============================================================  ====================================
+sequence length                                                32,767 words
+first aligned sample set                                       words at the common marker plus two
+first tag of a lane after an arm or a lane reset               second complete marker
+acceptance window, last accepted tag after the first           67 cycles
+latest tag read to restart                                     1 cycle
+restart to ``aligned`` and ``sample_valid`` high               3 cycles
+lane pin assertion to ``lane_reset`` high                      2 to 3 cycles
+lane pin release to ``lane_reset`` low                         4 to 5 cycles
+``lane_reset`` low, or core reset released, to reader reload   3 cycles
+``lane_reset`` low to field resend (``request`` high)          1 cycle
+core reset released to field resend                            3 cycles
+pointer condition to ``occupancy`` and pointer flags           2 cycles
+overflow threshold                                             occupancy 252
+latest lane's occupancy while aligned                          3, from 2 to 4 with wander
+PRBS error flags for one bit error on the line                 2 or 3 words
+latency, latest lane's pins to ``sample``                      below 12 cycles with wander
+=============================================================  ====================================
+
+Verification
+------------
+
+``model/lanes.py`` is the reference for the pattern and the alignment. It generates the
+transmitted words from a generator state with the marker at position P, delays a lane by any
+number of bits, runs the checker, finds markers and their slip, models the lock rule and gives
+the sample sets that ``deskew`` delivers (``aligned_samples``, first set at marker plus two).
+Run by itself, it checks lock, slip, lock word and the recovered words for marker positions 0, 5
+and 9 and delays from 0 to 649 bits, and prints the words after the seed state. It fails when
+the slip rule is inverted.
+
+``tests/unit/lanes_tb.sv`` joins four front ends, buffers and handshakes with ``deskew``, uses
+the kit's two-port SRAM model and drives four lane clocks at the core frequency with their own
+phases and a slow wander. Each transmitter starts 200 words before its marker, so markers
+arrive at words 200, 32,967, 65,734 and 98,501. You build and run it from the repository root.
+
+.. code-block:: sh
+
+   S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal \
+     --top-module lanes_tb --Mdir build/lanes/obj -o lanes_tb \
+     $S/RM_IHPSG13_2P_256x16_c2_bm_bist.v $S/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+     rtl/sync_2ff.sv rtl/reset_sync.sv rtl/prbs_checker.sv rtl/bit_slip.sv rtl/marker_lock.sv \
+     rtl/lane_frontend.sv rtl/lane_buffer.sv rtl/lane_control.sv rtl/lane_reader.sv \
+     rtl/deskew.sv tests/unit/lanes_tb.sv
+   build/lanes/obj/lanes_tb +test=align
+
+Every run checks each tag against the transmitted marker word and the slip, every aligned sample
+against the transmitted word of its index on all four lanes, the latency of every sample and the
+flags, and ends with ``PASS`` or ``FAIL``. ``+phase_shift=X`` moves all lane clocks by X words
+against the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it does
+     - result
+   * - ``align``
+     - marker position 5, lane 2 64 words and 9 bits behind lane 1, lane 2 drifting a word
+       earlier after alignment, 400 words of data mode with lane-coded words, one bit error on
+       lane 1, lane 3's third marker left out
+     - pass, aligned at marker 32,967, markers read over 65 cycles, 2 PRBS error flags on lane 1
+       only, 1 misalignment flag, latency 10.70 to 11.70 cycles
+   * - ``lane_reset``
+     - lane 2 reset alone at write pointer 200 while aligned, after one arm, marker position 5
+     - pass, window closes without lane 2 at marker 65,734, aligned again at 98,501, three
+       transfers to lane 2 and none extra to the others, no flag, occupancy at most 68
+   * - ``core_reset``
+     - core reset alone while aligned, marker position field changed to 7 in the first cycle
+       after it
+     - pass, outputs idle in that cycle, position 7 sent to every lane, lanes keep lock and
+       align again at marker 65,734, no flag
+   * - ``wander_late``
+     - marker position 9, lane 2 64.85 words late and drifting a word later after alignment
+     - pass, no underflow, lane 2 occupancy 3 to 4, latency 10.20 to 11.20 cycles
+
+With ``+phase_shift`` from 0.0 to 0.9 in steps of 0.1, ``align`` and ``wander_late`` all pass. The
+markers are read over 65 to 67 cycles, so the window is needed in full. The largest latency is
+11.9999 cycles, just below the limit, for ``align`` at a shift of 0.7 with the full word of wander. Restarting
+at marker plus one instead of plus two fails ``align`` on its first aligned sample.
+
+The bench runs on the RTL with the kit's behavioural SRAM model only. Metastability is not
+modelled, and no run resets a lane across a marker or for only one to three cycles (SR-3).
