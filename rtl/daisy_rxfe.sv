@@ -1,7 +1,7 @@
 // daisy-rxfe top level
 
 module daisy_rxfe #(
-  parameter int         FARROW_ORDER = 2,
+  parameter int         FARROW_ORDER = 1,
   parameter logic [7:0] NODE_ADDRESS = 8'h21
 ) (
   input  logic        core_clk,

@@ -1,0 +1,39 @@
+# Electrical repair and detailed placement
+
+source flow/load.tcl
+load_stage global_place
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# Free the test controls while repairing
+# Under case analysis the resizer leaves their nets alone, and scan_en reaches every flop.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Hold the test controls again, as the functional constraints do
+set_case_analysis 0 $test_controls
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner in functional mode
+estimate_parasitics -placement
+set report $report_dir/place_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "wrote $report"
+report_tns -digits 3
+report_wns -digits 3
+
+save_stage detail_place

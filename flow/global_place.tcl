@@ -1,0 +1,19 @@
+# Global placement
+
+source flow/load.tcl
+load_stage pdn
+
+# Routing layers for the placer's congestion estimate
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# Place the cells
+set options [list -density $place_density -routability_driven]
+if {$timing_driven_placement} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+save_stage global_place
