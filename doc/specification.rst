@@ -1,0 +1,663 @@
+Specification
+=============
+
+The design
+----------
+
+daisy-rxfe sits between the receive PHY and the matched filter of the DVB-S2X demodulator. The
+PHY deserializes four 1.2 Gb/s lanes from a two-way interleaved I/Q ADC and hands the block one
+10-bit word per lane on every edge of that lane's recovered clock. The block finds the word
+boundaries of each lane from a training pattern, aligns the four lanes, removes the offset, gain
+and timing skew between the two sub-converters of each rail, and recovers symbol timing with a
+Gardner-driven Farrow interpolator. It takes two complex samples per core cycle and delivers up
+to two interpolants per core cycle to the matched filter, for symbol rates up to 100 Mbaud.
+Configuration and status travel as packets on the chip's control ring, which passes through the
+block.
+
+The block is built flat in IHP SG13G2 at 120 MHz from about 32,000 standard cells and eight SRAM
+macros. The top module is ``daisy_rxfe``. Its parameters are ``FARROW_ORDER`` (1 to 3, planned
+2) and ``NODE_ADDRESS`` (default ``8'h21``). Synthesis keeps the hierarchy so that regions,
+reports and scripts can find cells by module.
+
+The core clock comes from the chip PLL, which is locked to the ADC's reference. The lane clocks
+therefore run at the core frequency, but their phase is unknown and wanders, so they are timed
+as asynchronous to the core and to each other.
+
+Lane k carries sub-stream k. The four words of one lane cycle are the two complex samples of one
+core cycle.
+
+====  ==========  ===========================
+lane  sub-stream  place in its rail
+====  ==========  ===========================
+0     I even      sample 2n of the I rail
+1     I odd       sample 2n+1 of the I rail
+2     Q even      sample 2n of the Q rail
+3     Q odd       sample 2n+1 of the Q rail
+====  ==========  ===========================
+
+Ports
+-----
+
+The ports are grouped by edge so that the data flows from west to east. The full port table,
+the output stream format, the register map and the packet format of the control ring are given
+in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+   * - west
+     - ``lane_clk<k>``, ``lane_data<k>[9:0]``, ``lane_rst_n<k>``, ``scan_in<k>`` and
+       ``scan_out<k>`` for each lane k
+     - ``lane_clk<k>``
+   * - east
+     - ``out_tdata[63:0]``, ``out_tkeep[7:0]``, ``out_tuser[1:0]``, ``out_tvalid`` (no
+       ``out_tready``)
+     - ``core_clk``
+   * - north, in the gap of the north stats pair
+     - ``ctrl_in_*`` and ``ctrl_out_*`` (32-bit AXI4-Stream with ``tdata``, ``tvalid``,
+       ``tlast`` and ``tready``)
+     - ``core_clk``
+   * - south, in the gap of the south stats pair
+     - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in4`` to ``scan_in11``,
+       ``scan_out4`` to ``scan_out11``
+     - ``core_clk``
+
+Units and pipeline
+------------------
+
+Each lane has its own front end and buffer on its own clock. Everything from the buffers' read
+ports onwards runs on ``core_clk``. The cell counts are the plan's and are replaced by the trial
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (instance)
+     - clock
+     - function
+     - planned cells
+   * - ``lane_frontend`` (x4)
+     - ``lane_clk<k>``
+     - input capture, bit-slip aligner (0 to 9 bits), PRBS-15 checker, marker detector, write
+       address and Gray write pointer
+     - 700 each
+   * - ``lane_buffer`` (``u_lane_buffer<k>``)
+     - both
+     - two-port SRAM wrapper, port A writes on the lane clock, port B reads on ``core_clk``
+     - SRAM
+   * - ``deskew``, ``lane_control`` (x4)
+     - ``core_clk``
+     - pointer synchronizers, marker search, aligned start of the four readers, occupancy and
+       flags, core side of the lane handshake
+     - 2,000
+   * - ``correction``
+     - ``core_clk``
+     - offset and gain of each sub-stream, odd-sample skew correction for I and Q
+     - 7,000
+   * - ``estimator``
+     - ``core_clk``
+     - window sums, ring of 512 windows, running totals, correction steps
+     - 9,000
+   * - ``stats_ram`` (``u_stats_ram<k>``)
+     - ``core_clk``
+     - single-port SRAM wrapper, one per sub-stream
+     - SRAM
+   * - ``nco``
+     - ``core_clk``
+     - phase register, strobes, fractional interval mu
+     - 1,500
+   * - ``farrow``
+     - ``core_clk``
+     - two interpolants per cycle for I and Q from a sample window, polynomial of order
+       ``FARROW_ORDER``
+     - 6,500
+   * - ``gardner``, ``loop_filter``
+     - ``core_clk``
+     - timing error at two interpolants per symbol, proportional-integral filter, control word
+     - 2,000
+   * - ``out_packer``
+     - ``core_clk``
+     - zero, one or two interpolants into the output stream, raw output mode
+     - 400
+   * - ``ctrl_ring``, ``regs``
+     - ``core_clk``
+     - ring pass-through, packet decode, registers
+     - 3,000
+   * - wrappers
+     - any
+     - ``sync_2ff``, ``reset_sync``, ``clock_gate`` (``sg13g2_slgcp_1``)
+     - in their units
+
+The planned total is 34,200 cells. The trial synthesis counts them by module, and
+``FARROW_ORDER`` is then set within 1 to 3 to come nearest to 32,000. Order 3 is taken only if
+its extra Horner step still leaves the timing loop within 18 cycles (see `Latency`_ and DR-12).
+The unit chapters give the counts of their own synthesis runs until the trial synthesis
+replaces them.
+
+The deskew unit hands the correction stage one aligned set of four 10-bit samples per core
+cycle. The correction stage delivers the four corrected samples in Q11.5 (the value is the ADC
+LSB times 32). The estimator reads these corrected samples, and the timing-recovery units
+interpolate them. The output packer adds one register stage in front of the east pins. Every
+unit after deskew is held in its initial state while ``aligned`` is low and starts from that
+state with the first aligned sample, so a run is deterministic from the first aligned sample on.
+The correction registers keep their values through loss of alignment.
+
+Training pattern and marker
+---------------------------
+
+Each lane carries a PRBS-15 (x^15 + x^14 + 1) during training, ten bits per word, so the word
+sequence repeats every 32,767 words (273 us at 120 MHz). Once per sequence the transmitter
+inverts the bit at a configured marker position (0 to 9, default 0) of one word, as in Bit
+Synchronization and Lane Alignment with PRBS Patterns, section II.C. The lane's
+self-synchronizing checker sees this bit as an error pattern, and its position gives the lane's
+bit-slip offset. After two markers at the same slip exactly one sequence apart, the lane locks
+its slip and tags the marker word that confirmed the lock and every later marker word. Lock holds
+through data mode until the lane is re-armed (``LANE_ARM``) or reset. The bit order, the slip
+rule and the word that carries the tag are defined in :doc:`lanes`.
+
+Every buffer word carries the lane's status with the sample.
+
+=====  ============================================================
+bits   content
+=====  ============================================================
+9:0    aligned sample (10-bit two's complement in data mode)
+10     marker tag
+11     PRBS error outside the marker's own error pattern
+15:12  bit-slip offset
+=====  ============================================================
+
+Lane status therefore reaches the core through the buffer. The only other crossings between a
+lane and the core are its Gray write pointer, its reset and its control handshake.
+
+Acquisition and alignment
+-------------------------
+
+Until the lanes are aligned, each core reader follows its own writer. It reads only when the
+synchronized write pointer is at least two words ahead, and every read carries its address
+through the SRAM and the read data register, so that each word arrives with its address. A
+reader records the address of the first tagged word it reads and keeps following its writer.
+Since the restart below works from these addresses and not from where each reader happens to
+be, no reader can end up a word early or late because of its read pipeline (DR-7).
+
+The first tag from any lane opens an acceptance window of 67 core cycles. It covers 64 words and
+9 bits of skew, up to one word of capture phase and up to two cycles of synchronizer
+uncertainty, which stays below 68 cycles (DR-2). If all four lanes report a tag within the
+window, every reader restarts one cycle after the latest tag at its own marker address plus
+two, all in the same cycle (SR-5). The reads still in flight are dropped, and from then on the
+four readers advance together every cycle. The restart at plus two keeps the latest lane's
+reader two words behind its writer, because the two-port SRAM has no collision logic and the
+reader must never read the address being written. If the window closes with a lane missing, the
+recorded addresses are discarded, every reader keeps following its writer and acquisition
+retries on the next sequence (DR-3). No reader ever waits for a marker, so a missed marker or a
+lane held in reset never lets a writer overrun its reader.
+
+Once aligned, a later marker must appear on all four readers in the same cycle, or the
+misalignment flag is set. Alignment is dropped (``aligned`` and ``sample_valid`` low) by a lane
+reset or a core reset and is then acquired again as above. The cycle counts of each step are
+given in :doc:`lanes`.
+
+The buffers are deep enough for the largest skew with a wide margin. While aligned, the latest
+lane's reader trails its synchronized write pointer by three words, two to four with wander. The
+earliest lane's reader trails by up to 65 words more, so its buffer holds at most about 69 of its
+256 words. An overflow or underflow flag therefore means a fault, never a normal skew.
+
+Correction and estimator
+------------------------
+
+The correction stage computes y = (x - offset) * gain for each sub-stream. For the odd samples
+of each rail it then subtracts skew * d, where d is the output of a fixed antisymmetric
+derivative filter over the interleaved sequence of that rail. The estimator keeps, for each
+sub-stream, the DC sum, the power and the lag-one products with both neighbours over windows of
+2^L sample sets (L from ``CONTROL.window_log2``, 3 to 6). At the end of each window it reads the
+oldest of 512 ring entries in its ``stats_ram``, updates the running totals by the new sums
+minus the oldest, and writes the new sums in its place. Because it reads the corrected samples,
+adaptation is a closed loop that drives the residual errors to zero. The formats, the filter,
+the estimates and the timing of every step are given in :doc:`correction`.
+
+The ring is cleared after every core reset, every change of L and every loss of alignment
+(DR-1). The SRAM keeps its contents through reset and powers up random, so the estimator first
+writes zero to all 512 entries (512 cycles) while it holds the totals at zero.
+``STATUS.ring_clearing`` is high until the last of these writes.
+
+The offset, gain and skew registers are stepped once per ring turnover of 512 windows, from
+totals that hold only windows taken after the previous step (DR-6). The even sub-streams' gains
+are the references and are never stepped. Each step is the estimate times a power-of-two gain of
+at most 1, from the shifts in ``ADAPT``. Stepping every window from 512-window totals would put a
+delay of 512 windows inside the loop and make it oscillate. A register write from the ring in
+the same cycle as an estimator update wins, and the update of that register is dropped.
+
+NCO and Farrow interpolator
+---------------------------
+
+The NCO holds a 24-bit phase that advances two sample positions per core cycle. In each cycle it
+evaluates both input positions and may issue zero, one or two strobes. The step W comes from
+``NCO_W``, whose reset value ``24'hD55555`` (200/240 of 2^24) gives 200 M interpolants per second
+at 240 Msps per rail, which is 100 Mbaud at two interpolants per symbol. The fractional interval
+mu is the remaining phase times 1/W, where 1/W is the nominal value in ``NCO_INVERSE_W``. The
+loop moves W away from its nominal value, so this product can exceed 1 (DR-10). mu, which has
+eight fractional bits, therefore saturates at 1 - 2^-8, and the reference model does the same.
+
+The Farrow interpolator follows the piecewise-parabolic form with alpha = 0.5 for order 2, the
+linear form for order 1 and cubic Lagrange for order 3. A Gardner detector at two interpolants
+per symbol feeds a proportional-integral loop filter, whose control word steps the NCO. The
+widths, the saturation and the loop gains are given in :doc:`timing_recovery`.
+
+Latency
+-------
+
+The latency from a lane's pins to the aligned sample is at most 12 core cycles beyond that lane's
+skew. Lane cycles count as core cycles here, since the clocks have the same frequency. The budget
+below follows a word of the latest lane, from the lane edge that captures it to the core edge that
+loads it into the aligned sample register. phi, above 0 and at most 1, is the time from the Gray
+pointer's change to the next core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, for the latest lane
+     - clock
+     - cycles
+   * - slipped word and checker word, buffer word with its tag, SRAM write
+     - lane
+     - 3
+   * - next SRAM write and Gray pointer register, so the word is two behind the pointer
+     - lane
+     - 1
+   * - two-flop synchronizer, with the phase phi
+     - core
+     - 2 + phi
+   * - restart at marker plus two, read issued in every reader (SR-5)
+     - core
+     - 1
+   * - SRAM read
+     - core
+     - 1
+   * - read data register
+     - core
+     - 1
+   * - aligned sample register
+     - core
+     - 1
+   * - total at a fixed phase
+     -
+     - 10 + phi, at most 11
+   * - lane clock wander of up to one word
+     - core
+     - 1
+   * - total
+     -
+     - at most 12 (limit 12)
+
+The restart costs one cycle, because a reader in follow mode could issue the read one cycle
+earlier. :doc:`lanes` traces the same path edge by edge and gives the measured figures.
+
+You measure it in raw output mode (``CONTROL.raw_output``), in which ``out_tdata`` carries the
+four aligned samples with the fixed delay given in :doc:`interface`.
+
+The timing loop, from an NCO step through the interpolator and detector back to the NCO, takes
+at most 18 cycles. The NCO phase update, which advances two positions, closes in one cycle.
+
+==============================================  ==============
+step                                            cycles
+==============================================  ==============
+NCO phase registers                             1
+mu multiply, with the coefficients beside it    2
+Horner steps, two multiplies of 2 cycles        4
+rounding and output register                    1
+Gardner difference, multiply and sum            3
+loop filter                                     2
+NCO step register                               1
+total at order 2                                14 (limit 18)
+==============================================  ==============
+
+The basepoint of each slot is fixed and the coefficients depend only on the samples, so neither a
+basepoint select nor the coefficients lie inside the loop. Each order adds or removes one Horner
+step of two cycles, so order 1 takes 12 cycles and order 3 takes 16, which leaves 2 cycles of
+margin at order 3 (DR-12). :doc:`timing_recovery` lists the registers cycle by cycle. The reference
+model is cycle-accurate for this loop, so a changed latency shows as a mismatch in every
+timing-loop test.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - ports
+   * - ``u_lane_buffer<k>.u_ram`` (x4)
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 419.95 x 136.97
+     - A writes on ``lane_clk<k>``, B reads on ``core_clk``
+   * - ``u_stats_ram<k>.u_ram`` (x4)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - one port on ``core_clk``
+
+The eight macros cover 830,492 um2 (230,082 for the lane buffers and 600,410 for the stats
+RAMs). All their signal pins are on the bottom edge on Metal2, and their supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) run upright on Metal4. Read access at the slow corner is 5.1 ns for
+the two-port and 6.5 ns for the 512x64 macro. Of the 8.333 ns period, the 512x64 read then leaves
+8.333 - 0.25 - 6.5 = 1.58 ns for wire, clock skew and setup, so every SRAM output goes straight
+into a register placed at its pins, with no logic between. ``A_DLY`` and ``B_DLY`` are tied to 1,
+the BIST inputs are tied inactive and the bit masks are tied to all ones. The two ports of a lane
+buffer have no collision logic, which is why every reader stays two words behind its writer.
+
+Clocks, resets and crossings
+----------------------------
+
+All five clocks run at 120 MHz in ``func`` and are asynchronous to each other. In ``shift`` all
+five run at 25 MHz and every scan chain stays within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - enters at
+     - sinks
+     - insertion
+     - skew
+   * - ``core_clk``
+     - south gap
+     - every core register, port B of the lane buffers, the stats RAMs
+     - at most 2.7 ns
+     - at most 0.8 ns
+   * - ``lane_clk<k>``
+     - west edge, in lane k's pin group
+     - lane k's front end, port A of its buffer, its write and pointer registers
+     - at most 1.5 ns
+     - at most 0.5 ns
+
+The project's clock report checks these limits at the slow and fast corners. ``core_clk`` must
+match the equalizer and carrier-recovery blocks on the same spine, so its insertion has a ceiling
+rather than a target of zero. It runs on a designed trunk from the south gap to the centre of its
+sinks, about 680 um north, before the tree builder takes over. The estimate for its insertion at
+the slow corner is 2.3 to 2.4 ns, so the trunk, its buffer sizes and the depth of the clock gates
+(at most one level between the trunk and any register) are planned rather than left to defaults.
+Each lane tree is small, since its sinks lie in the lane's own region and the channel of its
+buffer pair.
+
+Every reset enters each domain through ``reset_sync``, which asserts asynchronously and releases
+after two flops of that domain's clock. With ``test_mode`` high it passes the pin through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - write pointer, 9-bit Gray, per lane
+     - ``lane_clk<k>``
+     - ``core_clk``
+     - two-flop synchronizer, 4.0 ns bound, arrivals spread by at most 1.0 ns
+   * - lane reset, per lane
+     - ``lane_rst_n<k>``
+     - ``core_clk``
+     - ``reset_sync`` on ``core_clk``, then ``sync_2ff`` before any core logic uses it (SR-2)
+   * - lane control (arm, marker position, check enable)
+     - ``core_clk``
+     - ``lane_clk<k>``
+     - four-phase request and acknowledge, both idle after either reset, fields stable while
+       the request is high
+   * - lane control acknowledge
+     - ``lane_clk<k>``
+     - ``core_clk``
+     - two-flop synchronizer
+   * - resets
+     - pins
+     - each domain
+     - ``reset_sync``, 4.0 ns bound on the asynchronous assertion
+
+The project's Gray-bus report gives, for each of the four pointers at both corners, the spread of
+arrivals at the first synchronizer flops (limit 1.0 ns) and the longest delay from source flop to
+synchronizer (limit 4.0 ns).
+
+Reset of one domain alone
+-------------------------
+
+Each reset can be asserted and released on its own, at any time, in the middle of traffic. No
+port accepts a transfer while the logic behind it is in reset. A lane in reset writes nothing,
+and while the core is in reset ``ctrl_in_tready``, ``ctrl_out_tvalid`` and ``out_tvalid`` are
+low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset (``rst_n``) clears the readers, deskew, the correction and estimator state, the
+timing loop, the ring logic and the registers, while the four lanes keep running, keep their
+lock and keep writing their buffers (DR-5). The lane handshakes return to idle, and no lane is
+re-armed by it. A ring packet in flight when the reset is asserted is truncated.
+
+On release every reader loads its synchronized write pointer, so no false overflow is flagged.
+The estimator clears its rings (512 cycles) as described above. The core sends the current
+lane-control fields to all four lanes without an arm. The ring
+logic discards input words up to and including the next ``tlast``, so it never decodes the rest
+of a truncated packet as a header. The ring master sends a one-word null packet (destination
+``8'h00``) first after every core reset, so only the null packet is discarded (SR-1). The lanes are
+still locked, so the block aligns again at the first common marker, within one sequence.
+
+Lane reset alone
+~~~~~~~~~~~~~~~~
+
+A reset of lane k (``lane_rst_n<k>``) stops that lane's writes at once and clears its lock, its
+fields, its write pointer and its handshake. Its Gray pointer jumps to zero, which is not a Gray
+step. In the core the lane reset passes ``reset_sync`` and then ``sync_2ff``, so that all core
+logic sees it as an ordinary synchronous level (``STATUS.lane_reset``) two to three core cycles
+after the pin (SR-2). From that level the core masks the lane's pointer, flags and reader, drops
+alignment and lets the other three readers follow their writers (DR-4). The pointer-based flags are
+delayed by two cycles, so the mask covers the pointer's jump to zero, which crosses its own
+synchronizer in the same time.
+
+On release the lane leaves reset two lane cycles later and starts writing from address 0. In the
+core the level falls after ``reset_sync`` and ``sync_2ff``, and the masked reader reloads from the
+synchronized pointer a fixed number of core cycles later, long enough for the jump to leave the
+pointer synchronizer. There is no test of the pointer's stability (SR-3). The number of cycles is
+given in :doc:`lanes`. The core then resends the current lane-control fields (SR-4). The lane keeps
+its marker search off until they arrive, so it never locks with the fields it had after reset. It
+locks after two markers one sequence apart, 32,767 to 65,534 words after the fields arrive, and the
+block aligns again at the marker that confirms the lock.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, long side west to east, and the core lies 20 um inside it. The starting
+utilization is the synthesized standard-cell area plus the macro area, divided by the core area,
+and is 53%. The die is derived first and the core from it (DR-11). The figures below rest on the
+planned 34,200 cells at about 16.5 um2 each and are replaced by the trial synthesis, from which the
+floorplan script computes them.
+
+======================================  ===========================================================
+size                                    derivation
+======================================  ===========================================================
+standard cells                          34,200 x 16.5 = 564,300 um2
+core area                               (564,300 + 830,492) / 0.53 = 2,631,683 um2
+die                                     (1.5 H - 40) (H - 40) = 2,631,683 gives H = 1,357.9, so
+                                        2,037 x 1,358 um
+core                                    1,997 x 1,318 um (2,632,046 um2, 53.0%)
+free area for cells                     2,632,046 less the macros and their 10 um halos (93,640)
+                                        is 1,707,914 um2, so cells fill 33% before the tree and
+                                        repairs add their 15 to 20%
+======================================  ===========================================================
+
+Where the lane buffer column lies under the northern and over the southern stats pair, everything
+stacks from north to south (DR-8). With 50 um pin channels for the stats macros, 80 um shared
+channels for the lane pairs and 20 um between the backs of the two pairs, the stack is
+2 x 191.34 + 2 x 50 + 4 x 136.97 + 2 x 80 + 20 = 1,210.56 um, or 1,211 um. The planned core is
+1,318 um tall, which leaves 107 um. The lane pairs are centred on the core's horizontal centre
+line, so the margin widens each stats channel above and below the column to 103.7 um. The core
+stays at least 1,211 um tall for any standard-cell area above 347,000 um2 (about 21,000 cells),
+and the floorplan script computes this budget and stops with an error when it fails.
+
+The data flows west to east through the band between the north and south stats pairs.
+
+==============================  =============================================================
+region                          contents
+==============================  =============================================================
+west strip, core x 0 to 90 um   ``lane_frontend<k>``, each in its own quarter of the strip, lane
+                                0 northmost (39% filled by the four front ends)
+lane buffer column, 120 to 540  four two-port SRAMs in two pairs. In each pair the upper macro
+um from the die's west edge     (lane 0 or 2) faces its pins south (R0) and the lower (lane 1 or
+                                3) faces them north (MX) into one 80 um channel, which holds both
+                                lanes' write registers and the core's read registers
+east of the column              ``deskew``, then ``correction``
+north and south edges, flush    ``u_stats_ram0`` and ``u_stats_ram1`` on the north edge,
+with the east edge              ``u_stats_ram2`` and ``u_stats_ram3`` on the south edge, the
+                                lower index to the west, with 80 um between the two of a pair.
+                                The northern pair faces its pins south (R0), the southern pair
+                                north (MX), each into a channel on the band
+centre of the band              ``estimator``, with ``ctrl_ring`` and ``regs`` below the north
+                                gap
+east of the band                ``nco``, ``farrow``, ``gardner``, ``loop_filter``, then
+                                ``out_packer`` beside the east pins
+==============================  =============================================================
+
+At the planned size the macros lie as follows, in die coordinates from the south-west corner.
+The floorplan script puts the core's south and west edges on the row and site grid, a little
+more than 20 um in (22.68 and 20.16 um), and snaps every macro to rows and sites. The placed
+figures, which its report gives, therefore differ from these by a few micrometres.
+
+==========================================  =====================  ===================
+macro                                       x (um)                 y (um)
+==========================================  =====================  ===================
+``u_stats_ram0``, ``u_stats_ram2``          368.04 to 1,152.52     1,146.66 to 1,338.00
+                                                                   and 20.00 to 211.34
+``u_stats_ram1``, ``u_stats_ram3``          1,232.52 to 2,017.00   as above
+``u_lane_buffer0`` (R0)                     120.00 to 539.95       905.97 to 1,042.94
+``u_lane_buffer1`` (MX)                     120.00 to 539.95       689.00 to 825.97
+``u_lane_buffer2`` (R0)                     120.00 to 539.95       532.03 to 669.00
+``u_lane_buffer3`` (MX)                     120.00 to 539.95       315.06 to 452.03
+==========================================  =====================  ===================
+
+The centre of each stats gap is 1,192.5 um from the die's west edge. No signal can cross a stats
+macro north to south, since the macro blocks Metal1 to Metal4 and Metal5 runs east to west. The
+control ring and the south group of ports are therefore centred on the gaps, and the placer keeps
+logic out of the gaps except for the ring and clock entry. Every macro has a halo of at least
+10 um.
+
+Pins
+~~~~
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 and Metal4 on the north and
+south edges (DR-9).
+
+=================  ========================================  ======================================
+group              place                                     spacing
+=================  ========================================  ======================================
+lane k (14 pins)   west edge, centred on lane k's quarter    2.52 um, with ``lane_clk<k>`` between
+                   of the west strip, lane 0 northmost       ``lane_data<k>[9:5]`` and
+                                                             ``lane_data<k>[4:0]``
+output stream      east edge, centred on the core's          4.2 um, ``out_tvalid`` northmost, then
+(75 pins)          centre line                               ``out_tuser``, ``out_tkeep`` and
+                                                             ``out_tdata`` from the high bit down
+control ring       north edge, centred on the north gap,     0.72 um, alternating Metal2 and Metal4,
+(70 pins)          ``ctrl_in_*`` west, ``ctrl_out_*`` east   50.4 um in all
+south group        south edge, centred on the south gap,     1.92 um, with ``core_clk`` in the
+(20 pins)          ``core_clk`` at the centre                middle and the slot on each side free
+=================  ========================================  ======================================
+
+The ring's 70 pins take 50.4 um of the 60 um between the halos of the north gap. The pin orders
+for the PHY and the matched filter are written from the placed design (see :doc:`integration`).
+
+Power grid
+~~~~~~~~~~
+
+Metal1 followpins run along every row. Vertical TopMetal1 straps, one VDD and one VSS strap of
+4.0 um every 75.6 um, are the block's supply pins and feed the followpins through via stacks at
+every crossing. Horizontal Metal5 straps, one pair of 2.0 um every 20 um, cross each SRAM to reach
+its Metal4 supply pins and are fed by the TopMetal1 straps above them. Over the standard cells
+Metal5 is left to signals. TopMetal2 is left to the chip.
+
+The static drop is at most 3% on VDD and on VSS, which is 36 mV of the 1.2 V typical supply. The
+drops add along the path from a feed point to a cell, so the 3% is shared out between the levels of
+the grid. The path to a cell runs through the first three levels below and the path to an SRAM
+through the first and the last, each 3% in all. The estimates assume 60 mW in all (50 mA per rail)
+at twice the mean density, and are replaced by the power and IR runs of the sustained workload.
+
+============================================  ===========  ====================
+level on the path                             share        estimate
+============================================  ===========  ====================
+TopMetal1 straps between feed points          1.0%         0.01 mV
+via stacks from Metal1 to TopMetal1           0.5%         0.5 mV
+Metal1 followpins between straps              1.5%         0.06 mV
+Metal5 straps to an SRAM's supply pins        2.0%         0.05 mV
+============================================  ===========  ====================
+
+The feed points are the crossings of the TopMetal1 straps with the chip's TopMetal2 straps, whose
+pitch is assumed in :doc:`integration`. The drop is far inside its share even if the chip feeds
+each strap only at the north and south edges of the block (3.3 mV on the TopMetal1 straps), so
+the grid is sized for the SRAM feeds and the via stacks rather than for the drop.
+
+Scan
+----
+
+There are twelve chains. Chains 0 to 3 hold lane 0 to 3, each on its own lane clock with its ports
+in that lane's pin group. Chains 4 to 11 hold the core domain, with their ports in the south
+group, and are balanced by flop count. ``scan_replace`` runs before the power grid, and the
+chains are stitched by location after global placement. No chain ends on a synchronizer's first
+stage. ``test_mode`` bypasses the reset synchronizers and forces the clock gates on, and
+``scan_en`` selects the shift path. The project's scan shift simulation passes a pattern through
+every chain.
+
+Constraints
+-----------
+
+There is one SDC file for each mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+arranged by clock and interface.
+
+In ``func`` the five clocks have a period of 8.333 ns, with 0.25 ns of setup and 0.05 ns of hold
+uncertainty, and 5% early and late derates on cells and nets. Every port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF.
+
+The lane inputs have input delays of 0.6 ns (min) and 3.3 ns (max) against their own lane clock
+at the pin, without a reference pin, so the lane tree's insertion counts against hold. With up to
+1.5 ns of insertion the data can change 0.9 ns before the capture clock edge, so the input path
+needs about 1.0 ns of delay for hold (insertion plus 0.05 ns uncertainty plus the flop's hold,
+less 0.6 ns). The setup side leaves 8.333 - 3.3 - 0.25 = 4.8 ns plus the insertion, so the hold
+buffers cost nothing there.
+
+The control ring has input and output delays of 4.5 ns, and the output stream an output delay of
+3.8 ns, against the mean clock arrival at the port registers. Every one of these ports is
+registered, which leaves 3.58 ns inside the block for a ring input or output and 4.28 ns for a
+stream output.
+
+In ``shift`` all five clocks have a period of 40 ns. ``scan_en`` and ``test_mode`` are held at 1,
+the resets are held inactive, and every port has 16 ns input and output delays.
+
+Every exception has a comment in the SDC with its reason. There is no clock group and no blanket
+false path. The crossings keep their bounds in ``shift`` too, since the timer still sees their
+data pins there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason
+   * - ``set_max_delay 4.0 -ignore_clock_latency`` and ``set_false_path -hold`` from each Gray
+       pointer register to its first synchronizer stage
+     - both
+     - asynchronous crossing, bounded so that the bits of one pointer change within one core
+       cycle of each other and the core reads either the old or the new pointer
+   * - the same on the lane-control request, fields and acknowledge
+     - both
+     - asynchronous crossing. The fields are held stable while the request is high, and the lane
+       takes them only after the request has passed its synchronizer, two lane cycles after the
+       fields have arrived.
+   * - the same from ``rst_n`` and ``lane_rst_n<k>`` to their reset synchronizers
+     - ``func``
+     - asynchronous assertion, while the release is synchronous in each domain
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``func``
+     - both are static in functional operation
+   * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
+     - ``func``
+     - with ``scan_en`` held at 0 neither port carries a path
+   * - ``set_case_analysis 1`` on ``scan_en``, ``test_mode``, ``rst_n`` and ``lane_rst_n<k>``
+     - ``shift``
+     - the tester holds them during shift
