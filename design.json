@@ -87,6 +87,8 @@
   "bench": {
     "top": "daisy_rxfe_tb",
     "files": [
+      "tb/lane_source.sv",
+      "tb/ring_master.sv",
       "tb/daisy_rxfe_tb.sv"
     ],
     "inc": [],
@@ -96,7 +98,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=alignment"
+      "+test=alignment",
+      "+test=workload",
+      "+test=resets_core",
+      "+test=resets_lane",
+      "+test=ring",
+      "+test=errors",
+      "+test=loop_plus200",
+      "+test=loop_minus200",
+      "+test=convergence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -118,8 +118,8 @@ module farrow #(
     always_ff @(posedge clk) begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int rail = 0; rail < 2; rail++) begin
-          slope_high[slot][rail] <= 17'(slope[slot][rail] * $signed({1'b0, mu[slot][7:4]}));
-          slope_low[slot][rail] <= 17'(slope[slot][rail] * $signed({1'b0, mu[slot][3:0]}));
+          slope_high[slot][rail] <= 17'(slope[slot][rail] * $signed({1'b0, 4'(mu[slot] >> 4)}));
+          slope_low[slot][rail] <= 17'(slope[slot][rail] * $signed({1'b0, 4'(mu[slot])}));
           base_first[slot][rail] <= base[slot][rail];
         end
       end
@@ -204,8 +204,8 @@ module farrow #(
     always_ff @(posedge clk) begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int rail = 0; rail < 2; rail++) begin
-          square_high[slot][rail] <= 18'(square[slot][rail] * $signed({1'b0, mu[slot][7:4]}));
-          square_low[slot][rail] <= 18'(square[slot][rail] * $signed({1'b0, mu[slot][3:0]}));
+          square_high[slot][rail] <= 18'(square[slot][rail] * $signed({1'b0, 4'(mu[slot] >> 4)}));
+          square_low[slot][rail] <= 18'(square[slot][rail] * $signed({1'b0, 4'(mu[slot])}));
           slope_first[slot][rail] <= slope[slot][rail];
           base_first[slot][rail] <= base[slot][rail];
         end
@@ -340,8 +340,8 @@ module farrow #(
     always_ff @(posedge clk) begin
       for (int slot = 0; slot < 2; slot++) begin
         for (int rail = 0; rail < 2; rail++) begin
-          cube_high[slot][rail] <= 17'(cube[slot][rail] * $signed({1'b0, mu[slot][7:4]}));
-          cube_low[slot][rail] <= 17'(cube[slot][rail] * $signed({1'b0, mu[slot][3:0]}));
+          cube_high[slot][rail] <= 17'(cube[slot][rail] * $signed({1'b0, 4'(mu[slot] >> 4)}));
+          cube_low[slot][rail] <= 17'(cube[slot][rail] * $signed({1'b0, 4'(mu[slot])}));
           square_first[slot][rail] <= square[slot][rail];
           slope_first[slot][rail] <= slope[slot][rail];
           base_first[slot][rail] <= base[slot][rail];

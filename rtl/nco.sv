@@ -112,8 +112,8 @@ module nco (
   // mu multiply, first cycle
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      product_high[slot] <= 23'(phase_top[slot][9:5] * nco_inverse_w);
-      product_low[slot] <= 23'(phase_top[slot][4:0] * nco_inverse_w);
+      product_high[slot] <= 23'(5'(phase_top[slot] >> 5) * nco_inverse_w);
+      product_low[slot] <= 23'(5'(phase_top[slot]) * nco_inverse_w);
     end
   end
 
@@ -140,7 +140,7 @@ module nco (
   // saturate mu at 1 - 2^-8, since the loop can move W above its nominal value
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      mu[slot] <= (product[slot][27:24] != 4'd0) ? 8'hFF : product[slot][23:16];
+      mu[slot] <= ((product[slot] >> 24) != 28'd0) ? 8'hFF : 8'(product[slot] >> 16);
     end
   end
 

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one flow run of the full block at the slow corner in the functional mode. Slack
+before the clock tree is with ideal clocks and placement parasitics, with the 5% derates and the
+uncertainty of the constraints. Cells are the synthesized cells without buffers and tie cells,
+area is their synthesized area. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`01_trial_order2`
+     - 7d5df4f
+     - detailed placement
+     - -0.172
+     - -1.065
+     - -0.331
+     - 0.10 (global placement)
+     - not run
+     - 53,359
+     - 728,703
+   * - :doc:`02_order1_placed`
+     - 0d274a2
+     - detailed placement
+     - +0.226
+     - 0.000
+     - -0.410
+     - 0.195 (global placement)
+     - not run
+     - 47,459
+     - 647,363
