@@ -336,47 +336,6 @@ module daisy_rxfe_tb;
     endcase
   endfunction
 
-  // Set a lane's skew, phase and wander
-  // The wander is given as its peak-to-peak excursion in words.
-  task automatic set_lane(input int lane, input int words, input int bits, input real phase_ns, input real wander_words, input real wander_period_us);
-    real wander_ns;
-    wander_ns = wander_words * period_ns / 2.0;
-    case (lane)
-      0: begin
-        u_lane0.skew_words = words;
-        u_lane0.skew_bits = bits;
-        u_lane0.phase_ns = phase_ns;
-        u_lane0.phase_target_ns = phase_ns;
-        u_lane0.wander_ns = wander_ns;
-        u_lane0.wander_period_ns = wander_period_us * 1000.0;
-      end
-      1: begin
-        u_lane1.skew_words = words;
-        u_lane1.skew_bits = bits;
-        u_lane1.phase_ns = phase_ns;
-        u_lane1.phase_target_ns = phase_ns;
-        u_lane1.wander_ns = wander_ns;
-        u_lane1.wander_period_ns = wander_period_us * 1000.0;
-      end
-      2: begin
-        u_lane2.skew_words = words;
-        u_lane2.skew_bits = bits;
-        u_lane2.phase_ns = phase_ns;
-        u_lane2.phase_target_ns = phase_ns;
-        u_lane2.wander_ns = wander_ns;
-        u_lane2.wander_period_ns = wander_period_us * 1000.0;
-      end
-      default: begin
-        u_lane3.skew_words = words;
-        u_lane3.skew_bits = bits;
-        u_lane3.phase_ns = phase_ns;
-        u_lane3.phase_target_ns = phase_ns;
-        u_lane3.wander_ns = wander_ns;
-        u_lane3.wander_period_ns = wander_period_us * 1000.0;
-      end
-    endcase
-  endtask
-
   // Start the transmitters
   task automatic start_lanes();
     u_lane0.first_marker = first_marker;
@@ -807,10 +766,10 @@ module daisy_rxfe_tb;
   // Alignment run
   task automatic run_alignment();
     bit arrived;
-    set_lane(0, 3, 0, 1.1, 0.5, 37.0);
-    set_lane(1, 17, 4, 3.9, 0.75, 53.0);
-    set_lane(2, 40, 7, 6.2, 0.62, 71.0);
-    set_lane(3, 64, 9, 0.0, 1.0, 29.0);
+    u_lane0.configure(3, 0, 1.1, 0.5, 37.0);
+    u_lane1.configure(17, 4, 3.9, 0.75, 53.0);
+    u_lane2.configure(40, 7, 6.2, 0.62, 71.0);
+    u_lane3.configure(64, 9, 0.0, 1.0, 29.0);
 
     // ramp lane 3 a third of a word per sequence
     u_lane3.phase_target_ns = period_ns;
@@ -907,10 +866,10 @@ module daisy_rxfe_tb;
     if (with_steps) begin
       load_steps();
     end
-    set_lane(0, 12, 3, 0.4, 0.75, 41.0);
-    set_lane(1, 0, 0, 5.0, 1.0, 47.0);
-    set_lane(2, 33, 8, 2.5, 0.5, 59.0);
-    set_lane(3, 61, 5, 7.0, 0.88, 31.0);
+    u_lane0.configure(12, 3, 0.4, 0.75, 41.0);
+    u_lane1.configure(0, 0, 5.0, 1.0, 47.0);
+    u_lane2.configure(33, 8, 2.5, 0.5, 59.0);
+    u_lane3.configure(61, 5, 7.0, 0.88, 31.0);
     power_up();
     apply_scenario_registers();
     monitor_mode = MONITOR_EXPECTED;
@@ -1069,10 +1028,10 @@ module daisy_rxfe_tb;
 
     // Send the data one sequence later, so that the alignment after the reset sees the model's stream.
     data_start += SEQUENCE_WORDS;
-    set_lane(0, 25, 1, 2.0, 0.88, 45.0);
-    set_lane(1, 3, 8, 6.6, 0.62, 33.0);
-    set_lane(2, 60, 2, 4.4, 1.0, 51.0);
-    set_lane(3, 11, 6, 0.9, 0.75, 39.0);
+    u_lane0.configure(25, 1, 2.0, 0.88, 45.0);
+    u_lane1.configure(3, 8, 6.6, 0.62, 33.0);
+    u_lane2.configure(60, 2, 4.4, 1.0, 51.0);
+    u_lane3.configure(11, 6, 0.9, 0.75, 39.0);
     power_up();
 
     // arm every lane three times
@@ -1132,10 +1091,10 @@ module daisy_rxfe_tb;
     longint release_edge;
     first_marker = 600;
     marker_position = 5;
-    set_lane(0, 9, 2, 0.5, 0.62, 43.0);
-    set_lane(1, 30, 6, 6.1, 0.88, 61.0);
-    set_lane(2, 21, 3, 3.3, 1.0, 37.0);
-    set_lane(3, 52, 9, 1.7, 0.5, 53.0);
+    u_lane0.configure(9, 2, 0.5, 0.62, 43.0);
+    u_lane1.configure(30, 6, 6.1, 0.88, 61.0);
+    u_lane2.configure(21, 3, 3.3, 1.0, 37.0);
+    u_lane3.configure(52, 9, 1.7, 0.5, 53.0);
     power_up();
     release_edge = lane_edges(2);
     write_control(CONTROL_RESET | RAW_OUTPUT | (32'(marker_position) << 4));
@@ -1185,10 +1144,10 @@ module daisy_rxfe_tb;
     logic [31:0] value;
     longint word_now;
     first_marker = 200;
-    set_lane(0, 2, 5, 1.5, 0.75, 47.0);
-    set_lane(1, 28, 0, 5.2, 1.0, 35.0);
-    set_lane(2, 47, 4, 3.1, 0.62, 57.0);
-    set_lane(3, 63, 7, 7.7, 0.88, 43.0);
+    u_lane0.configure(2, 5, 1.5, 0.75, 47.0);
+    u_lane1.configure(28, 0, 5.2, 1.0, 35.0);
+    u_lane2.configure(47, 4, 3.1, 0.62, 57.0);
+    u_lane3.configure(63, 7, 7.7, 0.88, 43.0);
 
     // false marker while a candidate waits
     u_lane0.false_marker[first_marker + 5000] = 0;
@@ -1682,10 +1641,10 @@ module daisy_rxfe_tb;
       u_lane2.data_word[index] = 10'h2AA;
       u_lane3.data_word[index] = 10'h2AA;
     end
-    set_lane(0, 6, 1, 0.8, 0.5, 44.0);
-    set_lane(1, 14, 5, 4.2, 0.75, 38.0);
-    set_lane(2, 36, 9, 2.6, 0.62, 52.0);
-    set_lane(3, 50, 3, 6.9, 0.88, 34.0);
+    u_lane0.configure(6, 1, 0.8, 0.5, 44.0);
+    u_lane1.configure(14, 5, 4.2, 0.75, 38.0);
+    u_lane2.configure(36, 9, 2.6, 0.62, 52.0);
+    u_lane3.configure(50, 3, 6.9, 0.88, 34.0);
     power_up();
     u_ring.ready_percent = 70;
     check_register_map();
@@ -1760,12 +1719,12 @@ module daisy_rxfe_tb;
     join_none
     note($sformatf("core clock period %0.3f ns, watchdog %0.0f us", period_ns, limit_us));
 
+    // Run every scenario from one call, because Verilator compiles a copy of a task for each call.
     case (test_name)
       "alignment": run_alignment();
-      "workload": run_scenario("workload", 1);
-      "loop_plus200": run_scenario("loop_plus200", 0);
-      "loop_minus200": run_scenario("loop_minus200", 0);
-      "convergence": run_scenario("convergence", 1);
+      "workload", "convergence", "loop_plus200", "loop_minus200": begin
+        run_scenario(test_name, test_name == "workload" || test_name == "convergence");
+      end
       "resets_core": run_resets_core();
       "resets_lane": run_resets_lane();
       "errors": run_errors();

@@ -18,6 +18,7 @@ module lane_source (
   int  marker_position = 0;
   real period_ns = 8.333;
   real phase_ns = 0.0;
+  real wander_words = 0.0;
   real wander_ns = 0.0;
   real wander_period_ns = 40000.0;
   real wander_start = 0.0;
@@ -54,6 +55,18 @@ module lane_source (
     random_state ^= random_state << 5;
     return random_state;
   endfunction
+
+  // Set the skew, phase and wander
+  // The wander is given as its peak-to-peak excursion in words and is converted to time at the
+  // start, when the period is known.
+  task automatic configure(input int words, input int bits, input real phase, input real wander, input real wander_period_us);
+    skew_words = words;
+    skew_bits = bits;
+    phase_ns = phase;
+    phase_target_ns = phase;
+    wander_words = wander;
+    wander_period_ns = wander_period_us * 1000.0;
+  endtask
 
   // Build one PRBS-15 sequence from the seed
   task automatic build_sequence();
@@ -160,6 +173,7 @@ module lane_source (
     lane_clk = 1'b0;
     lane_data = 10'd0;
     wait (start);
+    wander_ns = wander_words * period_ns / 2.0;
     random_state = seed | 32'h1;
     build_sequence();
     nominal_ns = $realtime;

@@ -22,6 +22,15 @@ module ring_master (
   localparam int EXACT = 0;
   localparam int READ_DATA = 1;
 
+  // Command kinds
+  localparam int COMMAND_SEND = 0;
+  localparam int COMMAND_NULL = 1;
+  localparam int COMMAND_REQUEST = 2;
+  localparam int COMMAND_TRANSACTION = 3;
+  localparam int COMMAND_READ = 4;
+  localparam int COMMAND_WRITE = 5;
+  localparam int COMMAND_CHECK = 6;
+
   // Settings from the run
   int ready_percent = 100;
   int ready_force = -1;
@@ -31,6 +40,27 @@ module ring_master (
   // Upstream state
   bit upstream_busy = 0;
   bit abort = 0;
+
+  // Command for the ring process
+  bit  command_pending = 0;
+  int  command_number = 0;
+  int  command_kind = COMMAND_SEND;
+  logic [32:0] command_words [$];
+  logic [32:0] command_expected [$];
+  int  command_kinds [$];
+  logic [31:0] command_body [$];
+  int  command_answered = 0;
+  bit  command_expect_forward = 0;
+  logic [7:0] command_address = 8'd0;
+  logic [31:0] command_value = 32'd0;
+  logic [31:0] command_mask = 32'd0;
+  string command_what = "";
+
+  // Results by command number
+  typedef logic [31:0] word_queue [$];
+  word_queue result_data [int];
+  int  commands_issued = 0;
+  event result_posted;
 
   // Downstream expectations and results
   logic [32:0] expected_word [$];
@@ -240,7 +270,6 @@ module ring_master (
   // The words are driven on the falling edge, because Verilator lets a value assigned right
   // after a rising edge reach the design's flip-flops on that same edge.
   task automatic send(input logic [32:0] words [$], input logic [32:0] expected [$], input int kinds [$], output int ticket);
-    acquire();
 
     // start only outside core reset
     abort = !rst_n;
@@ -287,44 +316,6 @@ module ring_master (
     upstream_busy = 0;
   endtask
 
-  // Forward packets back to back
-  task automatic forward_packets(input logic [7:0] destination, input int lengths [$]);
-    logic [32:0] words [$];
-    int kinds [$];
-    int ticket;
-    foreach (lengths[packet]) begin
-      words.push_back({lengths[packet] == 1, destination, 8'h35, 16'(next_random())});
-      for (int index = 1; index < lengths[packet]; index++) begin
-        words.push_back({index == lengths[packet] - 1, 32'(next_random())});
-      end
-    end
-    foreach (words[index]) begin
-      kinds.push_back(EXACT);
-    end
-    send(words, words, kinds, ticket);
-  endtask
-
-  // Forward one packet
-  task automatic forward(input logic [7:0] destination, input int length);
-    int lengths [$];
-    lengths.push_back(length);
-    forward_packets(destination, lengths);
-  endtask
-
-  // Null packet
-  task automatic send_null(input bit expect_forward);
-    logic [32:0] words [$];
-    logic [32:0] expected [$];
-    int kinds [$];
-    int ticket;
-    words.push_back({1'b1, 32'h0000_0000});
-    if (expect_forward) begin
-      expected.push_back({1'b1, 32'h0000_0000});
-      kinds.push_back(EXACT);
-    end
-    send(words, expected, kinds, ticket);
-  endtask
-
   // Wait for the response of a ticket
   task automatic wait_response(input int ticket, output logic [31:0] data [$], output bit timed_out);
     int waited;
@@ -345,13 +336,12 @@ module ring_master (
     response_size.delete(ticket);
   endtask
 
-  // Request packet
-  task automatic request(input logic [31:0] body [$], input int answered, output logic [31:0] data [$]);
-    logic [32:0] words [$];
-    logic [32:0] expected [$];
-    int kinds [$];
-    int ticket;
-    bit timed_out;
+  // Request packet and its expected response
+  task automatic build_request(input logic [31:0] body [$], input int answered,
+                               output logic [32:0] words [$], output logic [32:0] expected [$], output int kinds [$]);
+    words.delete();
+    expected.delete();
+    kinds.delete();
     words.push_back({body.size() == 0, BLOCK_NODE, BENCH_NODE, 16'h0000});
     foreach (body[index]) begin
       words.push_back({index == body.size() - 1, body[index]});
@@ -364,23 +354,10 @@ module ring_master (
         kinds.push_back(READ_DATA);
       end
     end
-    send(words, expected, kinds, ticket);
-    data.delete();
-    if (answered == 0 || ticket < 0) begin
-      return;
-    end
-    wait_response(ticket, data, timed_out);
-    if (timed_out) begin
-      error($sformatf("no response to a packet with %0d answered reads", answered));
-      return;
-    end
-    if (data.size() != answered) begin
-      error($sformatf("response holds %0d words, expected %0d", data.size(), answered));
-    end
   endtask
 
-  // Command packet
-  task automatic transaction(input logic [31:0] commands [$], output logic [31:0] data [$]);
+  // Answered reads of a command packet
+  function automatic int answered_reads(input logic [31:0] commands [$]);
     int reads;
     bit data_next;
     reads = 0;
@@ -396,34 +373,213 @@ module ring_master (
         reads++;
       end
     end
-    request(commands, (reads > 8) ? 8 : reads, data);
+    return (reads > 8) ? 8 : reads;
+  endfunction
+
+  // Collect a command's response and post its result
+  task automatic collect(input int number, input int kind, input int ticket, input int answered, input logic [7:0] address,
+                         input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data [$];
+    logic [31:0] value;
+    bit timed_out;
+
+    // wait for the response
+    if (answered > 0 && ticket >= 0) begin
+      wait_response(ticket, data, timed_out);
+      if (timed_out) begin
+        error($sformatf("no response to a packet with %0d answered reads", answered));
+      end
+      else if (data.size() != answered) begin
+        error($sformatf("response holds %0d words, expected %0d", data.size(), answered));
+      end
+    end
+
+    // check a register
+    if (kind == COMMAND_CHECK) begin
+      value = (data.size() > 0) ? data[0] : 32'hXXXX_XXXX;
+      if ((value & mask) !== (expected & mask)) begin
+        error($sformatf("%s: register %02h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+      end
+    end
+
+    // post the result
+    result_data[number] = data;
+    -> result_posted;
+  endtask
+
+  // Ring process
+  // Every command runs here, because Verilator inlines a task at each of its calls and the
+  // bench then compiles for minutes. The response is collected in a process of its own, so
+  // that the next packet can meet it.
+  initial begin
+    forever begin
+      automatic int number;
+      automatic int kind;
+      automatic int answered;
+      automatic int ticket;
+      automatic logic [7:0] address;
+      automatic logic [31:0] value;
+      automatic logic [31:0] mask;
+      automatic string what;
+      automatic logic [31:0] body [$];
+      automatic logic [32:0] words [$];
+      automatic logic [32:0] expected [$];
+      automatic int kinds [$];
+
+      // take the next command
+      wait (command_pending);
+      command_pending = 0;
+      number = command_number;
+      kind = command_kind;
+      address = command_address;
+      value = command_value;
+      mask = command_mask;
+      what = command_what;
+
+      // build its packet
+      answered = 0;
+      case (kind)
+        COMMAND_SEND: begin
+          words = command_words;
+          expected = command_expected;
+          kinds = command_kinds;
+        end
+        COMMAND_NULL: begin
+          words.push_back({1'b1, 32'h0000_0000});
+          if (command_expect_forward) begin
+            expected.push_back({1'b1, 32'h0000_0000});
+            kinds.push_back(EXACT);
+          end
+        end
+        COMMAND_REQUEST: begin
+          body = command_body;
+          answered = command_answered;
+        end
+        COMMAND_TRANSACTION: begin
+          body = command_body;
+          answered = answered_reads(body);
+        end
+        COMMAND_WRITE: begin
+          body.push_back({1'b1, 23'd0, address});
+          body.push_back(value);
+        end
+        default: begin
+          body.push_back({1'b0, 23'd0, address});
+          answered = 1;
+        end
+      endcase
+      if (kind != COMMAND_SEND && kind != COMMAND_NULL) begin
+        build_request(body, answered, words, expected, kinds);
+      end
+
+      // send it, then collect the response
+      send(words, expected, kinds, ticket);
+      fork
+        collect(number, kind, ticket, answered, address, value, mask, what);
+      join_none
+    end
+  end
+
+  // Hand the prepared command to the ring process and wait for its result
+  // The caller takes the upstream port first, which keeps the command until the packet is sent.
+  task automatic execute(output logic [31:0] data [$]);
+    int number;
+    number = commands_issued;
+    commands_issued++;
+    command_number = number;
+    command_pending = 1;
+    while (!result_data.exists(number)) begin
+      @(result_posted);
+    end
+    data = result_data[number];
+    result_data.delete(number);
+  endtask
+
+  // Forward packets back to back
+  task automatic forward_packets(input logic [7:0] destination, input int lengths [$]);
+    logic [32:0] words [$];
+    int kinds [$];
+    logic [31:0] data [$];
+    foreach (lengths[packet]) begin
+      words.push_back({lengths[packet] == 1, destination, 8'h35, 16'(next_random())});
+      for (int index = 1; index < lengths[packet]; index++) begin
+        words.push_back({index == lengths[packet] - 1, 32'(next_random())});
+      end
+    end
+    foreach (words[index]) begin
+      kinds.push_back(EXACT);
+    end
+    acquire();
+    command_kind = COMMAND_SEND;
+    command_words = words;
+    command_expected = words;
+    command_kinds = kinds;
+    execute(data);
+  endtask
+
+  // Forward one packet
+  task automatic forward(input logic [7:0] destination, input int length);
+    int lengths [$];
+    lengths.push_back(length);
+    forward_packets(destination, lengths);
+  endtask
+
+  // Null packet
+  task automatic send_null(input bit expect_forward);
+    logic [31:0] data [$];
+    acquire();
+    command_kind = COMMAND_NULL;
+    command_expect_forward = expect_forward;
+    execute(data);
+  endtask
+
+  // Request packet
+  task automatic request(input logic [31:0] body [$], input int answered, output logic [31:0] data [$]);
+    acquire();
+    command_kind = COMMAND_REQUEST;
+    command_body = body;
+    command_answered = answered;
+    execute(data);
+  endtask
+
+  // Command packet
+  task automatic transaction(input logic [31:0] commands [$], output logic [31:0] data [$]);
+    acquire();
+    command_kind = COMMAND_TRANSACTION;
+    command_body = commands;
+    execute(data);
   endtask
 
   // Write one register
   task automatic write_register(input logic [7:0] address, input logic [31:0] value);
-    logic [31:0] commands [$];
     logic [31:0] data [$];
-    commands.push_back({1'b1, 23'd0, address});
-    commands.push_back(value);
-    transaction(commands, data);
+    acquire();
+    command_kind = COMMAND_WRITE;
+    command_address = address;
+    command_value = value;
+    execute(data);
   endtask
 
   // Read one register
   task automatic read_register(input logic [7:0] address, output logic [31:0] value);
-    logic [31:0] commands [$];
     logic [31:0] data [$];
-    commands.push_back({1'b0, 23'd0, address});
-    transaction(commands, data);
+    acquire();
+    command_kind = COMMAND_READ;
+    command_address = address;
+    execute(data);
     value = (data.size() > 0) ? data[0] : 32'hXXXX_XXXX;
   endtask
 
   // Check a register
   task automatic check_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
-    logic [31:0] value;
-    read_register(address, value);
-    if ((value & mask) !== (expected & mask)) begin
-      error($sformatf("%s: register %02h reads %h, expected %h under mask %h", what, address, value, expected, mask));
-    end
+    logic [31:0] data [$];
+    acquire();
+    command_kind = COMMAND_CHECK;
+    command_address = address;
+    command_value = expected;
+    command_mask = mask;
+    command_what = what;
+    execute(data);
   endtask
 
   // Drain ctrl_out
