@@ -954,6 +954,9 @@ module daisy_rxfe_tb;
       if (value[8] !== 1'b0) begin
         error($sformatf("STATUS %h shows alignment during lane %0d reset", value, lane));
       end
+      u_ring.read_register(OCCUPANCY, value);
+      note($sformatf("OCCUPANCY %0d %0d %0d %0d during lane %0d reset", value[7:0], value[15:8], value[23:16], value[31:24], lane));
+      check_masked_occupancy(lane, value);
       wait_cycles(20);
     end
 
@@ -1093,7 +1096,8 @@ module daisy_rxfe_tb;
     marker_position = 5;
     u_lane0.configure(9, 2, 0.5, 0.62, 43.0);
     u_lane1.configure(30, 6, 6.1, 0.88, 61.0);
-    u_lane2.configure(21, 3, 3.3, 1.0, 37.0);
+    // Lane 2's inverted bit arrives at raw bit position 0, where the search must find it too.
+    u_lane2.configure(21, 5, 3.3, 1.0, 37.0);
     u_lane3.configure(52, 9, 1.7, 0.5, 53.0);
     power_up();
     release_edge = lane_edges(2);
@@ -1311,6 +1315,7 @@ module daisy_rxfe_tb;
     u_ring.check_register(8'h18, 32'd0, 32'hFFFF_FFFF, "empty address 18");
     u_ring.check_register(8'hFF, 32'd0, 32'hFFFF_FFFF, "empty address FF");
     u_ring.check_register(FLAGS, 32'd0, RING_ERROR, "no ring_error from ignored writes");
+    check_register_aliases();
 
     // mix reads and writes in one packet
     commands.delete();
@@ -1358,6 +1363,78 @@ module daisy_rxfe_tb;
     u_ring.request(commands, 0, data);
     u_ring.check_register(ID, 32'hDA15_0100, 32'hFFFF_FF00, "read after a header-only packet");
     u_ring.check_register(FLAGS, 32'd0, RING_ERROR, "no ring_error from a header-only packet");
+  endtask
+
+  // Read-write register by index
+  function automatic logic [7:0] read_write_address(int index);
+    case (index)
+      0: return CONTROL;
+      1, 2, 3, 4: return OFFSET0 + 8'(index - 1);
+      5, 6, 7, 8: return GAIN0 + 8'(index - 5);
+      9: return SKEW_I;
+      10: return SKEW_Q;
+      11: return ADAPT;
+      12: return NCO_W;
+      13: return NCO_INVERSE_W;
+      default: return LOOP;
+    endcase
+  endfunction
+
+  // Read the fifteen read-write registers
+  task automatic read_write_registers(output logic [31:0] values [$]);
+    logic [31:0] commands [$];
+    logic [31:0] data [$];
+    values.delete();
+    for (int first = 0; first < 15; first += 5) begin
+      commands.delete();
+      for (int index = first; index < first + 5; index++) begin
+        commands.push_back({1'b0, 23'd0, read_write_address(index)});
+      end
+      u_ring.transaction(commands, data);
+      foreach (data[index]) begin
+        values.push_back(data[index]);
+      end
+    end
+  endtask
+
+  // Empty aliases of the read-write registers
+  // Each alias sets one address bit that the register's own address lacks and lands on an
+  // address that holds no register, so every write must be ignored.
+  task automatic check_register_aliases();
+    logic [31:0] saved [$];
+    logic [31:0] current [$];
+    logic [31:0] commands [$];
+    logic [31:0] data [$];
+    logic [7:0] address;
+    read_write_registers(saved);
+    if (saved.size() != 15) begin
+      error($sformatf("read %0d of 15 read-write registers", saved.size()));
+      return;
+    end
+
+    // write the inverted value to every alias
+    commands.delete();
+    for (int index = 0; index < 15; index++) begin
+      address = read_write_address(index);
+      for (int alias_bit = 3; alias_bit < 8; alias_bit++) begin
+        if (!address[alias_bit] && (alias_bit >= 5 || (address | (8'd1 << alias_bit)) >= 8'h18)) begin
+          commands.push_back({1'b1, 23'd0, address | (8'd1 << alias_bit)});
+          commands.push_back(~saved[index]);
+        end
+      end
+    end
+    note($sformatf("%0d writes to empty aliases of the read-write registers", commands.size() / 2));
+    u_ring.transaction(commands, data);
+
+    // compare every register
+    read_write_registers(current);
+    for (int index = 0; index < 15 && index < current.size(); index++) begin
+      if (current[index] !== saved[index]) begin
+        error($sformatf("register %02h reads %h after writes to empty aliases, expected %h",
+                        read_write_address(index), current[index], saved[index]));
+      end
+    end
+    u_ring.check_register(FLAGS, 32'd0, RING_ERROR, "no ring_error from alias writes");
   endtask
 
   // Ring timing checks
@@ -1623,6 +1700,143 @@ module daisy_rxfe_tb;
     u_ring.ready_force = -1;
   endtask
 
+  // Skew registers under constant lane words
+  // The previous and next totals of a constant stream are equal, so from the second turnover
+  // of data on every skew step is zero, also while the products are negative. Every lane sends
+  // the same training words, so both rails see the same stream through the first step.
+  task automatic check_skew_steady();
+    logic [31:0] commands [$];
+    logic [31:0] first [$];
+    logic [31:0] second [$];
+    int steps;
+    commands.push_back({1'b0, 23'd0, SKEW_I});
+    commands.push_back({1'b0, 23'd0, SKEW_Q});
+    commands.push_back({1'b0, 23'd0, STEP_COUNT});
+    u_ring.transaction(commands, first);
+    wait_cycles(2 * TURNOVER_WITH_STEP + 200);
+    u_ring.transaction(commands, second);
+    if (first.size() != 3 || second.size() != 3) begin
+      return;
+    end
+    steps = int'(second[2][15:0]) - int'(first[2][15:0]);
+    note($sformatf("SKEW_I %h and SKEW_Q %h, then %h and %h after %0d steps on constant words",
+                   first[0][15:0], first[1][15:0], second[0][15:0], second[1][15:0], steps));
+    if (steps < 2) begin
+      error($sformatf("%0d estimator steps in two turnovers, expected 2", steps));
+    end
+    if (second[0] !== first[0] || second[1] !== first[1]) begin
+      error("a skew register moved under constant lane words, whose skew estimate is zero");
+    end
+
+    // The I and Q rails carry the same words and were never written apart, so their skews match.
+    if (second[0] !== second[1]) begin
+      error($sformatf("SKEW_I %h and SKEW_Q %h differ, though both rails carry the same words", second[0][15:0], second[1][15:0]));
+    end
+  endtask
+
+  // Occupancy with one lane in reset
+  // Every other reader reloads from its write pointer and follows two words behind.
+  function automatic void check_masked_occupancy(input int lane, input logic [31:0] value);
+    for (int other = 0; other < 4; other++) begin
+      if (other == lane && value[8 * other +: 8] !== 8'd0) begin
+        error($sformatf("lane %0d holds %0d words in reset, expected 0", other, value[8 * other +: 8]));
+      end
+      if (other != lane && value[8 * other +: 8] > 8'd4) begin
+        error($sformatf("lane %0d holds %0d words while lane %0d is in reset, expected at most 4",
+                        other, value[8 * other +: 8], lane));
+      end
+    end
+  endfunction
+
+  // Flags and occupancy with one lane in reset
+  // Every word carries a PRBS error here, so the other lanes flag in every cycle while the lane
+  // in reset must raise no flag.
+  task automatic check_masked_lane(input int lane);
+    logic [31:0] commands [$];
+    logic [31:0] data [$];
+    logic [31:0] lane_bits;
+    u_ring.ready_force = 1;
+    lane_rst_n[lane] = 1'b0;
+    wait_cycles(12);
+
+    // clear FLAGS, then read it and OCCUPANCY a few cycles later
+    commands.push_back({1'b1, 23'd0, FLAGS});
+    commands.push_back(ALL_FLAGS);
+    for (int index = 0; index < 3; index++) begin
+      commands.push_back({1'b1, 23'd0, 8'h07});
+      commands.push_back(32'd0);
+    end
+    commands.push_back({1'b0, 23'd0, FLAGS});
+    commands.push_back({1'b0, 23'd0, OCCUPANCY});
+    u_ring.transaction(commands, data);
+    wait_cycles(20);
+    lane_rst_n[lane] = 1'b1;
+    if (data.size() == 2) begin
+      note($sformatf("lane %0d in reset: FLAGS %h, OCCUPANCY %0d %0d %0d %0d", lane, data[0],
+                     data[1][7:0], data[1][15:8], data[1][23:16], data[1][31:24]));
+      lane_bits = (32'h0000_0111 << lane) & (OVERFLOW | UNDERFLOW | PRBS_ERROR);
+      if ((data[0] & lane_bits) !== 32'd0) begin
+        error($sformatf("FLAGS %h while lane %0d is in reset, its flags must stay clear", data[0], lane));
+      end
+      if ((data[0] & PRBS_ERROR & ~lane_bits) !== (PRBS_ERROR & ~lane_bits)) begin
+        error($sformatf("FLAGS %h, expected PRBS errors from the other lanes", data[0]));
+      end
+
+      check_masked_occupancy(lane, data[1]);
+    end
+    wait_cycles(300);
+    u_ring.ready_force = -1;
+  endtask
+
+  // Handshake after one and two arms
+  // STATUS is read every three cycles from the arm write on. A second arm during the first
+  // transfer is held and sent after it. A transfer passes two synchronizers each way, so the
+  // second one keeps the busy bit high for at least four more cycles.
+  task automatic check_arm_busy(input int lane);
+    logic [31:0] commands [$];
+    logic [31:0] data [$];
+    int busy_end [2];
+    string pattern;
+    u_ring.ready_force = 1;
+    for (int arms = 1; arms <= 2; arms++) begin
+      commands.delete();
+      for (int index = 0; index < arms; index++) begin
+        commands.push_back({1'b1, 23'd0, LANE_ARM});
+        commands.push_back(32'(1 << lane));
+      end
+      for (int index = 0; index < 8; index++) begin
+        commands.push_back({1'b0, 23'd0, STATUS});
+        commands.push_back({1'b1, 23'd0, 8'h07});
+        commands.push_back(32'd0);
+      end
+      u_ring.transaction(commands, data);
+      busy_end[arms - 1] = -1;
+      pattern = "";
+      foreach (data[index]) begin
+        pattern = {pattern, data[index][10 + lane] ? "1" : "0"};
+
+        // Count cycles from the first arm's data word to the read's command word.
+        if (data[index][10 + lane]) begin
+          busy_end[arms - 1] = 2 * arms - 1 + 3 * index;
+        end
+        if ((data[index][13:10] & ~(4'd1 << lane)) !== 4'd0) begin
+          error($sformatf("STATUS %h after an arm of lane %0d shows another lane busy", data[index], lane));
+        end
+      end
+      note($sformatf("lane %0d busy every three cycles after %0d arm write(s): %s", lane, arms, pattern));
+      if (busy_end[arms - 1] < 0) begin
+        error($sformatf("lane %0d never showed busy after %0d arm write(s)", lane, arms));
+      end
+      wait_cycles(200);
+      u_ring.check_register(STATUS, 32'd0, 32'h0000_3C00, "handshakes idle after an arm");
+    end
+    if (busy_end[1] < busy_end[0] + 4) begin
+      error($sformatf("lane %0d busy until cycle %0d after two arms and %0d after one, the second arm was not sent",
+                      lane, busy_end[1], busy_end[0]));
+    end
+    u_ring.ready_force = -1;
+  endtask
+
   // Ring run
   task automatic run_ring();
     logic [31:0] value;
@@ -1630,15 +1844,17 @@ module daisy_rxfe_tb;
     logic [31:0] data [$];
     bit aligned;
 
-    // The first marker comes late enough for the register tests. The data word 10'h2AA gives
-    // checker errors in every word, so every lane raises a PRBS error in every cycle.
+    // The first marker comes late enough for the register tests. The alternating data words
+    // give checker errors in every word, so every lane raises a PRBS error in every cycle. The
+    // even lanes carry +341 and the odd lanes -342, so the lag-one products are negative and
+    // the previous and next totals are equal.
     first_marker = 3000;
     data_start = first_marker + SEQUENCE_WORDS + 1500;
     data_count = 200000;
     for (int index = 0; index < data_count; index++) begin
-      u_lane0.data_word[index] = 10'h2AA;
+      u_lane0.data_word[index] = 10'h155;
       u_lane1.data_word[index] = 10'h2AA;
-      u_lane2.data_word[index] = 10'h2AA;
+      u_lane2.data_word[index] = 10'h155;
       u_lane3.data_word[index] = 10'h2AA;
     end
     u_lane0.configure(6, 1, 0.8, 0.5, 44.0);
@@ -1686,6 +1902,13 @@ module daisy_rxfe_tb;
 
     // collide writes with updates
     check_update_collision();
+    check_skew_steady();
+
+    // reset lane 1 under PRBS errors, then arm every lane
+    check_masked_lane(1);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_arm_busy(lane);
+    end
 
     // arm lane 0 three times
     u_ring.ready_force = 1;
