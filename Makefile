@@ -1,13 +1,16 @@
 # daisy-rxfe build
 
+# The thread count reaches the tools through the environment, so that it stays out of the
+# stage stamps and a change of it rebuilds nothing.
 NUM_CORES ?= 4
+export NUM_CORES
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := build/flow
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/daisy_rxfe/base
-OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
+OPENROAD := openroad -no_splash -exit
 STAGE := flow/run_stage.sh
 REMOVE_ABC_BUFFERS := $(shell sed -n 's/^export REMOVE_ABC_BUFFERS = //p' flow/config.mk)
 export REMOVE_ABC_BUFFERS
@@ -20,17 +23,21 @@ endif
 # Inputs every physical stage reads
 STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-case clean-flow
+.PHONY: all synth floorplan global-place place cts global-route detail-route final picture \
+  picture-placed check-floorplan check-floorplan-case clock-report clock-report-case ci-flow \
+  clean-flow
 
-all: place picture check-floorplan
+all: final picture check-floorplan clock-report
 
 # Synthesis in OpenROAD-flow-scripts
+# The recipe calls make by name, since 'make -n' runs every recipe line that names $(MAKE),
+# and this one starts by removing the flow's work folder.
 synth:
 	@$(STAGE) synth $(BUILD)/synth.odb design.json $(RTL) flow/config.mk constraints/func.sdc \
 	  flow/cells_by_module.tcl -- \
 	  "rm -rf $(ORFS_WORK) && \
-	   TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	     WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(abspath $(RTL))' synth && \
+	   TMPDIR=/tmp make --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	     WORK_HOME=$(ORFS_WORK) VERILOG_FILES='$(abspath $(RTL))' synth && \
 	   cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb && \
 	   cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v && \
 	   mkdir -p $(BUILD)/reports && \
@@ -50,20 +57,68 @@ floorplan: synth
 	@$(STAGE) pdn $(BUILD)/pdn.odb $(BUILD)/scan.odb flow/pdn.tcl $(STAGE_COMMON) -- \
 	  $(OPENROAD) flow/pdn.tcl
 
-# Global placement with scan stitching, then detailed placement
-place: floorplan
+# Global placement with scan stitching
+global-place: floorplan
 	@$(STAGE) global_place $(BUILD)/global_place.odb $(BUILD)/pdn.odb flow/global_place.tcl \
 	  flow/scan_stitch.tcl $(STAGE_COMMON) -- $(OPENROAD) flow/global_place.tcl
+
+# Placement repair and detailed placement
+place: global-place
 	@$(STAGE) detail_place $(BUILD)/detail_place.odb $(BUILD)/global_place.odb flow/detail_place.tcl \
 	  $(STAGE_COMMON) -- $(OPENROAD) flow/detail_place.tcl
 
-# Layout picture of the placed block
-picture: place
+# Clock trees, then setup and hold repair at both corners
+cts: place
+	@$(STAGE) cts $(BUILD)/cts.odb $(BUILD)/detail_place.odb flow/cts.tcl $(STAGE_COMMON) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+# Global routing with repair, then detailed routing with antenna repair
+global-route: cts
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl \
+	  $(STAGE_COMMON) -- $(OPENROAD) flow/global_route.tcl
+
+detail-route: global-route
+	@$(STAGE) detail_route $(BUILD)/detail_route.odb $(BUILD)/global_route.odb flow/detail_route.tcl \
+	  $(STAGE_COMMON) -- $(OPENROAD) flow/detail_route.tcl
+
+# Fill, final database and GDS
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+SRAM_GDS := $(foreach m,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+STREAM_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+STREAM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+# The SRAM views name placeholder cells that their GDS leaves empty
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+final: detail-route
+	@$(STAGE) final $(BUILD)/final.gds $(BUILD)/detail_route.odb flow/final.tcl $(STAGE_COMMON) -- \
+	  "$(OPENROAD) flow/final.tcl && \
+	   python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	     --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(BUILD)/klayout.lyt \
+	     --lef-files $(STREAM_LEF) --reference-dir $(BUILD) --map-files $(LAYER_MAP) && \
+	   GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' \
+	   klayout -zz -rd design_name=daisy_rxfe -rd in_def=$(BUILD)/final.def \
+	     -rd in_files='$(STREAM_GDS)' -rd seal_file='' -rd out_file=$(BUILD)/final.gds \
+	     -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	     -r $(FLOW_HOME)/util/def2stream.py"
+
+# Layout pictures of the placed and the routed block
+picture-placed: place
 	@$(STAGE) picture runs/layout_placed.png $(BUILD)/detail_place.odb flow/picture.tcl \
 	  flow/picture.py -- \
 	  "$(OPENROAD) flow/picture.tcl && mkdir -p runs && \
 	   klayout -zz -rd shapes_file=$(BUILD)/picture_shapes.txt -rd image_file=runs/layout_placed.png \
 	     -r flow/picture.py"
+
+picture: final
+	@$(STAGE) picture_final runs/layout_final.png $(BUILD)/final.gds flow/picture_final.py -- \
+	  "mkdir -p runs && \
+	   klayout -zz -rd gds_file=$(BUILD)/final.gds -rd image_file=runs/layout_final.png \
+	     -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture_final.py"
 
 # Floorplan and scan targets on the placed block
 check-floorplan: place
@@ -77,5 +132,97 @@ check-floorplan-case: place
 	  echo "check-floorplan failed the flipped macro, as it must"; \
 	fi
 
+# Insertion delay and skew of every clock at both corners
+clock-report: final
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# The same report against a core skew limit below the tree's, which must fail
+clock-report-case: final
+	@if CLOCK_CORE_SKEW_LIMIT=0.05 CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl; then \
+	  echo "clock-report passed a 0.05 ns skew limit"; exit 1; \
+	else \
+	  echo "clock-report failed a 0.05 ns skew limit, as it must"; \
+	fi
+
+# Flow through global placement with its checks, as CI runs it
+ci-flow: global-place
+	CHECK_DATABASE=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# Unit benches and model checks
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_2P_MODEL := $(SRAM_VERILOG)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SRAM_1P_MODEL := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+UNIT_VERILATOR := verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal
+LANES_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/prbs_checker.sv rtl/bit_slip.sv rtl/marker_lock.sv \
+  rtl/lane_frontend.sv rtl/lane_buffer.sv rtl/lane_control.sv rtl/lane_reader.sv rtl/deskew.sv
+CORRECTION_RTL := rtl/correction.sv rtl/correction_gain.sv rtl/correction_skew.sv rtl/estimator.sv \
+  rtl/estimator_window.sv rtl/estimator_totals.sv rtl/estimator_step.sv rtl/stats_ram.sv
+TIMING_RTL := rtl/nco.sv rtl/farrow.sv rtl/gardner.sv rtl/loop_filter.sv rtl/timing_recovery.sv
+RING_RTL := rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
+
+.PHONY: unit unit-lanes unit-correction unit-timing-recovery unit-ring model-check bench signoff-early ci
+
+unit: unit-lanes unit-correction unit-timing-recovery unit-ring
+
+unit-lanes:
+	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes -o lanes_tb \
+	  $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv > build/unit-lanes.log 2>&1 || (cat build/unit-lanes.log; exit 1)
+	@for test in align lane_reset core_reset wander_late; do \
+	  echo "== lanes $$test"; \
+	  build/unit/lanes/lanes_tb +test=$$test | tee build/unit/lanes/$$test.log | grep -E "PASS|FAIL" | tail -n 1; \
+	  tail -n 5 build/unit/lanes/$$test.log | grep -q '^PASS' || exit 1; \
+	done
+
+unit-correction:
+	$(UNIT_VERILATOR) --top-module correction_tb --Mdir build/unit/correction -o correction_tb \
+	  $(SRAM_1P_MODEL) $(CORRECTION_RTL) tests/unit/correction_tb.sv > build/unit-correction.log 2>&1 || (cat build/unit-correction.log; exit 1)
+	@for test in open_loop converge collision; do \
+	  echo "== correction $$test"; \
+	  build/unit/correction/correction_tb +case=$$test +ram_seed=7 | tee build/unit/correction/$$test.log | grep -E "PASS|FAIL" | tail -n 1; \
+	  tail -n 5 build/unit/correction/$$test.log | grep -q 'PASS' || exit 1; \
+	done
+
+unit-timing-recovery:
+	$(UNIT_VERILATOR) --top-module timing_recovery_tb --Mdir build/unit/timing_recovery -o timing_recovery_tb \
+	  $(TIMING_RTL) tests/unit/timing_recovery_tb.sv > build/unit-timing.log 2>&1 || (cat build/unit-timing.log; exit 1)
+	@echo "== timing recovery"
+	@build/unit/timing_recovery/timing_recovery_tb | tee build/unit/timing_recovery/run.log | grep -E "PASS|FAIL" | tail -n 1
+	@tail -n 5 build/unit/timing_recovery/run.log | grep -q '^PASS' 
+
+unit-ring:
+	$(UNIT_VERILATOR) --top-module ring_tb --Mdir build/unit/ring -o ring_tb \
+	  $(RING_RTL) tests/unit/ring_tb.sv > build/unit-ring.log 2>&1 || (cat build/unit-ring.log; exit 1)
+	@for seed in 1 2 3; do \
+	  echo "== ring seed $$seed"; \
+	  build/unit/ring/ring_tb +seed=$$seed | tee build/unit/ring/$$seed.log | grep -E "PASS|FAIL" | tail -n 1; \
+	  tail -n 5 build/unit/ring/$$seed.log | grep -q 'PASS' || exit 1; \
+	done
+
+model-check:
+	python3 model/test_model.py
+
+# Sign-off checks that CI runs
+bench:
+	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/bench
+
+signoff-early: global-place
+	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --early $(BUILD)/global_place.odb --out build/signoff/early
+
+# The test command: what CI runs on every landing
+ci:
+	@echo "== unit benches, model and four-state reset checks"
+	$(MAKE) --no-print-directory unit model-check four-state
+	@echo "== sign-off: lock, design, bench and mutants"
+	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	@echo "== flow through global placement with its guards and the floorplan check"
+	$(MAKE) --no-print-directory ci-flow
+	@echo "== sign-off: constraints and taps on the placed database"
+	$(MAKE) --no-print-directory signoff-early
+
+# Own checks beside sign-off
+include mk/checks.mk

@@ -16,4 +16,10 @@ global_placement {*}$options
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Connect the supplies of the buffers that timing-driven placement added
+global_connect
+
+# Check that the stitched design has a constraint at every endpoint
+check_constraints
+
 save_stage global_place

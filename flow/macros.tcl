@@ -86,6 +86,9 @@ place [dict get $lane_buffers 1] $lane_x $lane_y(1) MX
 place [dict get $lane_buffers 2] $lane_x $lane_y(2) R0
 place [dict get $lane_buffers 3] $lane_x $lane_y(3) MX
 
+# Check the places against the core, the grid and each other
+check_macros
+
 # Remove rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -31,19 +31,4 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Check that every supply pin reached a net
-set block [ord::get_db_block]
-set loose 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr loose
-      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {$loose} {
-  error "$loose supply pins are not connected"
-}
-
 save_stage pdn

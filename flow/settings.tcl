@@ -38,3 +38,52 @@ set timing_driven_placement 1
 
 # Synchronizer first stages, each stitched straight into its second stage
 set synchronizer_first_stages {*/sync_stage1* */release_stage1*}
+
+# Placement repair
+set placement_setup_margin 0.2
+
+# Slew and capacitance margins, in percent of the limits
+# Extraction after routing read slews up to 15% above the routed estimate, at SRAM inputs
+# (limit 0.6 ns) and on wide nets, so the repairs aim below the limits.
+set slew_margin 20
+set cap_margin 20
+
+# Clock trees
+# The trunk and the trees' upper levels run on the low-resistance Metal4 and Metal5. The global
+# router keeps the short leaf nets on the signal layers.
+set clock_layer_bottom Metal4
+set clock_layer_top Metal5
+# The tree builder takes a net driven by one of its own buffer masters as already built, so
+# the trunk uses a master that the tree builder does not.
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 400.0
+set clock_root_buffer sg13g2_buf_8
+set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_buffer sg13g2_buf_4
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 150
+
+# Repair after the clock tree
+# SRAM inputs are repaired against a hold uncertainty of 0.15 ns at their clock pins, the
+# constraints' 0.05 ns and 0.1 ns more. Their hold times reach 0.35 ns at the fast corner, and
+# with the common margin alone sign-off's minimum RC left 0.2 ps at one of them.
+set hold_margin 0.1
+set sram_hold_uncertainty 0.15
+set tree_setup_margin 0.1
+
+# Global routing capacity held back per layer
+# Metal2 carries the cells' pin access and Metal3 the short links, so holding them back
+# spreads longer routes upward and shortens detailed routing.
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Antenna repair and fill
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -33,3 +33,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# Lane crossings: the Gray write pointers and the lane-control handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_frontend.write_pointer_gray", "g_lane[*].u_lane_control.request", "g_lane[*].u_lane_frontend.control_acknowledge"]
+reason = "Gray write pointer, lane to core, and the four-phase request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_control.request_arm", "g_lane[*].u_lane_control.request_marker_position", "g_lane[*].u_lane_control.request_check_enable"]
+to = ["g_lane[*].u_lane_frontend.arm", "g_lane[*].u_lane_frontend.marker_position", "g_lane[*].u_lane_frontend.check_enable"]
+reason = "lane-control fields are held while the request is high, and the lane takes them only after the request has passed its synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lane_rst_n*"]
+modes = ["func"]
+reason = "every reset enters each domain through reset_sync, asserted asynchronously and released through two flops"

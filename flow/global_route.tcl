@@ -1,0 +1,152 @@
+# Global routing
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
+  -clock $clock_layer_bottom-$clock_layer_top
+set_wire_rc -clock -layers [list $clock_layer_bottom $clock_layer_top]
+set block [ord::get_db_block]
+
+# Hold back capacity on the lower layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Time the routes
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# Widen the hold margin at the SRAM inputs
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical */u_ram] -filter "name =~ *CLK"]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+
+# Repair slew, capacitance and timing on the routed estimate, rerouting what changed
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair the slews of the hold buffers' nets
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Buffer SRAM pins whose slew or load nears the SRAM views' own limits
+# Those limits are tight (0.6 ns and 64 fF). repair_design left long single-load nets at SRAM
+# pins, some driven by an o21ai_1 that has no larger size, and extraction read them above the
+# limits. A buffer beside the pin, just out of the halo, takes the long wire.
+set sram_slew_limit 0.6
+set sram_capacitance_limit 64e-15
+set sram_limit_share 0.75
+set slow_scene [sta::find_scene slow]
+set buffered 0
+estimate_parasitics -global_routing
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *CLK $pin_name]} {
+      continue
+    }
+
+    # Judge inputs by their slew and outputs by their load, at the slow corner
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins $pin_name] slew_max]
+      set crowded [expr {$slew > $sram_limit_share * $sram_slew_limit}]
+    } else {
+      set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
+      set crowded [expr {$load > $sram_limit_share * $sram_capacitance_limit}]
+    }
+    if {!$crowded} {
+      continue
+    }
+
+    # Place the buffer beside the pin, just beyond the halo on the pin side
+    set pin_box [$iterm getBBox]
+    set south [expr {[$pin_box yMin] < $macro_middle}]
+    set x [to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [to_microns [expr {$south ? [$pin_box yMin] : [$pin_box yMax]}]]
+    set y [expr {$y + ($south ? -1 : 1) * ($macro_halo + 2.0)}]
+    incr buffered
+    if {[$iterm isInputSignal]} {
+      insert_buffer -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 \
+        -location [list $x $y] -buffer_name sram_input_$buffered -net_name sram_input_$buffered
+    } else {
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -location [list $x $y] -buffer_name sram_output_$buffered -net_name sram_output_$buffered
+    }
+    puts "buffered $pin_name"
+  }
+}
+puts "buffered $buffered SRAM pins"
+
+# Buffer the drivers whose slew stays near the cells' limit
+# repair_design left a few long nets of weak gates alone, such as a nor2_1 driving 15 loads over
+# 760 um at 2.1 ns, which sign-off read at 2.8 ns against the cells' 2.5 ns. A strong buffer
+# beside the driver takes the whole net.
+set cell_slew_limit 2.507
+set slew_target [expr {(1.0 - $slew_margin / 100.0) * $cell_slew_limit}]
+set weak 0
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  if {[get_property $pin slew_max] <= $slew_target} {
+    continue
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$driver getMaster] isBlock]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  incr weak
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell sg13g2_buf_8 \
+    -location [list [to_microns $x] [to_microns $y]] -buffer_name slew_buffer_$weak \
+    -net_name slew_buffer_$weak
+  puts "buffered [get_full_name $pin]"
+}
+puts "buffered $weak drivers over [format %.2f $slew_target] ns"
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/congestion_buffers.rpt
+
+# Repair antennas on the global routes
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+
+# Fill every gap before detailed routing, with plain fill cells only
+# Decap cells break the kit's Metal1 spacing rule.
+filler_placement $fill_cells
+check_placement
+global_connect
+check_constraints
+
+# Report timing at both corners on the routed estimate
+estimate_parasitics -global_routing
+set report $report_dir/global_route_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts "wrote $report"
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+save_stage global_route
