@@ -170,8 +170,9 @@ RING_RTL := rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
 unit: unit-lanes unit-correction unit-timing-recovery unit-ring
 
 unit-lanes:
+	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes -o lanes_tb \
-	  $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv > build/unit-lanes.log 2>&1 || (cat build/unit-lanes.log; exit 1)
+	  $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv > build/unit/lanes.log 2>&1 || (cat build/unit/lanes.log; exit 1)
 	@for test in align lane_reset core_reset wander_late; do \
 	  echo "== lanes $$test"; \
 	  build/unit/lanes/lanes_tb +test=$$test | tee build/unit/lanes/$$test.log | grep -E "PASS|FAIL" | tail -n 1; \
@@ -179,8 +180,9 @@ unit-lanes:
 	done
 
 unit-correction:
+	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module correction_tb --Mdir build/unit/correction -o correction_tb \
-	  $(SRAM_1P_MODEL) $(CORRECTION_RTL) tests/unit/correction_tb.sv > build/unit-correction.log 2>&1 || (cat build/unit-correction.log; exit 1)
+	  $(SRAM_1P_MODEL) $(CORRECTION_RTL) tests/unit/correction_tb.sv > build/unit/correction.log 2>&1 || (cat build/unit/correction.log; exit 1)
 	@for test in open_loop converge collision; do \
 	  echo "== correction $$test"; \
 	  build/unit/correction/correction_tb +case=$$test +ram_seed=7 | tee build/unit/correction/$$test.log | grep -E "PASS|FAIL" | tail -n 1; \
@@ -188,15 +190,17 @@ unit-correction:
 	done
 
 unit-timing-recovery:
+	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module timing_recovery_tb --Mdir build/unit/timing_recovery -o timing_recovery_tb \
-	  $(TIMING_RTL) tests/unit/timing_recovery_tb.sv > build/unit-timing.log 2>&1 || (cat build/unit-timing.log; exit 1)
+	  $(TIMING_RTL) tests/unit/timing_recovery_tb.sv > build/unit/timing.log 2>&1 || (cat build/unit/timing.log; exit 1)
 	@echo "== timing recovery"
 	@build/unit/timing_recovery/timing_recovery_tb | tee build/unit/timing_recovery/run.log | grep -E "PASS|FAIL" | tail -n 1
 	@tail -n 5 build/unit/timing_recovery/run.log | grep -q '^PASS' 
 
 unit-ring:
+	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module ring_tb --Mdir build/unit/ring -o ring_tb \
-	  $(RING_RTL) tests/unit/ring_tb.sv > build/unit-ring.log 2>&1 || (cat build/unit-ring.log; exit 1)
+	  $(RING_RTL) tests/unit/ring_tb.sv > build/unit/ring.log 2>&1 || (cat build/unit/ring.log; exit 1)
 	@for seed in 1 2 3; do \
 	  echo "== ring seed $$seed"; \
 	  build/unit/ring/ring_tb +seed=$$seed | tee build/unit/ring/$$seed.log | grep -E "PASS|FAIL" | tail -n 1; \
