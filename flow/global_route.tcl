@@ -40,11 +40,12 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 # Buffer SRAM pins whose slew or load nears the SRAM views' own limits
 # Those limits are tight (0.6 ns and 64 fF). repair_design left long single-load nets at SRAM
-# pins, some driven by an o21ai_1 that has no larger size, and extraction read them above the
-# limits. A buffer beside the pin, just out of the halo, takes the long wire.
+# pins, some driven by an o21ai_1 that has no larger size, and sign-off read them up to 1.45
+# times the routed estimate, over the limits. So every pin above 60% of a limit gets a buffer
+# beside it, just out of the halo, which takes the long wire.
 set sram_slew_limit 0.6
 set sram_capacitance_limit 64e-15
-set sram_limit_share 0.75
+set sram_limit_share 0.6
 set slow_scene [sta::find_scene slow]
 set buffered 0
 estimate_parasitics -global_routing
@@ -93,12 +94,12 @@ foreach inst [$block getInsts] {
 }
 puts "buffered $buffered SRAM pins"
 
-# Buffer the drivers whose slew stays near the cells' limit
+# Buffer the drivers of slow long nets
 # repair_design left a few long nets of weak gates alone, such as a nor2_1 driving 15 loads over
-# 760 um at 2.1 ns, which sign-off read at 2.8 ns against the cells' 2.5 ns. A strong buffer
-# beside the driver takes the whole net.
+# 760 um at 2.1 ns, which sign-off read 1.35 times slower, at 2.8 ns against the cells' 2.5 ns.
+# Each driver above 60% of that limit gets a strong buffer beside it for the whole net.
 set cell_slew_limit 2.507
-set slew_target [expr {(1.0 - $slew_margin / 100.0) * $cell_slew_limit}]
+set slew_target [expr {0.6 * $cell_slew_limit}]
 set weak 0
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
   if {[get_property $pin slew_max] <= $slew_target} {

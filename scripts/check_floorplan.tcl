@@ -212,8 +212,22 @@ foreach row [$block getRows] {
     }
   }
 }
+
+# Judge cells only once they are legalized
+# Global placement leaves cells off the rows, and the legalizer then moves them onto rows,
+# none of which lies in a halo. Before that only the rows are judged.
+set legalized 1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
+    set row_index [expr {([um [lindex [$inst getLocation] 1]] - $core_y0) / $row_height}]
+    if {abs($row_index - round($row_index)) > 1e-6} {
+      set legalized 0
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {!$legalized || [[$inst getMaster] isBlock]} {
     continue
   }
   foreach halo $halo_boxes {
@@ -223,7 +237,8 @@ foreach inst [$block getInsts] {
   }
 }
 item "macro halos of 10 um" [expr {$halo_ok && $intruders == 0}] \
-  [format "halo %.1f um, %d rows or cells inside a halo" $macro_halo $intruders]
+  [format "halo %.1f um, %d rows or cells inside a halo%s" $macro_halo $intruders \
+    [expr {$legalized ? "" : " (rows only, cells not yet legalized)"}]]
 
 # Keep-outs in the stats gaps
 set covered {}
