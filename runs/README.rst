@@ -39,3 +39,13 @@ area is their synthesized area. A record of each run that decided something foll
      - not run
      - 47,459
      - 647,363
+   * - :doc:`03_first_signoff`
+     - 0035a01
+     - full sign-off
+     - +0.311
+     - 0.000
+     - +0.0002
+     - 0 (global route)
+     - 0
+     - 47,425
+     - 788,272 (placed)
