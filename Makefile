@@ -165,7 +165,7 @@ CORRECTION_RTL := rtl/correction.sv rtl/correction_gain.sv rtl/correction_skew.s
 TIMING_RTL := rtl/nco.sv rtl/farrow.sv rtl/gardner.sv rtl/loop_filter.sv rtl/timing_recovery.sv
 RING_RTL := rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
 
-.PHONY: unit unit-lanes unit-correction unit-timing-recovery unit-ring model-check bench signoff-early ci
+.PHONY: unit unit-lanes unit-correction unit-timing-recovery unit-ring model-check bench signoff-early ci signoff
 
 unit: unit-lanes unit-correction unit-timing-recovery unit-ring
 
@@ -230,3 +230,13 @@ ci:
 
 # Own checks beside sign-off
 include mk/checks.mk
+
+# Everything from a clean checkout: the flow to GDS, the full sign-off and the own checks
+# The Gray-bus report reads the parasitics that sign-off extracted at each corner.
+signoff: all
+	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --out build/signoff/daisy_rxfe
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(BUILD)/final.odb
+	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(BUILD)/final.odb \
+	  GRAY_SPEF_SLOW=build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef \
+	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef

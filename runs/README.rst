@@ -49,3 +49,13 @@ area is their synthesized area. A record of each run that decided something foll
      - 0
      - 47,425
      - 788,272 (placed)
+   * - :doc:`04_signoff_electrical`
+     - 811a9a3
+     - full sign-off
+     - +0.368
+     - 0.000
+     - +0.058
+     - 0 (global route)
+     - 0
+     - 47,425
+     - 793,648 (placed)

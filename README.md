@@ -8,50 +8,54 @@ a Gardner loop and a Farrow interpolator. It delivers up to two interpolants per
 64-bit AXI4-Stream, and is configured over a 32-bit AXI4-Stream control ring. The block is one
 flat level in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
-![placed block](runs/layout_placed.png)
+![routed block](runs/layout_final.png)
 
 ## Targets and results
 
-The figures come from the full sign-off run ``full-1`` (database and GDS built by the flow of
-commit 0035a01, RTL and bench of commit ba9bbd7) unless the row names another source. The
-slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC.
+The figures come from the full sign-off run `full-2` on the database and GDS built by the flow
+of commit 811a9a3 (record in `runs/04_signoff_electrical.rst`), unless the row names another
+source. The slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with
+minimum RC. The SRAMs are timed by the kit's Liberty views at each corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, func and shift, slow, typical and fast | >= 0 ns | +0.311 ns (func, slow) | full-1 |
-| hold slack, every mode and corner | >= 0 ns | +0.0002 ns (func, fast) | full-1 |
-| core_clk insertion delay, slow | <= 2.7 ns | 1.98 ns | full-1 |
-| clock skew at registers | <= 0.8 ns core, 0.5 ns lanes | 0.30 ns (worst clock) | full-1 |
-| lane clock insertion delay, slow | <= 1.5 ns | 0.50 to 0.61 ns | full-1 |
-| Gray-bus arrival spread | <= 1.0 ns | 0.23 ns (bus 2, slow, placement estimate) | `make gray-bus`, detail_place of commit 0d274a2 |
-| Gray-bus source to synchronizer | <= 4.0 ns | 0.60 ns (bus 2, slow, placement estimate) | same |
-| lane pins to aligned sample | <= 12 core cycles beyond skew | 11.65 cycles | bench run alignment, commit ba9bbd7 |
-| timing loop, NCO step to NCO | <= 18 cycles | 12 cycles at order 1 | timing recovery unit check, commit 7d5df4f |
-| symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | bench run workload, commit ba9bbd7 |
-| static IR drop per rail | <= 3% | 0.07% (fed over every TopMetal1 pin) | full-1 |
-| planned size | 32,000 cells, ceiling 64,000 | 47,425 logic cells | full-1 |
-| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.89% | run 02 |
-| DRC, LVS, antennas, routing | no marker | 0, clean, 0, 0 | full-1 |
-| coverage, lines and branches | >= 90% | 97.8%, 95.1% | full-1 |
-| mutants caught, all and control | >= 85%, 70% | 93.3%, 85.0% | full-1 |
+| setup slack, func and shift, every corner | >= 0 ns | +0.368 ns | full-2 |
+| hold slack, every mode and corner | >= 0 ns | +0.058 ns | full-2 |
+| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.055 ns, 0.302 ns | clock report on the full-2 database |
+| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.666 ns, 0.098 ns (worst lane) | clock report on the full-2 database |
+| Gray-bus source to synchronizer | <= 4.0 ns | 0.673 ns (bus 2, slow) | Gray-bus report, full-2 parasitics |
+| Gray-bus arrival spread | <= 1.0 ns | 0.283 ns (bus 2, slow) | Gray-bus report, full-2 parasitics |
+| lane pins to aligned sample | <= 12 core cycles beyond skew | 11.65 cycles | bench run alignment, full-2 |
+| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | timing recovery unit check |
+| symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | bench run workload, full-2 |
+| static IR drop per rail | <= 3% | 0.07% (fed over every TopMetal1 pin) | full-2 |
+| planned size | 32,000 cells, ceiling 64,000 | 47,425 logic cells | full-2 |
+| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.89% | floorplan check |
+| slew, capacitance, fanout | kit and SDC limits | 1 slew and 1 load miss at SRAM pins | full-2 |
+| DRC, LVS, antennas, routing | no marker | 0, clean, 0, 0 | full-2 |
+| coverage, lines and branches | >= 90% | 97.8%, 95.1% | full-2 |
+| mutants caught, all and control | >= 85%, 70% | 93.3%, 85.0% | full-2 |
+| scan shift through twelve chains | every chain | 256 bits through each | scan shift simulation, full-2 database |
 
 ## Status
 
-The design is not signed off. The full sign-off run ``full-1`` ended in SIGNOFF FAIL with 27
-checks passed and three failed:
+The design is not signed off. Run `full-2` passed 28 checks and failed only ``electrical``:
+one lane-buffer SRAM address pin is 11 ps over its slew limit and one SRAM output drives
+80.9 fF against 64 fF at the slow corner. Both stand in `signoff/pending`.
 
-- ``crossings``: the lane crossings and resets had no ``[[crossing]]`` entries. They are listed
-  now and have not been run again.
-- ``electrical``: 19 pins in the estimator's window logic exceed their slew limit (2.82 ns
-  against 2.51 ns) and one lane-buffer SRAM output drives 67 fF against 64 fF, at the slow corner.
-- ``record``: there is no ``runs/signoff.csv`` yet.
+Open beyond that:
 
-Each stands in ``signoff/pending`` with its figure. The block is 48% over the planned 32,000
-cells, with FARROW_ORDER at 1 (see ``runs/01_trial_order2.rst``). The IR drop was taken with the
-block fed over every TopMetal1 pin, not at the feed points of the chip's grid, so it shows little.
-The Gray-bus figures rest on placement estimates and not yet on extracted parasitics. No ECO has
-been run and the hand-off views other than GDS are not yet built. Figures that depend on the
-SRAMs come from the kit's Liberty views at each corner.
+- The IR drop was taken with the block fed over every TopMetal1 pin, not at the feed points of
+  the chip's grid, so it shows little. `[power]` sources are not yet set.
+- The hand-off views other than the GDS (LEF, Liberty, netlist, SPEF and SDC copies, pin orders)
+  are not yet built by the Makefile, and no ECO has been run.
+- `make signoff` has not yet been run from a clean checkout. The runs recorded here were made
+  stage by stage.
+- The block is 48% over the planned 32,000 cells with FARROW_ORDER at 1
+  (`runs/01_trial_order2.rst`).
+- Lane clock wander is taken as one word peak to peak. With one word either way, an earlier
+  bench measured 12.77 cycles from pins to aligned sample, over the limit of 12.
+- RTL freeze has not been declared.
 
 ## Building and testing
 
@@ -67,6 +71,7 @@ Only its verdict SIGNOFF PASS signs the design off.
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid and placement |
 | `make` | the flow through routing and the GDS, with the floorplan and clock checks |
+| `make signoff` | the flow, the full sign-off and the own checks (scan shift, four-state, Gray bus) |
 | `make checks` | scan shift simulation, four-state reset simulation and Gray-bus report |
 
 Each flow stage writes its database under `build/flow/` and runs again only when the content of
