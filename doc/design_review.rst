@@ -8,8 +8,8 @@ reset and restart rules found the cases SR-1 to SR-5. The plan was fixed as stat
 :doc:`specification` describes the result. A unit run is one of the testbenches in
 ``tests/unit``, described in the chapter of its unit, and a bench run is a ``+test`` run of the
 top-level testbench. The unit results were taken on the RTL with the kit's behavioural SRAM
-model. Bench results are from commit ea79fd9, where all nine runs pass, and flow results from
-the runs recorded in ``runs/``.
+model. Bench results are from commit ea79fd9 and later, where all nine runs pass, and flow and
+sign-off results from the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ the runs recorded in ``runs/``.
      - correction unit cases from random SRAM contents (``+ram_seed``) and all ones
        (``+ram_ones``), bench run ``resets_core`` (core reset in traffic, correction registers
        against the model), gate simulation from both starts
-     - unit cases and bench run pass, gate simulation not yet run
+     - unit cases, bench run and gate simulation from random and all-ones starts pass
+       (sign-off run full-2)
    * - DR-2
      - A lane 640 bits late, at any word-clock phase and through two asynchronous synchronizers,
        is seen up to 67 core cycles after the first, so a 64-word window rejects it.
@@ -101,7 +102,8 @@ the runs recorded in ``runs/``.
      - Both groups are centred on the gaps between the stats pairs, and the ``core_clk`` trunk
        starts at the south gap.
      - CI pin-position check, global-route overflow at the gaps, insertion in the clock report
-     - pin check passes (run 02), routing and clock report not yet run
+     - pin check passes (run 02), global route without overflow and core_clk insertion
+       2.055 ns at the slow corner (run 04)
    * - DR-10
      - mu is the phase times the nominal 1/W while the loop moves W. At 100 Mbaud and +100 ppm
        about one strobe in 10,000 has mu above 1.
