@@ -37,19 +37,6 @@ check_power_grid -net VSS
 
 # Report timing at the slow corner in functional mode
 estimate_parasitics -placement
-set report $report_dir/place_timing.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_wns -digits 3 >> $report
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-puts "wrote $report"
-report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -min -digits 3
-report_design_area
+write_timing_report place
 
 save_stage detail_place

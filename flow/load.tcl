@@ -69,6 +69,28 @@ proc load_stage {name {corners slow}} {
   puts "loaded $::build_dir/$name.odb"
 }
 
+# Write a stage's timing report and print its summary
+proc write_timing_report {name {with_clocks 0}} {
+  set report $::report_dir/${name}_timing.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  if {$with_clocks} {
+    report_clock_latency -digits 3 >> $report
+    report_clock_skew -digits 3 >> $report
+  }
+  report_tns -digits 3 >> $report
+  report_wns -digits 3 >> $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  puts "wrote $report"
+  report_tns -digits 3
+  report_wns -digits 3
+  report_worst_slack -min -digits 3
+  report_design_area
+}
+
 # Save a stage, from the power grid on only once every supply pin is on its net
 proc save_stage {name} {
   if {[llength [[ord::get_db_block] getGlobalConnects]]} {
