@@ -26,11 +26,11 @@ minimum RC. The SRAMs are timed by the kit's Liberty views at each corner.
 | Gray-bus source to synchronizer | <= 4.0 ns | 0.673 ns (bus 2, slow) | Gray-bus report, full-2 parasitics |
 | Gray-bus arrival spread | <= 1.0 ns | 0.283 ns (bus 2, slow) | Gray-bus report, full-2 parasitics |
 | lane pins to aligned sample | <= 12 core cycles beyond skew | 11.65 cycles | bench run alignment, full-2 |
-| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | timing recovery unit check |
+| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | timing recovery unit check, commit 7d5df4f |
 | symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | bench run workload, full-2 |
 | static IR drop per rail | <= 3% | 0.07% (fed over every TopMetal1 pin) | full-2 |
 | planned size | 32,000 cells, ceiling 64,000 | 47,425 logic cells | full-2 |
-| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.89% | floorplan check |
+| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.89% | floorplan check, run 02 (commit 0d274a2) |
 | slew, capacitance, fanout | kit and SDC limits | 1 slew and 1 load miss at SRAM pins | full-2 |
 | DRC, LVS, antennas, routing | no marker | 0, clean, 0, 0 | full-2 |
 | coverage, lines and branches | >= 90% | 97.8%, 95.1% | full-2 |
