@@ -23,11 +23,11 @@ endif
 # Inputs every physical stage reads
 STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route final picture \
+.PHONY: all synth floorplan global-place place cts global-route detail-route eco final views power-sources picture \
   picture-placed check-floorplan check-floorplan-case clock-report clock-report-case ci-flow \
   clean-flow
 
-all: final picture check-floorplan clock-report
+all: final views power-sources picture check-floorplan clock-report
 
 # Synthesis in OpenROAD-flow-scripts
 # The recipe calls make by name, since 'make -n' runs every recipe line that names $(MAKE),
@@ -81,6 +81,11 @@ detail-route: global-route
 	@$(STAGE) detail_route $(BUILD)/detail_route.odb $(BUILD)/global_route.odb flow/detail_route.tcl \
 	  $(STAGE_COMMON) -- $(OPENROAD) flow/detail_route.tcl
 
+# Engineering change on the routed database, passing it on unchanged when nothing fails
+eco: detail-route
+	@$(STAGE) eco $(BUILD)/eco.odb $(BUILD)/detail_route.odb flow/eco.tcl $(STAGE_COMMON) -- \
+	  $(OPENROAD) flow/eco.tcl
+
 # Fill, final database and GDS
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 SRAM_GDS := $(foreach m,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
@@ -94,8 +99,8 @@ STREAM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # The SRAM views name placeholder cells that their GDS leaves empty
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-final: detail-route
-	@$(STAGE) final $(BUILD)/final.gds $(BUILD)/detail_route.odb flow/final.tcl $(STAGE_COMMON) -- \
+final: eco
+	@$(STAGE) final $(BUILD)/final.gds $(BUILD)/eco.odb flow/final.tcl $(STAGE_COMMON) -- \
 	  "$(OPENROAD) flow/final.tcl && \
 	   python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	     --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(BUILD)/klayout.lyt \
@@ -119,6 +124,27 @@ picture: final
 	  "mkdir -p runs && \
 	   klayout -zz -rd gds_file=$(BUILD)/final.gds -rd image_file=runs/layout_final.png \
 	     -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture_final.py"
+
+# Hand-off views of the routed block: abstract, netlists, parasitics, pin orders, a timing
+# model for each corner (each in a session of its own), constraints and GDS
+VIEWS := $(BUILD)/views
+views: final
+	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(BUILD)/final.odb flow/views.tcl $(STAGE_COMMON) -- \
+	  $(OPENROAD) flow/views.tcl
+	@for corner in slow fast typ; do \
+	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(VIEWS)/daisy_rxfe.spef $(BUILD)/final.odb \
+	    flow/views.tcl $(STAGE_COMMON) -- VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(BUILD)/final.gds $(VIEWS)/daisy_rxfe.gds
+	@ls -l $(VIEWS)
+
+# Supply feed points at the chip's TopMetal2 crossings, for sign-off's IR drop
+# Sign-off compares them with the committed signoff/power_sources.toml.
+power-sources: final
+	@$(STAGE) power_sources $(BUILD)/power_sources.toml $(BUILD)/final.odb scripts/power_sources.tcl -- \
+	  POWER_DATABASE=$(BUILD)/final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
 
 # Floorplan and scan targets on the placed block
 check-floorplan: place
@@ -221,8 +247,8 @@ signoff-early: global-place
 ci:
 	@echo "== unit benches, model and four-state reset checks"
 	$(MAKE) --no-print-directory unit model-check four-state
-	@echo "== sign-off: lock, design, bench and mutants"
-	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	@echo "== sign-off: lock, design, bench, coverage and mutants"
+	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	@echo "== flow through global placement with its guards and the floorplan check"
 	$(MAKE) --no-print-directory ci-flow
 	@echo "== sign-off: constraints and taps on the placed database"

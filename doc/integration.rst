@@ -21,24 +21,36 @@ from the routed block with extracted parasitics.
    * - view
      - content
    * - GDS
-     - the full layout, Metal1 to TopMetal1, with the SRAM macros merged
+     - the full layout, Metal1 to TopMetal1, with the SRAM macros merged (``build/flow/views``)
    * - LEF
      - the abstract, with signal pins on Metal2, Metal3 and Metal4, the TopMetal1 straps as
        ``VDD`` and ``VSS`` pins, and obstructions on Metal1 to TopMetal1 outside the pins
+       (committed as ``views/daisy_rxfe.lef``)
    * - Liberty
      - a timing model for each corner (slow 1.08 V 125 C, fast 1.32 V -40 C, typical 1.2 V 25 C),
-       with the clock insertion of each of the five roots in its arcs
+       with the clock insertion of each of the five roots in its arcs, each written in a session
+       with only its own corner loaded (committed as ``views/daisy_rxfe_<corner>.lib``)
    * - netlist
-     - the gate-level Verilog of the routed block, scan chains included
+     - the gate-level Verilog of the routed block, scan chains included, without and with
+       supply pins (``daisy_rxfe.v``, ``daisy_rxfe_pg.v``)
    * - SPEF
-     - the extracted parasitics of the routed block, one file for each corner
+     - the extracted parasitics of the routed block (``daisy_rxfe.spef``). The kit's extraction
+       rules hold one RC corner, so one file serves every corner.
    * - SDC
-     - the block's constraints for the two modes, ``func`` and ``shift``, as used at sign-off
+     - the block's constraints for the two modes, ``func`` and ``shift``, as used at sign-off.
+       They source the helper procedures of the sign-off tool (``at_mean_arrival``), which the
+       chip's own timing must provide or replace by the figures that they compute.
    * - pin order for the PHY
      - the west-edge pins of each lane, in order from north to south, with layer and position
+       (committed as ``views/pin_order_phy.txt``)
    * - pin order for the matched filter
      - the east-edge pins of the output stream, in order from north to south, with layer and
-       position
+       position (committed as ``views/pin_order_matched_filter.txt``)
+
+``make views`` writes all of them to ``build/flow/views``. The committed LEF, Liberty and pin
+orders are copies that sign-off compares with the built ones. The timing models are written from
+the functional constraints without their port driving cell, which the model writer would
+otherwise count into every arc.
 
 The pin orders are written from the placed design, so they always match the LEF. The lane groups
 lie with lane 0 northmost. Within each group the lane clock sits between ``lane_data<k>[9:5]`` and

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage detail_route {slow fast}
+load_stage eco {slow fast}
 
 # Write the final database and its DEF for streaming
 check_placement

@@ -38,14 +38,15 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
-# Buffer SRAM pins whose slew or load nears the SRAM views' own limits
-# Those limits are tight (0.6 ns and 64 fF). repair_design left long single-load nets at SRAM
-# pins, some driven by an o21ai_1 that has no larger size, and sign-off read them up to 1.45
-# times the routed estimate, over the limits. So every pin above 60% of a limit gets a buffer
-# beside it, just out of the halo, which takes the long wire.
+# Buffer SRAM pins on long nets or near the SRAM views' own limits
+# Those limits are tight (0.6 ns and 64 fF). repair_design left long nets at SRAM pins, some
+# driven by an o21ai_1 or a hold buffer, and sign-off read their slew and load up to twice the
+# routed estimate, over the limits. So every pin with a net reaching more than 50 um from it,
+# or above 60% of a limit, gets a buffer beside it, just out of the halo, for the long wire.
 set sram_slew_limit 0.6
 set sram_capacitance_limit 64e-15
 set sram_limit_share 0.6
+set sram_reach_limit [to_dbu 50.0]
 set slow_scene [sta::find_scene slow]
 set buffered 0
 estimate_parasitics -global_routing
@@ -63,6 +64,18 @@ foreach inst [$block getInsts] {
       continue
     }
 
+    # Measure how far the net reaches from the pin
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set reach 0
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) \
+        + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      set reach [expr {max($reach, $distance)}]
+    }
+
     # Judge inputs by their slew and outputs by their load, at the slow corner
     if {[$iterm isInputSignal]} {
       set slew [get_property [get_pins $pin_name] slew_max]
@@ -71,14 +84,13 @@ foreach inst [$block getInsts] {
       set load [[sta::find_net [$net getName]] capacitance $slow_scene max]
       set crowded [expr {$load > $sram_limit_share * $sram_capacitance_limit}]
     }
-    if {!$crowded} {
+    if {!$crowded && $reach <= $sram_reach_limit} {
       continue
     }
 
     # Place the buffer beside the pin, just beyond the halo on the pin side
-    set pin_box [$iterm getBBox]
     set south [expr {[$pin_box yMin] < $macro_middle}]
-    set x [to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set x [to_microns $pin_x]
     set y [to_microns [expr {$south ? [$pin_box yMin] : [$pin_box yMax]}]]
     set y [expr {$y + ($south ? -1 : 1) * ($macro_halo + 2.0)}]
     incr buffered
@@ -89,7 +101,7 @@ foreach inst [$block getInsts] {
       insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
         -location [list $x $y] -buffer_name sram_output_$buffered -net_name sram_output_$buffered
     }
-    puts "buffered $pin_name"
+    puts [format "buffered %s, net reaching %.0f um" $pin_name [to_microns $reach]]
   }
 }
 puts "buffered $buffered SRAM pins"

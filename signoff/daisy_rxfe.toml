@@ -1,4 +1,4 @@
-include = "signoff/daisy_rxfe.limits.toml"
+include = ["signoff/daisy_rxfe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -55,3 +55,20 @@ scheme = "reset"
 from = ["rst_n", "lane_rst_n*"]
 modes = ["func"]
 reason = "every reset enters each domain through reset_sync, asserted asynchronously and released through two flops"
+
+# Committed views and feed points, each equal to the one that the Makefile builds
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order_*.txt"
+built = "$flow/views/pin_order_*.txt"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$flow/power_sources.toml"

@@ -1,0 +1,111 @@
+# Hand-off views of the routed block
+#
+# With VIEW_CORNER set (slow, fast or typ) this session writes that corner's Liberty timing
+# model, with only that corner's views loaded: with several corners loaded, the fast model
+# takes the slow corner's clock-to-output delays. Without VIEW_CORNER it writes the abstract
+# LEF, the netlist, the parasitics and the pin orders.
+#
+# The timing models are written from the functional constraints without their port driving
+# cell, which write_timing_model would count into every arc.
+
+source flow/load.tcl
+set ::clock_tree_built 1
+
+# Mark a written view as generated, with a comment in its own syntax
+proc mark_generated {file pattern replacement} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regsub $pattern $text $replacement text]} {
+    error "$file: no place for the generator's note"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
+set generated_note "Written by flow/views.tcl from the routed block; do not edit."
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  set views [dict merge $cell_views {typ sg13g2_stdcell_typ_1p20V_25C}]
+  set macro_views [dict merge $sram_views {typ typ_1p20V_25C}]
+  if {![dict exists $views $corner]} {
+    error "unknown corner $corner: slow, fast or typ"
+  }
+  read_liberty $platform_dir/lib/[dict get $views $corner].lib
+  foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_[dict get $macro_views $corner].lib
+  }
+  read_db $build_dir/final.odb
+
+  # The functional constraints without the driving cell
+  set handle [open constraints/func.sdc]
+  set sdc [read $handle]
+  close $handle
+  set dropped [regsub -all -line {^set_driving_cell .*$} $sdc {} sdc]
+  if {$dropped != 1} {
+    error "expected one set_driving_cell line in constraints/func.sdc, found $dropped"
+  }
+  set copy $view_dir/func_no_driver.sdc
+  set handle [open $copy w]
+  puts -nonewline $handle $sdc
+  close $handle
+  read_constraints $copy
+
+  read_spef $view_dir/daisy_rxfe.spef
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name daisy_rxfe_$corner $view_dir/daisy_rxfe_$corner.lib
+  mark_generated $view_dir/daisy_rxfe_$corner.lib {comment\s*: "";} "comment : \"$generated_note\";"
+  puts "wrote $view_dir/daisy_rxfe_$corner.lib"
+  exit
+}
+
+# Abstract, netlist and parasitics
+load_stage final
+write_abstract_lef -bloat_occupied_layers $view_dir/daisy_rxfe.lef
+mark_generated $view_dir/daisy_rxfe.lef {^VERSION} "# $generated_note\nVERSION"
+write_verilog $view_dir/daisy_rxfe.v
+write_verilog -include_pwr_gnd $view_dir/daisy_rxfe_pg.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/daisy_rxfe.spef
+puts "wrote $view_dir/daisy_rxfe.lef, daisy_rxfe.v, daisy_rxfe_pg.v and daisy_rxfe.spef"
+
+# Pin orders: each edge's signal pins from north to south, with layer and centre
+proc pin_order {block edge pattern file} {
+  set die [$block getDieArea]
+  set rows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![regexp $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set on_edge [expr {$edge eq "west" ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
+        if {!$on_edge} {
+          error "[$bterm getName] is not on the $edge edge"
+        }
+        lappend rows [list [$bterm getName] [[$box getTechLayer] getName] \
+          [to_microns $x] [to_microns $y]]
+      }
+    }
+  }
+  if {![llength $rows]} {
+    error "no pin matches $pattern on the $edge edge"
+  }
+  set handle [open $file w]
+  puts $handle "# $edge edge pins from north to south: name, layer, x and y of the centre in um"
+  puts $handle "# Written by flow/views.tcl from the routed block."
+  foreach row [lsort -real -decreasing -index 3 $rows] {
+    puts $handle [format "%-20s %-7s %9.3f %9.3f" {*}$row]
+  }
+  close $handle
+  puts "wrote $file: [llength $rows] pins"
+}
+set block [ord::get_db_block]
+pin_order $block west {^lane_(data|clk)[0-3]} $view_dir/pin_order_phy.txt
+pin_order $block east {^out_t} $view_dir/pin_order_matched_filter.txt
