@@ -259,10 +259,15 @@ include mk/checks.mk
 
 # Everything from a clean checkout: the flow to GDS, the full sign-off and the own checks
 # The Gray-bus report reads the parasitics that sign-off extracted at each corner.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: all
-	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --out build/signoff/daisy_rxfe
-	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(BUILD)/final.odb
+	@status=0; \
+	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/daisy_rxfe \
+	  || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(BUILD)/final.odb \
 	  GRAY_SPEF_SLOW=build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef \
-	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef
+	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
