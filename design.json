@@ -106,7 +106,8 @@
       "+test=errors",
       "+test=loop_plus200",
       "+test=loop_minus200",
-      "+test=convergence"
+      "+test=convergence",
+      "+test=adaptation"
     ]
   },
   "spec": "doc/specification.rst",

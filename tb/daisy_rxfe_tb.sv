@@ -1837,6 +1837,132 @@ module daisy_rxfe_tb;
     u_ring.ready_force = -1;
   endtask
 
+  // Wait for a rising edge of a lane clock
+  task automatic wait_lane_edge(input int lane);
+    case (lane)
+      0: @(posedge lane_clk0);
+      1: @(posedge lane_clk1);
+      2: @(posedge lane_clk2);
+      default: @(posedge lane_clk3);
+    endcase
+  endtask
+
+  // Time of the next rising core edge
+  function automatic realtime next_core_edge();
+    return ($floor($realtime / period_ns - 0.5) + 1.5) * period_ns;
+  endfunction
+
+  // Core and lane reset released together
+  // The release lies between a lane edge and the next core edge, so the core's reader reloads
+  // before the lane's first write reaches the pointer synchronizer. The reader then takes the
+  // lane's first word from address 0, and a stale word left there before the reset would show
+  // its PRBS error flag, which an unlocked lane never sets.
+  task automatic check_joint_release(input int lane, input logic [31:0] expected_errors);
+    logic [31:0] value;
+    realtime lane_edge;
+    u_ring.ready_force = 1;
+
+    // hold both in reset
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    lane_rst_n[lane] = 1'b0;
+    control_value = CONTROL_RESET;
+    in_segment = 0;
+    wait_cycles(8);
+
+    // release both halfway from a lane edge to the next core edge
+    wait_lane_edge(lane);
+    lane_edge = $realtime;
+    #((next_core_edge() - lane_edge) / 2.0);
+    rst_n = 1'b1;
+    lane_rst_n[lane] = 1'b1;
+    u_ring.send_null(0);
+    wait_cycles(40);
+
+    // only the locked lanes flag their words
+    read_flags(value);
+    note($sformatf("FLAGS %h after the core and lane %0d left reset together", value, lane));
+    if ((value & PRBS_ERROR) !== expected_errors) begin
+      error($sformatf("FLAGS %h after the core and lane %0d left reset together, expected PRBS errors %h from the locked lanes alone",
+                      value, lane, expected_errors));
+    end
+    wait_cycles(300);
+    u_ring.check_register(STATUS, 32'd0, 32'h0000_3C00, "handshakes idle after a joint release");
+    u_ring.ready_force = -1;
+  endtask
+
+  // Short core resets in the resend handshake
+  // Each pulse falls between two core edges, a chosen number of lane edges after the resend of
+  // an ordinary core reset, so in some of them the lane still holds its acknowledge when the
+  // core leaves reset. A resend starts on the third edge after the release and passes two
+  // synchronizers each way, so every lane stays busy for at least ten more cycles.
+  task automatic check_short_core_reset(input int lane);
+    logic [31:0] commands [$];
+    logic [31:0] data [$];
+    realtime lane_edge;
+    realtime pulse;
+    realtime release_edge;
+    int cycle;
+    string pattern;
+    u_ring.ready_force = 1;
+    for (int edges = 2; edges <= 6; edges++) begin
+
+      // ordinary core reset, whose resend starts on the fifth edge after rst_n rises
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      control_value = CONTROL_RESET;
+      wait_cycles(6);
+      #(period_ns * 0.2);
+      rst_n = 1'b1;
+      fork
+        u_ring.send_null(0);
+      join_none
+      wait_cycles(5);
+
+      // pulse the reset after the chosen lane edge
+      repeat (edges) wait_lane_edge(lane);
+      lane_edge = $realtime;
+      pulse = (next_core_edge() - lane_edge) / 3.0;
+      #(pulse);
+      rst_n = 1'b0;
+      #(pulse);
+      rst_n = 1'b1;
+      release_edge = next_core_edge() + period_ns;
+      u_ring.send_null(0);
+
+      // read STATUS every three cycles
+      commands.delete();
+      for (int index = 0; index < 4; index++) begin
+        commands.push_back({1'b0, 23'd0, STATUS});
+        commands.push_back({1'b1, 23'd0, 8'h07});
+        commands.push_back(32'd0);
+      end
+      u_ring.probe_in.delete();
+      u_ring.probe = 1;
+      u_ring.transaction(commands, data);
+      u_ring.probe = 0;
+      if (data.size() != 4 || u_ring.probe_in.size() != 13) begin
+        error($sformatf("STATUS reads after a short core reset returned %0d words", data.size()));
+        continue;
+      end
+
+      // check the reads whose command came within eight cycles of the release
+      pattern = "";
+      foreach (data[index]) begin
+        cycle = int'((u_ring.probe_in[1 + 3 * index] - release_edge) / period_ns + 0.5);
+        pattern = {pattern, $sformatf(" %0d:%h", cycle, data[index][13:10])};
+        if (cycle <= 8 && data[index][13:10] !== 4'hF) begin
+          error($sformatf("STATUS %h in cycle %0d after a short core reset %0d lane %0d edges into the resend, every lane must still be busy",
+                          data[index], cycle, edges, lane));
+        end
+      end
+      note($sformatf("core reset pulse %0d lane %0d edges into the resend, busy bits by cycle:%s", edges, lane, pattern));
+      wait_cycles(300);
+      u_ring.check_register(STATUS, 32'd0, 32'h0000_3C00, "handshakes idle after a short core reset");
+    end
+    u_ring.ready_force = -1;
+  endtask
+
   // Ring run
   task automatic run_ring();
     logic [31:0] value;
@@ -1904,8 +2030,14 @@ module daisy_rxfe_tb;
     check_update_collision();
     check_skew_steady();
 
-    // reset lane 1 under PRBS errors, then arm every lane
+    // reset lane 1 under PRBS errors
     check_masked_lane(1);
+
+    // Release lane 3 with the core. Lane 1 lost its lock in its own reset, so only lanes 0 and 2 flag errors.
+    check_joint_release(3, 32'h0000_0500);
+
+    // pulse the core reset, then arm every lane
+    check_short_core_reset(0);
     for (int lane = 0; lane < 4; lane++) begin
       check_arm_busy(lane);
     end
@@ -1923,6 +2055,112 @@ module daisy_rxfe_tb;
     u_ring.drain(400);
   endtask
 
+  // Lane word of a sum of two tones
+  function automatic logic [9:0] tone_word(real time_samples, real bias);
+    real value;
+    value = bias + 200.0 * $sin(2.0 * 3.14159265358979 * 0.05 * time_samples)
+          + 120.0 * $sin(2.0 * 3.14159265358979 * 0.11 * time_samples + 1.0);
+    return 10'($rtoi(value + 512.5) - 512);
+  endfunction
+
+  // Adaptation run
+  task automatic run_adaptation();
+    logic [31:0] commands [$];
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    logic [31:0] written;
+    logic [31:0] skew_after;
+    logic [31:0] no_adapt;
+    realtime skew_edge;
+    int steps;
+    bit found;
+
+    // The odd samples of the I rail are taken a tenth of a rail period late, so every skew step
+    // moves SKEW_I. The offset of 40 LSB on the I rail moves OFFSET0 in every step.
+    first_marker = 200;
+    data_start = first_marker + SEQUENCE_WORDS + 1000;
+    data_count = 40000;
+    for (int index = 0; index < data_count; index++) begin
+      u_lane0.data_word[index] = tone_word(2.0 * real'(index), 40.0);
+      u_lane1.data_word[index] = tone_word(2.0 * real'(index) + 1.1, 40.0);
+      u_lane2.data_word[index] = tone_word(2.0 * real'(index) + 7.0, -25.0);
+      u_lane3.data_word[index] = tone_word(2.0 * real'(index) + 8.0, -25.0);
+    end
+    u_lane0.configure(21, 4, 2.2, 0.62, 39.0);
+    u_lane1.configure(5, 7, 6.4, 0.88, 47.0);
+    u_lane2.configure(44, 0, 0.7, 0.5, 55.0);
+    u_lane3.configure(58, 2, 4.9, 1.0, 33.0);
+    power_up();
+
+    // adapt with the shortest window and a skew shift of 2
+    u_ring.write_register(ADAPT, 32'h0000_0211);
+    write_control((CONTROL_RESET & ~WINDOW_LOG2) | ADAPT_ENABLE | 32'h0000_3000);
+    wait_aligned(330.0, found);
+    if (!found) begin
+      error("no alignment");
+      return;
+    end
+    while (lane_edges(3) < data_start + 200) begin
+      wait_cycles(100);
+    end
+    note("aligned, data words flowing");
+
+    // locate a SKEW_I update to the cycle
+    u_ring.ready_force = 1;
+    catch_update(SKEW_I, found, skew_edge);
+    if (!found) begin
+      error("no SKEW_I update could be located to the cycle");
+      return;
+    end
+    note($sformatf("SKEW_I updated at %0.3f us", skew_edge / 1000.0));
+
+    // read the registers before the next step
+    commands.push_back({1'b0, 23'd0, OFFSET0});
+    commands.push_back({1'b0, 23'd0, SKEW_I});
+    commands.push_back({1'b0, 23'd0, SKEW_Q});
+    u_ring.transaction(commands, earlier);
+
+    // Clear adapt_enable 24 cycles before the next SKEW_I update, after the offset and GAIN1 updates.
+    no_adapt = control_value & ~ADAPT_ENABLE;
+    control_value = no_adapt;
+    write_in_cycle(skew_edge + real'(TURNOVER_WITH_STEP - 24) * period_ns, CONTROL, no_adapt, SKEW_I, written, skew_after, steps);
+    u_ring.transaction(commands, later);
+    if (earlier.size() != 3 || later.size() != 3) begin
+      error("register reads around the cut step failed");
+      return;
+    end
+    note($sformatf("step cut by adapt_enable: OFFSET0 %h to %h, SKEW_I %h to %h, SKEW_Q %h to %h, %0d steps counted",
+                   earlier[0][15:0], later[0][15:0], earlier[1][15:0], skew_after[15:0], earlier[2][15:0], later[2][15:0], steps));
+
+    // the offsets stepped, the rest of the step was dropped
+    if (written !== no_adapt) begin
+      error($sformatf("CONTROL %h after a write of %h", written, no_adapt));
+    end
+    if (later[0] === earlier[0]) begin
+      error("OFFSET0 did not step before adapt_enable was cleared, so the step never began");
+    end
+    if (skew_after !== earlier[1] || later[2] !== earlier[2]) begin
+      error($sformatf("SKEW_I %h and SKEW_Q %h after adapt_enable was cleared in the step, expected %h and %h unchanged",
+                      skew_after[15:0], later[2][15:0], earlier[1][15:0], earlier[2][15:0]));
+    end
+    if (steps != 0) begin
+      error($sformatf("STEP_COUNT advanced by %0d over a step whose last update was dropped", steps));
+    end
+
+    // adapt again, and the next step moves SKEW_I
+    write_control(no_adapt | ADAPT_ENABLE);
+    wait_cycles(TURNOVER_WITH_STEP + 200);
+    u_ring.transaction(commands, earlier);
+    if (earlier.size() == 3) begin
+      note($sformatf("one step after adaptation was set again: OFFSET0 %h, SKEW_I %h", earlier[0][15:0], earlier[1][15:0]));
+      if (earlier[1] === skew_after) begin
+        error("SKEW_I did not move in the step after adaptation was set again");
+      end
+    end
+    u_ring.ready_force = -1;
+    check_clean_flags("end of run");
+  endtask
+
   // Entry
   initial begin
     real limit_us;
@@ -1932,6 +2170,7 @@ module daisy_rxfe_tb;
     wait (period_ns > 0.0);
     case (test_name)
       "ring": limit_us = 900.0;
+      "adaptation": limit_us = 700.0;
       "alignment": limit_us = 1000.0;
       "resets_lane": limit_us = 1000.0;
       "errors": limit_us = 1300.0;
@@ -1952,6 +2191,7 @@ module daisy_rxfe_tb;
       "resets_lane": run_resets_lane();
       "errors": run_errors();
       "ring": run_ring();
+      "adaptation": run_adaptation();
       default: error({"unknown test ", test_name});
     endcase
     finish();
