@@ -121,10 +121,11 @@ TopMetal1 strap with a TopMetal2 strap of the same net, through TopVia2.
 
 The block is planned for chip TopMetal2 straps that run west to east over the whole block, one
 ``VDD`` and one ``VSS`` strap every 75.6 um. This pitch is an assumption, which the chip team must
-confirm or replace. It gives about 26 x 17, or 440, feed points for each rail, and the block's
-static IR drop is judged with the grid fed at these points. A sparser chip grid is tolerated
-well, since the block's estimated drop stays below 0.5% even if each strap is fed only at the
-block's north and south edges.
+confirm or replace. It gives about 510 feed points for each rail, which
+``scripts/power_sources.tcl`` writes to ``signoff/power_sources.toml``, and the block's static IR
+drop is judged with the grid fed at these points. A sparser chip grid is tolerated well. With
+each strap fed only at the block's north and south edges, the worst drop was 0.34%, against
+0.07% at every crossing (``runs/05_eco_and_feed_points.rst``).
 
 The static IR drop of the block is at most 3% of the supply on each rail, counted from the feed
 points to every cell and SRAM supply pin. The drops of the levels of a hierarchy add, so this 3%
