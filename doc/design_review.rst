@@ -8,8 +8,8 @@ reset and restart rules found the cases SR-1 to SR-5. The plan was fixed as stat
 :doc:`specification` describes the result. A unit run is one of the testbenches in
 ``tests/unit``, described in the chapter of its unit, and a bench run is a ``+test`` run of the
 top-level testbench. The unit results were taken on the RTL with the kit's behavioural SRAM
-model. Bench results are from commit ea79fd9 and later, where all nine runs pass, and flow and
-sign-off results from the runs recorded in ``runs/``.
+model. Bench results are from commit ea79fd9 and later, where all runs pass (ten runs from
+commit 5a1e742), and flow and sign-off results from the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -59,3 +59,33 @@ area is their synthesized area. A record of each run that decided something foll
      - 0
      - 47,425
      - 793,648 (placed)
+   * - :doc:`05_eco_and_feed_points`
+     - 3d4d325
+     - ECO stage, power and IR
+     - +0.537 (extracted by the flow)
+     - 0.000
+     - +0.097 (extracted by the flow)
+     - 0 (global route)
+     - 0 (router)
+     - 47,425
+     - not measured
+   * - :doc:`06_clean_make_signoff`
+     - ff57703
+     - clean ``make signoff``
+     - +0.348
+     - 0.000
+     - +0.057
+     - 0 (global route)
+     - 0
+     - 47,425
+     - 798,369 (placed)
+   * - :doc:`07_final_signoff`
+     - fe1ea3f
+     - full sign-off, PASS
+     - +0.348
+     - 0.000
+     - +0.057
+     - 0 (global route)
+     - 0
+     - 47,425
+     - 798,369 (placed)

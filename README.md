@@ -12,50 +12,59 @@ flat level in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
 ## Targets and results
 
-The figures come from the full sign-off run `full-2` on the database and GDS built by the flow
-of commit 811a9a3 (record in `runs/04_signoff_electrical.rst`), unless the row names another
-source. The slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with
-minimum RC. The SRAMs are timed by the kit's Liberty views at each corner.
+The figures come from the full sign-off run `final` (record in `runs/07_final_signoff.rst`) on the
+database and GDS that `make signoff` built from a clean checkout of commit ff57703
+(`runs/06_clean_make_signoff.rst`), unless the row names another source. The slow corner is
+1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. The SRAMs are timed
+by the kit's Liberty views at each corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, func and shift, every corner | >= 0 ns | +0.368 ns | full-2 |
-| hold slack, every mode and corner | >= 0 ns | +0.058 ns | full-2 |
-| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.055 ns, 0.302 ns | clock report on the full-2 database |
-| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.666 ns, 0.098 ns (worst lane) | clock report on the full-2 database |
-| Gray-bus source to synchronizer | <= 4.0 ns | 0.673 ns (bus 2, slow) | Gray-bus report, full-2 parasitics |
-| Gray-bus arrival spread | <= 1.0 ns | 0.283 ns (bus 2, slow) | Gray-bus report, full-2 parasitics |
-| lane pins to aligned sample | <= 12 core cycles beyond skew | 11.65 cycles | bench run alignment, full-2 |
+| setup slack, func and shift, every corner | >= 0 ns | +0.348 ns | final |
+| hold slack, every mode and corner | >= 0 ns | +0.057 ns | final |
+| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.053 ns, 0.295 ns | clock report in the clean `make signoff` |
+| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.666 ns, 0.099 ns (worst lane) | clock report in the clean `make signoff` |
+| Gray-bus source to synchronizer | <= 4.0 ns | 0.648 ns (bus 2, slow) | Gray-bus report in the clean `make signoff` |
+| Gray-bus arrival spread | <= 1.0 ns | 0.272 ns (bus 2, slow) | Gray-bus report in the clean `make signoff` |
+| lane pins to aligned sample | <= 12 core cycles beyond skew | 11.65 cycles | bench run alignment, final |
 | timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | timing recovery unit check, commit 7d5df4f |
-| symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | bench run workload, full-2 |
-| static IR drop per rail | <= 3% | 0.07% (fed over every TopMetal1 pin) | full-2 |
-| planned size | 32,000 cells, ceiling 64,000 | 47,425 logic cells | full-2 |
-| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.89% | floorplan check, run 02 (commit 0d274a2) |
-| slew, capacitance, fanout | kit and SDC limits | 1 slew and 1 load miss at SRAM pins | full-2 |
-| DRC, LVS, antennas, routing | no marker | 0, clean, 0, 0 | full-2 |
-| coverage, lines and branches | >= 90% | 97.8%, 95.1% | full-2 |
-| mutants caught, all and control | >= 85%, 70% | 93.3%, 85.0% | full-2 |
-| scan shift through twelve chains | every chain | 256 bits through each | scan shift simulation, full-2 database |
+| symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | bench run workload, final |
+| static IR drop per rail | <= 3% | 0.067%, fed at the chip's TopMetal2 crossings | final |
+| planned size | 32,000 cells, ceiling 64,000 | 47,425 logic cells | final |
+| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.90% | floorplan check in the clean `make signoff` |
+| slew, capacitance, fanout | kit and SDC limits | no miss | final |
+| DRC, LVS, antennas, routing | no marker | 0, clean, 0, 0 | final |
+| coverage, lines and branches | >= 90% | 97.8%, 95.1% | final |
+| mutants caught, all and control | >= 85%, 70% | 100%, 100% (50 caught, 3 proved equivalent) | final |
+| scan shift through twelve chains | every chain | 256 bits through each | scan shift simulation in the clean `make signoff` |
+| four-state control outputs after reset | none unknown | 18 of 18 known | four-state simulation in the clean `make signoff` |
 
 ## Status
 
-The design is not signed off. Run `full-2` passed 28 checks and failed only ``electrical``:
-one lane-buffer SRAM address pin is 11 ps over its slew limit and one SRAM output drives
-80.9 fF against 64 fF at the slow corner. Both stand in `signoff/pending`.
+The design is signed off: run `final` gave SIGNOFF PASS with 30 checks passed, in both modes at
+the slow, typical and fast corners, and `signoff/pending` is empty and removed. The clean
+`make signoff` before it rebuilt every stage from commit ff57703 in 56 minutes and passed every
+own check; its sign-off failed only because the two electrical pending rows had nothing left
+under them (`runs/06_clean_make_signoff.rst`). The hand-off views are built by `make views`, and
+the LEF, Liberty models and pin orders are committed in `views/`.
 
-Open beyond that:
+The RTL is frozen at commit ea79fd9, the last commit that changed `rtl/`. A later RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit.
 
-- The IR drop was taken with the block fed over every TopMetal1 pin, not at the feed points of
-  the chip's grid, so it shows little. `[power]` sources are not yet set.
-- The hand-off views other than the GDS (LEF, Liberty, netlist, SPEF and SDC copies, pin orders)
-  are not yet built by the Makefile, and no ECO has been run.
-- `make signoff` has not yet been run from a clean checkout. The runs recorded here were made
-  stage by stage.
+Open and known weak:
+
 - The block is 48% over the planned 32,000 cells with FARROW_ORDER at 1
-  (`runs/01_trial_order2.rst`).
+  (`runs/01_trial_order2.rst`). The correction and the estimator take 11.4k and 13.3k cells
+  against 7k and 9k planned.
+- The estimator's step logic (`u_estimator/u_step`) holds the worst setup paths of run `final`
+  (+0.348 ns into `u_step/remainder[26]` at the slow corner). It was not split into more
+  pipeline stages.
 - Lane clock wander is taken as one word peak to peak. With one word either way, an earlier
   bench measured 12.77 cycles from pins to aligned sample, over the limit of 12.
-- RTL freeze has not been declared.
+- Two mutants, 15 and 99 in `tb/test_plan.rst`, change no output, with the argument given there.
+- The chip's TopMetal2 pitch of 75.6 um behind the feed points is an assumption that the chip
+  must confirm (`doc/integration.rst`).
+- The hand-off SDC copies source the sign-off tool's helper procedures.
 
 ## Building and testing
 
@@ -66,12 +75,13 @@ Only its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci NUM_CORES=8` | the test command: lock, design and testbench checks by `signoff`, the unit benches, the model check, the flow through global placement with its guards, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make unit` | the unit benches of lanes, correction, timing recovery and ring |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid and placement |
-| `make` | the flow through routing and the GDS, with the floorplan and clock checks |
-| `make signoff` | the flow, the full sign-off and the own checks (scan shift, four-state, Gray bus) |
+| `make` | the flow through routing, the ECO stage and the GDS, the hand-off views, the feed points, the layout picture, and the floorplan and clock checks |
+| `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
+| `make signoff` | everything `make` builds, the full sign-off and the own checks (scan shift, four-state, Gray bus); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | scan shift simulation, four-state reset simulation and Gray-bus report |
 
 Each flow stage writes its database under `build/flow/` and runs again only when the content of
