@@ -24,7 +24,7 @@ endif
 STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan global-place place cts global-route detail-route eco final views power-sources picture \
-  picture-placed check-floorplan check-floorplan-case clock-report clock-report-case ci-flow \
+  picture-placed check-floorplan check-floorplan-case clock-report clock-report-case flow-guards-case ci-flow \
   clean-flow
 
 all: final views power-sources picture check-floorplan clock-report
@@ -172,6 +172,10 @@ clock-report-case: final
 	  echo "clock-report failed a 0.05 ns skew limit, as it must"; \
 	fi
 
+# The flow's guards on bad inputs, each of which must stop the flow
+flow-guards-case: global-place
+	$(OPENROAD) tests/cases/flow_guards/guards.tcl
+
 # Flow through global placement with its checks, as CI runs it
 ci-flow: global-place
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -251,6 +255,7 @@ ci:
 	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	@echo "== flow through global placement with its guards and the floorplan check"
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory flow-guards-case
 	@echo "== sign-off: constraints and taps on the placed database"
 	$(MAKE) --no-print-directory signoff-early
 
