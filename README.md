@@ -75,7 +75,7 @@ Only its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make unit` | the unit benches of lanes, correction, timing recovery and ring |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid and placement |
