@@ -129,7 +129,8 @@ picture: final
 # model for each corner (each in a session of its own), constraints and GDS
 VIEWS := $(BUILD)/views
 views: final
-	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(BUILD)/final.odb flow/views.tcl $(STAGE_COMMON) -- \
+	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl \
+	  $(STAGE_COMMON) -- \
 	  $(OPENROAD) flow/views.tcl
 	@for corner in slow fast typ; do \
 	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(VIEWS)/daisy_rxfe.spef $(BUILD)/final.odb \

@@ -1,13 +1,4 @@
 # Engineering change on the routed database
-#
-# Times the routed block on extracted wires at both corners. With no setup or hold miss and no
-# slew or capacitance violator it passes the database on unchanged. Otherwise it repairs on the
-# extracted wires, reroutes only the nets whose pins changed, and times the result again; what
-# remains is left for sign-off to report.
-#
-# Extraction alters the router's wires (it drops their patches), so each timing runs in a
-# session of its own on a saved database: with ECO_MEASURE set to a stage name, this script only
-# extracts that stage, times it and writes the figures to eco_<stage>.txt.
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -20,6 +11,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 }
 
 # A measuring session: extract, time at both corners, write the figures
+# Extraction drops the router's patches from the wires, so it runs only in a session of its own
+# that saves nothing, and the change itself starts from the saved database.
 if {[info exists ::env(ECO_MEASURE)]} {
   set stage $::env(ECO_MEASURE)
   load_stage $stage {slow fast}
@@ -74,6 +67,7 @@ proc net_pins {block} {
   return $pins
 }
 
+# Pass a clean routed database on unchanged
 set before [measure detail_route]
 if {![needs_change $before $eco_hold_margin]} {
   file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
@@ -102,6 +96,7 @@ if {[dict get $before setup] < 0} {
   repair_timing -setup -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
 # Only new and resized cells move: the rest is locked while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
@@ -140,6 +135,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 check_constraints
 
+# Time the changed database, leaving what remains to sign-off
 save_stage eco
 set after [measure eco]
 if {[needs_change $after $eco_hold_margin]} {

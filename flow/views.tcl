@@ -1,12 +1,4 @@
-# Hand-off views of the routed block
-#
-# With VIEW_CORNER set (slow, fast or typ) this session writes that corner's Liberty timing
-# model, with only that corner's views loaded: with several corners loaded, the fast model
-# takes the slow corner's clock-to-output delays. Without VIEW_CORNER it writes the abstract
-# LEF, the netlist, the parasitics and the pin orders.
-#
-# The timing models are written from the functional constraints without their port driving
-# cell, which write_timing_model would count into every arc.
+# Hand-off views
 
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -27,6 +19,8 @@ set generated_note "Written by flow/views.tcl from the routed block; do not edit
 set view_dir $build_dir/views
 file mkdir $view_dir
 
+# One corner's timing model, with only that corner loaded
+# With several corners loaded, the fast model takes the slow corner's clock-to-output delays.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   set views [dict merge $cell_views {typ sg13g2_stdcell_typ_1p20V_25C}]
@@ -40,7 +34,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   read_db $build_dir/final.odb
 
-  # The functional constraints without the driving cell
+  # Drop the port driving cell, which write_timing_model would count into every arc
   set handle [open constraints/func.sdc]
   set sdc [read $handle]
   close $handle
@@ -63,14 +57,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 # Abstract, netlist and parasitics
+# The parasitics are those that the final stage extracted from the same database.
 load_stage final
 write_abstract_lef -bloat_occupied_layers $view_dir/daisy_rxfe.lef
 mark_generated $view_dir/daisy_rxfe.lef {^VERSION} "# $generated_note\nVERSION"
 write_verilog $view_dir/daisy_rxfe.v
 write_verilog -include_pwr_gnd $view_dir/daisy_rxfe_pg.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/daisy_rxfe.spef
+file copy -force $build_dir/final.spef $view_dir/daisy_rxfe.spef
 puts "wrote $view_dir/daisy_rxfe.lef, daisy_rxfe.v, daisy_rxfe_pg.v and daisy_rxfe.spef"
 
 # Pin orders: each edge's signal pins from north to south, with layer and centre

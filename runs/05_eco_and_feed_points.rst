@@ -29,6 +29,15 @@ ended with no violation::
 
 The hold figures are the flow's own extraction. The changed database was not signed off.
 
+A first form of the stage extracted and repaired in one session. Its repair branch stopped in
+detailed routing on a wire that extraction had changed::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2012.955, 213.89) end=(2013.12, 216), layer Metal2 on net net934
+
+Extraction drops the router's patches from the wires, and that form would also have saved the
+altered wires when it found nothing to mend. Since then each timing runs in a session of its
+own that saves nothing, and the change starts from the saved database.
+
 Feed points
 -----------
 

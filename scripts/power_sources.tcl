@@ -1,14 +1,6 @@
-# Feed points of the block's supply for sign-off's IR drop
-#
-# The chip feeds the block's vertical TopMetal1 straps from its own horizontal TopMetal2 straps,
-# one VDD and one VSS strap every 75.6 um (doc/integration.rst, Power). This script writes one
-# feed point at each crossing of a TopMetal1 strap with a chip strap of the same net, in TOML
-# for sign-off's [power] sources. It stops when a rail has no strap or no crossing.
-#
-# Usage: openroad -no_splash -exit scripts/power_sources.tcl
-#   POWER_DATABASE  routed database (default build/flow/final.odb)
-#   POWER_SOURCES   output file (default signoff/power_sources.toml)
+# Supply feed points for sign-off
 
+# Database and output, from the environment
 set database build/flow/final.odb
 if {[info exists ::env(POWER_DATABASE)]} {
   set database $::env(POWER_DATABASE)
@@ -18,8 +10,9 @@ if {[info exists ::env(POWER_SOURCES)]} {
   set output $::env(POWER_SOURCES)
 }
 
-# The chip's straps: VDD first, 13.6 um plus half a strap above the core's south edge as the
-# block's own first strap is placed, and VSS half a pitch above each VDD strap
+# Chip straps, horizontal on TopMetal2 every 75.6 um per net (doc/integration.rst, Power)
+# The first VDD strap lies 13.6 um plus half a strap above the core's south edge, as the
+# block's own first strap does, and each VSS strap half a pitch above a VDD strap.
 set chip_pitch 75.6
 set chip_offset 13.6
 set strap_width 4.0
