@@ -74,3 +74,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbol_rate_mbaud"
 min = 100.0
+
+# outline at RTL freeze: 3:2 at 53% starting utilization gave a die of 2,099.55 x 1,399.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 2940000
