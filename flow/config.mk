@@ -32,7 +32,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Keep every module so that later stages find cells by module
 export SYNTH_HIERARCHICAL = 1
 
-# ABC's area script maps faster logic than its speed script on this kit
+# The speed script times faster but grows the die past its goal (runs/08_abc_script.rst)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 

@@ -89,3 +89,23 @@ area is their synthesized area. A record of each run that decided something foll
      - 0
      - 47,425
      - 798,369 (placed)
+   * - :doc:`08_abc_script` (area script)
+     - 8c03bce
+     - detailed placement
+     - +0.264
+     - 0.000
+     - -0.375
+     - 0.10 (global placement)
+     - not run
+     - 47,426
+     - 647,871
+   * - :doc:`08_abc_script` (speed script)
+     - 8c03bce, ``ABC_AREA = 0``
+     - detailed placement
+     - +0.356
+     - 0.000
+     - -0.433
+     - 0.10 (global placement)
+     - not run
+     - 47,918
+     - 709,287
