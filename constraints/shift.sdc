@@ -25,7 +25,7 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Hold the tester's controls: shift selected, resets bypassed and inactive, clock gates open
+# Hold the tester's controls: shift selected, resets bypassed and inactive
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]

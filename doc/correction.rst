@@ -398,7 +398,6 @@ ram_write        out  1          write, else read
 ram_address      out  9          ring entry
 ram_write_data   out  4 x 64     entry of each sub-stream, zero during a clear
 ram_read_data    in   4 x 64     the ``stats_ram`` outputs
-test_mode        in   1          not used, the estimator has no clock gate
 ===============  ===  =========  ==============================================================
 
 ``stats_ram`` wraps ``RM_IHPSG13_1P_512x64_c2_bm_bist`` as ``u_ram``, with ``A_DLY`` tied to 1,

@@ -107,7 +107,7 @@ parameters, ``FARROW_ORDER`` (1 to 3, default 2) and ``NODE_ADDRESS`` (default `
      - in
      - 1
      -
-     - bypasses the reset synchronizers and forces the clock gates on, 0 in functional mode
+     - bypasses the reset synchronizers, 0 in functional mode
    * - ``scan_in0`` to ``scan_in11``
      - in
      - 1

@@ -32,7 +32,7 @@ Gray write pointer, its reset and its acknowledge.
      - ``core_clk``
      - 1,449
    * - wrappers
-     - ``sync_2ff.sv``, ``reset_sync.sv``, ``clock_gate.sv``
+     - ``sync_2ff.sv``, ``reset_sync.sv``
      - any
      -
 
@@ -468,9 +468,8 @@ Wrappers
 bit, reset to zero. ``reset_sync`` (ports ``clk``, ``rst_n``, ``test_mode``, ``rst_sync_n``)
 asserts its output with ``rst_n`` and releases it on the second edge after ``rst_n`` rises.
 With ``test_mode`` set its output follows ``rst_n`` directly, so scan controls every reset from
-the pin. ``clock_gate`` (ports ``clk``, ``enable``, ``test_mode``, ``gated_clk``) is the kit cell
-``sg13g2_slgcp_1`` as instance ``u_cell``, with ``enable`` on ``GATE`` and ``test_mode`` on
-``SCE``, so that ``test_mode`` forces the clock on.
+the pin. There is no clock gate, and every register of the lanes runs on its free-running lane
+clock or on ``core_clk``.
 
 ``lane_buffer`` wraps ``RM_IHPSG13_2P_256x16_c2_bm_bist`` as instance ``u_ram``. Port A writes on
 ``write_clk`` and port B reads on ``read_clk``. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST

@@ -14,10 +14,11 @@ to two interpolants per core cycle to the matched filter, for symbol rates up to
 Configuration and status travel as packets on the chip's control ring, which passes through the
 block.
 
-The block is built flat in IHP SG13G2 at 120 MHz from about 32,000 standard cells and eight SRAM
-macros. The top module is ``daisy_rxfe``. Its parameters are ``FARROW_ORDER`` (1 to 3, planned
-2) and ``NODE_ADDRESS`` (default ``8'h21``). Synthesis keeps the hierarchy so that regions,
-reports and scripts can find cells by module.
+The block is built flat in IHP SG13G2 at 120 MHz from 47,426 synthesized standard cells and eight
+SRAM macros. It was planned at about 32,000 cells (see `Units and pipeline`_). The top module is
+``daisy_rxfe``. Its parameters are ``FARROW_ORDER`` (1 to 3, set to 1) and ``NODE_ADDRESS``
+(default ``8'h21``). Synthesis keeps the hierarchy so that regions, reports and scripts can find
+cells by module.
 
 The core clock comes from the chip PLL, which is locked to the ADC's reference. The lane clocks
 therefore run at the core frequency, but their phase is unknown and wanders, so they are timed
@@ -69,8 +70,9 @@ Units and pipeline
 ------------------
 
 Each lane has its own front end and buffer on its own clock. Everything from the buffers' read
-ports onwards runs on ``core_clk``. The cell counts are the plan's and are replaced by the trial
-synthesis.
+ports onwards runs on ``core_clk``. The synthesized cells are those of the clean ``make signoff``
+at commit ff57703 (RTL as frozen at ea79fd9, ``FARROW_ORDER`` 1), counted by module without
+ABC's buffers and tie cells (``build/flow/reports/cells_by_module.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -79,63 +81,98 @@ synthesis.
      - clock
      - function
      - planned cells
+     - synthesized cells
    * - ``lane_frontend`` (x4)
      - ``lane_clk<k>``
      - input capture, bit-slip aligner (0 to 9 bits), PRBS-15 checker, marker detector, write
        address and Gray write pointer
      - 700 each
+     - 902 each
    * - ``lane_buffer`` (``u_lane_buffer<k>``)
      - both
      - two-port SRAM wrapper, port A writes on the lane clock, port B reads on ``core_clk``
      - SRAM
+     - SRAM and 16 each
    * - ``deskew``, ``lane_control`` (x4)
      - ``core_clk``
      - pointer synchronizers, marker search, aligned start of the four readers, occupancy and
        flags, core side of the lane handshake
      - 2,000
+     - 2,042
    * - ``correction``
      - ``core_clk``
      - offset and gain of each sub-stream, odd-sample skew correction for I and Q
      - 7,000
+     - 11,439
    * - ``estimator``
      - ``core_clk``
      - window sums, ring of 512 windows, running totals, correction steps
      - 9,000
+     - 13,316
    * - ``stats_ram`` (``u_stats_ram<k>``)
      - ``core_clk``
      - single-port SRAM wrapper, one per sub-stream
      - SRAM
+     - SRAM and 68 each
    * - ``nco``
      - ``core_clk``
      - phase register, strobes, fractional interval mu
      - 1,500
+     - 11,902 for the three
+       rows
    * - ``farrow``
      - ``core_clk``
      - two interpolants per cycle for I and Q from a sample window, polynomial of order
        ``FARROW_ORDER``
      - 6,500
+     -
    * - ``gardner``, ``loop_filter``
      - ``core_clk``
      - timing error at two interpolants per symbol, proportional-integral filter, control word
      - 2,000
+     -
    * - ``out_packer``
      - ``core_clk``
      - zero, one or two interpolants into the output stream, raw output mode
      - 400
+     - 346
    * - ``ctrl_ring``, ``regs``
      - ``core_clk``
      - ring pass-through, packet decode, registers
      - 3,000
+     - 4,379
    * - wrappers
      - any
-     - ``sync_2ff``, ``reset_sync``, ``clock_gate`` (``sg13g2_slgcp_1``)
+     - ``sync_2ff`` and ``reset_sync``
      - in their units
+     - 58
+   * - total
+     -
+     -
+     - 34,200
+     - 47,426
 
-The planned total is 34,200 cells. The trial synthesis counts them by module, and
-``FARROW_ORDER`` is then set within 1 to 3 to come nearest to 32,000. Order 3 is taken only if
-its extra Horner step still leaves the timing loop within 18 cycles (see `Latency`_ and DR-12).
-The unit chapters give the counts of their own synthesis runs until the trial synthesis
-replaces them.
+Every register runs on a free-running clock. There is no clock gate in the design, and
+``test_mode`` acts only on the reset synchronizers.
+
+The plan put the block at about 32,000 cells. The trial synthesis at the planned order 2 (commit
+7d5df4f, ``runs/01_trial_order2.rst``) counted 53,359 cells, 67% over. The sizing rule takes the
+``FARROW_ORDER`` within 1 to 3 that comes nearest 32,000, and the timing recovery's estimates were
+10,058, 15,168 and 21,301 cells at orders 1, 2 and 3, so the order was set to 1 at commit 0d274a2
+(``runs/02_order1_placed.rst``). At order 1 the block is still 48% over the plan and well inside
+the ceiling of 64,000 cells. The units grew for these reasons:
+
+* The correction holds four gain multipliers of 1,855 cells each and two odd-sample skew filters
+  of 2,252 cells each.
+* The estimator's two window units (4,010 cells each) keep fourteen window accumulators between
+  them, and its running totals and steps take 2,531 and 3,405 cells.
+* The NCO derives mu as the phase times the inverse of the step, two multiplies for each of the two
+  slots, which makes it 3,227 cells with ABC's buffers against 1,500 planned. The interpolator at
+  order 1 is 5,407 and the detector and loop filter 3,803 (also with buffers).
+* The ring holds eight 32-bit response words and a skid buffer on each side (2,337 cells), and the
+  registers take another 2,042.
+
+The unit chapters give the counts of their own synthesis runs, made before the trial synthesis.
 
 The deskew unit hands the correction stage one aligned set of four 10-bit samples per core
 cycle. The correction stage delivers the four corrected samples in Q11.5 (the value is the ADC
@@ -305,18 +342,18 @@ step                                            cycles
 ==============================================  ==============
 NCO phase registers                             1
 mu multiply, with the coefficients beside it    2
-Horner steps, two multiplies of 2 cycles        4
+Horner step, one multiply of 2 cycles           2
 rounding and output register                    1
 Gardner difference, multiply and sum            3
 loop filter                                     2
 NCO step register                               1
-total at order 2                                14 (limit 18)
+total at order 1                                12 (limit 18)
 ==============================================  ==============
 
 The basepoint of each slot is fixed and the coefficients depend only on the samples, so neither a
-basepoint select nor the coefficients lie inside the loop. Each order adds or removes one Horner
-step of two cycles, so order 1 takes 12 cycles and order 3 takes 16, which leaves 2 cycles of
-margin at order 3 (DR-12). :doc:`timing_recovery` lists the registers cycle by cycle. The reference
+basepoint select nor the coefficients lie inside the loop. Each order adds one Horner step of two
+cycles, so order 2 would take 14 cycles and order 3 16, which leaves 2 cycles of margin even at
+order 3 (DR-12). :doc:`timing_recovery` lists the registers cycle by cycle. The reference
 model is cycle-accurate for this loop, so a changed latency shows as a mismatch in every
 timing-loop test.
 
@@ -377,8 +414,10 @@ The project's clock report checks these limits at the slow and fast corners. ``c
 match the equalizer and carrier-recovery blocks on the same spine, so its insertion has a ceiling
 rather than a target of zero. It runs on a designed trunk from the south gap to the centre of its
 sinks, about 680 um north, before the tree builder takes over. The estimate for its insertion at
-the slow corner is 2.3 to 2.4 ns, so the trunk, its buffer sizes and the depth of the clock gates
-(at most one level between the trunk and any register) are planned rather than left to defaults.
+the slow corner was 2.3 to 2.4 ns, so the trunk and its buffer sizes are planned rather than left to
+defaults. The built tree has 2.053 ns of insertion and 0.295 ns of skew at the slow corner
+(clock report of the clean ``make signoff``, ``runs/06_clean_make_signoff.rst``). No clock gate
+lies in any tree.
 Each lane tree is small, since its sinks lie in the lane's own region and the channel of its
 buffer pair.
 
@@ -468,29 +507,34 @@ Floorplan
 
 The die is a 3:2 rectangle, long side west to east, and the core lies 20 um inside it. The starting
 utilization is the synthesized standard-cell area plus the macro area, divided by the core area,
-and is 53%. The die is derived first and the core from it (DR-11). The figures below rest on the
-planned 34,200 cells at about 16.5 um2 each and are replaced by the trial synthesis, from which the
-floorplan script computes them.
+and is 53%. The die is derived first and the core from it (DR-11). The floorplan script computes
+the figures below from the synthesized netlist. Those given here are from the floorplan report of
+the clean ``make signoff`` at commit ff57703, the frozen RTL at ``FARROW_ORDER`` 1. The plan had
+rested on 34,200 cells at about 16.5 um2 each, which gave a die of 2,037 x 1,358 um.
 
 ======================================  ===========================================================
 size                                    derivation
 ======================================  ===========================================================
-standard cells                          34,200 x 16.5 = 564,300 um2
-core area                               (564,300 + 830,492) / 0.53 = 2,631,683 um2
-die                                     (1.5 H - 40) (H - 40) = 2,631,683 gives H = 1,357.9, so
-                                        2,037 x 1,358 um
-core                                    1,997 x 1,318 um (2,632,046 um2, 53.0%)
-free area for cells                     2,632,046 less the macros and their 10 um halos (93,640)
-                                        is 1,707,914 um2, so cells fill 33% before the tree and
-                                        repairs add their 15 to 20%
+standard cells                          49,900 synthesized cells with ABC's buffers, 647,871 um2
+core area                               (647,871 + 830,492) / 0.53 = 2,789,364 um2
+die                                     (1.5 H - 40) (H - 40) = 2,789,364 gives H = 1,397.0 um.
+                                        Rounding the core to whole rows and sites gives
+                                        2,099.55 x 1,399.70 um (2,938,740 um2)
+core                                    2,059.20 x 1,357.02 um (2,794,376 um2, 52.90%)
+free area for cells                     2,794,376 less the macros and their 10 um halos (93,640)
+                                        is 1,870,244 um2, so cells fill 35% before the tree and
+                                        repairs add theirs
 ======================================  ===========================================================
+
+The die of 2,099.55 x 1,399.70 um is the outline frozen with the RTL, and the specification's goal
+on the die area is at most 2,940,000 um2.
 
 Where the lane buffer column lies under the northern and over the southern stats pair, everything
 stacks from north to south (DR-8). With 50 um pin channels for the stats macros, 80 um shared
 channels for the lane pairs and 20 um between the backs of the two pairs, the stack is
-2 x 191.34 + 2 x 50 + 4 x 136.97 + 2 x 80 + 20 = 1,210.56 um, or 1,211 um. The planned core is
-1,318 um tall, which leaves 107 um. The lane pairs are centred on the core's horizontal centre
-line, so the margin widens each stats channel above and below the column to 103.7 um. The core
+2 x 191.34 + 2 x 50 + 4 x 136.97 + 2 x 80 + 20 = 1,210.56 um, or 1,211 um. The core is 1,357.02 um
+tall, which leaves 146.5 um, and the margin widens the stats channels above and below the column
+(see the macro table below). The core
 stays at least 1,211 um tall for any standard-cell area above 347,000 um2 (about 21,000 cells),
 and the floorplan script computes this budget and stops with an error when it fails.
 
@@ -517,27 +561,28 @@ east of the band                ``nco``, ``farrow``, ``gardner``, ``loop_filter`
                                 ``out_packer`` beside the east pins
 ==============================  =============================================================
 
-At the planned size the macros lie as follows, in die coordinates from the south-west corner.
-The floorplan script puts the core's south and west edges on the row and site grid, a little
-more than 20 um in (22.68 and 20.16 um), and snaps every macro to rows and sites. The placed
-figures, which its report gives, therefore differ from these by a few micrometres.
+The macros lie as follows, in die coordinates from the south-west corner, as the macro stage's
+report of the clean ``make signoff`` gives them. The floorplan script puts the core's south and
+west edges on the row and site grid, a little more than 20 um in (22.68 and 20.16 um), and snaps
+every macro to rows and sites.
 
 ==========================================  =====================  ===================
 macro                                       x (um)                 y (um)
 ==========================================  =====================  ===================
-``u_stats_ram0``, ``u_stats_ram2``          368.04 to 1,152.52     1,146.66 to 1,338.00
-                                                                   and 20.00 to 211.34
-``u_stats_ram1``, ``u_stats_ram3``          1,232.52 to 2,017.00   as above
-``u_lane_buffer0`` (R0)                     120.00 to 539.95       905.97 to 1,042.94
-``u_lane_buffer1`` (MX)                     120.00 to 539.95       689.00 to 825.97
-``u_lane_buffer2`` (R0)                     120.00 to 539.95       532.03 to 669.00
-``u_lane_buffer3`` (MX)                     120.00 to 539.95       315.06 to 452.03
+``u_stats_ram0``, ``u_stats_ram2``          430.08 to 1,214.56     1,186.92 to 1,378.26
+                                                                   and 22.68 to 214.02
+``u_stats_ram1``, ``u_stats_ram3``          1,294.56 to 2,079.04   as above
+``u_lane_buffer0`` (R0)                     120.00 to 539.95       933.66 to 1,070.63
+``u_lane_buffer1`` (MX)                     120.00 to 539.95       714.42 to 851.39
+``u_lane_buffer2`` (R0)                     120.00 to 539.95       551.88 to 688.85
+``u_lane_buffer3`` (MX)                     120.00 to 539.95       332.64 to 469.61
 ==========================================  =====================  ===================
 
-The centre of each stats gap is 1,192.5 um from the die's west edge. No signal can cross a stats
-macro north to south, since the macro blocks Metal1 to Metal4 and Metal5 runs east to west. The
-control ring and the south group of ports are therefore centred on the gaps, and the placer keeps
-logic out of the gaps except for the ring and clock entry. Every macro has a halo of at least
+The stats channels above and below the lane buffer column are 116.29 um (north) and 118.62 um
+(south). The centre of each stats gap is 1,254.56 um from the die's west edge. No signal can cross
+a stats macro north to south, since the macro blocks Metal1 to Metal4 and Metal5 runs east to west.
+The control ring and the south group of ports are therefore centred on the gaps, and the placer
+keeps logic out of the gaps except for the ring and clock entry. Every macro has a halo of at least
 10 um.
 
 Pins
@@ -576,8 +621,10 @@ Metal5 is left to signals. TopMetal2 is left to the chip.
 The static drop is at most 3% on VDD and on VSS, which is 36 mV of the 1.2 V typical supply. The
 drops add along the path from a feed point to a cell, so the 3% is shared out between the levels of
 the grid. The path to a cell runs through the first three levels below and the path to an SRAM
-through the first and the last, each 3% in all. The estimates assume 60 mW in all (50 mA per rail)
-at twice the mean density, and are replaced by the power and IR runs of the sustained workload.
+through the first and the last, each 3% in all. The estimates below assumed 60 mW in all (50 mA
+per rail) at twice the mean density. Sign-off's power run on the sustained workload gives 65.8 mW,
+and its static drop is 0.067% on the worst rail with the feed points below (run ``final``,
+``runs/07_final_signoff.rst``).
 
 ============================================  ===========  ====================
 level on the path                             share        estimate
@@ -590,8 +637,9 @@ Metal5 straps to an SRAM's supply pins        2.0%         0.05 mV
 
 The feed points are the crossings of the TopMetal1 straps with the chip's TopMetal2 straps, whose
 pitch is assumed in :doc:`integration`. The drop is far inside its share even if the chip feeds
-each strap only at the north and south edges of the block (3.3 mV on the TopMetal1 straps), so
-the grid is sized for the SRAM feeds and the via stacks rather than for the drop.
+each strap only at the north and south edges of the block (3.3 mV estimated on the TopMetal1
+straps, 0.339% measured in ``runs/05_eco_and_feed_points.rst``), so the grid is sized for the SRAM
+feeds and the via stacks rather than for the drop.
 
 Scan
 ----
@@ -600,7 +648,7 @@ There are twelve chains. Chains 0 to 3 hold lane 0 to 3, each on its own lane cl
 in that lane's pin group. Chains 4 to 11 hold the core domain, with their ports in the south
 group, and are balanced by flop count. ``scan_replace`` runs before the power grid, and the
 chains are stitched by location after global placement. No chain ends on a synchronizer's first
-stage. ``test_mode`` bypasses the reset synchronizers and forces the clock gates on, and
+stage. ``test_mode`` bypasses the reset synchronizers, and
 ``scan_en`` selects the shift path. The project's scan shift simulation passes a pattern through
 every chain.
 
@@ -624,7 +672,9 @@ buffers cost nothing there.
 The control ring has input and output delays of 4.5 ns, and the output stream an output delay of
 3.8 ns, against the mean clock arrival at the port registers. Every one of these ports is
 registered, which leaves 3.58 ns inside the block for a ring input or output and 4.28 ns for a
-stream output.
+stream output. The scan ports carry data only while shifting and have no functional budget of
+their own. In ``func`` they take the shift budget's share of the period (16 of 40 ns, so 3.333 ns
+of 8.333 ns) against the mean arrival of their chain's clock, so that every port stays constrained.
 
 In ``shift`` all five clocks have a period of 40 ns. ``scan_en`` and ``test_mode`` are held at 1,
 the resets are held inactive, and every port has 16 ns input and output delays.
@@ -655,9 +705,6 @@ data pins there.
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``func``
      - both are static in functional operation
-   * - ``set_false_path`` from ``scan_in*`` and to ``scan_out*``
-     - ``func``
-     - with ``scan_en`` held at 0 neither port carries a path
    * - ``set_case_analysis 1`` on ``scan_en``, ``test_mode``, ``rst_n`` and ``lane_rst_n<k>``
      - ``shift``
      - the tester holds them during shift
