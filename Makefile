@@ -196,19 +196,74 @@ CORRECTION_RTL := rtl/correction.sv rtl/correction_gain.sv rtl/correction_skew.s
 TIMING_RTL := rtl/nco.sv rtl/farrow.sv rtl/gardner.sv rtl/loop_filter.sv rtl/timing_recovery.sv
 RING_RTL := rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
 
-.PHONY: unit unit-lanes unit-correction unit-timing-recovery unit-ring model-check bench signoff-early ci signoff
+.PHONY: unit unit-lanes unit-lanes-sweep unit-lanes-sweep-case unit-correction unit-timing-recovery \
+  unit-timing-recovery-case unit-ring model-check bench signoff-early ci signoff
 
-unit: unit-lanes unit-correction unit-timing-recovery unit-ring
+unit: unit-lanes unit-lanes-sweep unit-lanes-sweep-case unit-correction unit-timing-recovery \
+  unit-timing-recovery-case unit-ring
 
-unit-lanes:
+build/unit/lanes/lanes_tb: $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv
 	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes -o lanes_tb \
 	  $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv > build/unit/lanes.log 2>&1 || (cat build/unit/lanes.log; exit 1)
+	@touch $@
+
+unit-lanes: build/unit/lanes/lanes_tb
 	@for test in align lane_reset core_reset wander_late; do \
 	  echo "== lanes $$test"; \
 	  build/unit/lanes/lanes_tb +test=$$test | tee build/unit/lanes/$$test.log | grep -E "PASS|FAIL" | tail -n 1; \
 	  tail -n 5 build/unit/lanes/$$test.log | grep -q '^PASS' || exit 1; \
 	done
+
+# Latency of align and wander_late with every lane clock shifted against the core clock
+# A run fails on its own when its latency exceeds the bench's limit. LANES_SWEEP_CASE names a
+# file of extra plusargs.
+LANES_SWEEP_TESTS ?= align wander_late
+LANES_SWEEP_PHASES ?= 0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9
+LANES_SWEEP_CASE ?=
+LANES_SWEEP_DIR ?= build/unit/lanes/sweep
+
+unit-lanes-sweep: build/unit/lanes/lanes_tb
+	@mkdir -p $(LANES_SWEEP_DIR)
+	@rm -f $(LANES_SWEEP_DIR)/table.txt
+	@echo "== lanes sweep of the lane clock phase"
+	@if [ -n "$(LANES_SWEEP_CASE)" ] && [ ! -r "$(LANES_SWEEP_CASE)" ]; then \
+	  echo "LANES SWEEP FAIL: no case file $(LANES_SWEEP_CASE)"; exit 1; \
+	fi
+	@printf '%-12s %6s %10s %10s %8s  %s\n' test shift min max limit result
+	@plusargs="$(if $(LANES_SWEEP_CASE),$$(sed 's/#.*//' $(LANES_SWEEP_CASE)))"; \
+	for test in $(LANES_SWEEP_TESTS); do \
+	  for phase in $(LANES_SWEEP_PHASES); do \
+	    log=$(LANES_SWEEP_DIR)/$$test-$$phase.log; \
+	    build/unit/lanes/lanes_tb +test=$$test +phase_shift=$$phase $$plusargs > $$log 2>&1; \
+	    figures=$$(sed -n 's/^latency from the latest lane.s pins: \([0-9.]*\) to \([0-9.]*\) core cycles (limit \([0-9.]*\))$$/\1 \2 \3/p' $$log); \
+	    result=FAIL; \
+	    if tail -n 5 $$log | grep -q '^PASS' && [ -n "$$figures" ]; then result=PASS; fi; \
+	    set -- $${figures:-none none none}; \
+	    printf '%-12s %6s %10s %10s %8s  %s\n' $$test $$phase $$1 $$2 $$3 $$result | tee -a $(LANES_SWEEP_DIR)/table.txt; \
+	    if [ $$result = FAIL ]; then grep -m 5 'FAIL' $$log | sed 's/^/    /'; fi; \
+	  done; \
+	done
+	@awk '$$6 == "FAIL" {failed++} \
+	  $$4 != "none" && (worst == "" || $$4 + 0 > worst + 0) {worst = $$4; limit = $$5; test = $$1; phase = $$2} \
+	  END { \
+	    if (worst != "") printf "worst latency %s cycles, %s at shift %s, margin %.4f cycles to the limit of %g\n", \
+	      worst, test, phase, limit - worst, limit; \
+	    if (worst == "" || failed) {printf "LANES SWEEP FAIL: %d of %d runs failed\n", failed, NR; exit 1} \
+	    printf "lanes sweep: %d of %d runs passed\n", NR, NR}' $(LANES_SWEEP_DIR)/table.txt
+
+# The sweep with a latency limit below the bench's figures, which must fail
+unit-lanes-sweep-case: build/unit/lanes/lanes_tb
+	@if $(MAKE) --no-print-directory unit-lanes-sweep LANES_SWEEP_PHASES=0.7 LANES_SWEEP_DIR=build/unit/lanes/sweep_case \
+	  LANES_SWEEP_CASE=tests/cases/lanes_sweep/latency_limit_11.args > build/unit/lanes/sweep_case.log 2>&1; then \
+	  cat build/unit/lanes/sweep_case.log; echo "unit-lanes-sweep passed a latency limit of 11 cycles"; exit 1; \
+	fi
+	@if grep -q '^LANES SWEEP FAIL: 2 of 2 runs failed' build/unit/lanes/sweep_case.log \
+	  && [ $$(grep -c 'FAIL latency .* over the limit of 11.0000' build/unit/lanes/sweep_case.log) -eq 2 ]; then \
+	  echo "unit-lanes-sweep failed a latency limit of 11 cycles, as it must"; \
+	else \
+	  cat build/unit/lanes/sweep_case.log; echo "unit-lanes-sweep failed the latency limit of 11 cycles for another reason"; exit 1; \
+	fi
 
 unit-correction:
 	@mkdir -p build/unit
@@ -220,13 +275,30 @@ unit-correction:
 	  tail -n 5 build/unit/correction/$$test.log | grep -q 'PASS' || exit 1; \
 	done
 
-unit-timing-recovery:
+build/unit/timing_recovery/timing_recovery_tb: $(TIMING_RTL) tests/unit/timing_recovery_tb.sv
 	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module timing_recovery_tb --Mdir build/unit/timing_recovery -o timing_recovery_tb \
 	  $(TIMING_RTL) tests/unit/timing_recovery_tb.sv > build/unit/timing.log 2>&1 || (cat build/unit/timing.log; exit 1)
+	@touch $@
+
+# Model match at orders 1 to 3 and the loop latency from a step on nco_w
+unit-timing-recovery: build/unit/timing_recovery/timing_recovery_tb
 	@echo "== timing recovery"
-	@build/unit/timing_recovery/timing_recovery_tb | tee build/unit/timing_recovery/run.log | grep -E "PASS|FAIL" | tail -n 1
-	@tail -n 5 build/unit/timing_recovery/run.log | grep -q '^PASS' 
+	@build/unit/timing_recovery/timing_recovery_tb | tee build/unit/timing_recovery/run.log | grep -E "^LOOP LATENCY|PASS|FAIL" | tail -n 4
+	@tail -n 5 build/unit/timing_recovery/run.log | grep -q '^PASS'
+
+# The loop latency held to a limit below order 1's, which must fail
+unit-timing-recovery-case: build/unit/timing_recovery/timing_recovery_tb
+	@if build/unit/timing_recovery/timing_recovery_tb $$(sed 's/#.*//' tests/cases/loop_latency/limit_11.args) \
+	  > build/unit/timing_recovery/case.log 2>&1; then \
+	  cat build/unit/timing_recovery/case.log; echo "unit-timing-recovery passed a loop limit of 11 cycles"; exit 1; \
+	fi
+	@if grep -q 'order 1: loop latency [0-9]* cycles, over the limit of 11' build/unit/timing_recovery/case.log \
+	  && grep -q '^FAIL: 3 checks failed' build/unit/timing_recovery/case.log; then \
+	  echo "unit-timing-recovery failed a loop limit of 11 cycles, as it must"; \
+	else \
+	  cat build/unit/timing_recovery/case.log; echo "unit-timing-recovery failed the loop limit of 11 cycles for another reason"; exit 1; \
+	fi
 
 unit-ring:
 	@mkdir -p build/unit

@@ -180,15 +180,32 @@ module four_state_tb;
     end
   end
 
-  // Control outputs, each with its name
+  // Control outputs
   localparam int OUTPUTS = 18;
   logic [7:0] watched [OUTPUTS];
-  string names [OUTPUTS] = '{"out_tvalid", "out_tkeep", "out_tuser", "ctrl_in_tready", "ctrl_out_tvalid",
-                             "ctrl_out_tlast", "scan_out0", "scan_out1", "scan_out2", "scan_out3",
-                             "scan_out4", "scan_out5", "scan_out6", "scan_out7", "scan_out8",
-                             "scan_out9", "scan_out10", "scan_out11"};
 
-  int widths [OUTPUTS] = '{1, 8, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+  // Name and width of each control output
+  // These are functions rather than initialized arrays, because Icarus Verilog 12 cannot assign
+  // an assignment pattern to an unpacked array.
+  function automatic string output_name(input int index);
+    case (index)
+      0: return "out_tvalid";
+      1: return "out_tkeep";
+      2: return "out_tuser";
+      3: return "ctrl_in_tready";
+      4: return "ctrl_out_tvalid";
+      5: return "ctrl_out_tlast";
+      default: return $sformatf("scan_out%0d", index - 6);
+    endcase
+  endfunction
+
+  function automatic int output_width(input int index);
+    case (index)
+      1: return 8;
+      2: return 2;
+      default: return 1;
+    endcase
+  endfunction
 
   always_comb begin
     watched[0] = {7'd0, out_tvalid};
@@ -263,11 +280,11 @@ module four_state_tb;
           if (first_unknown < 0) begin
             first_unknown = cycle;
             value = "";
-            for (int bit_index = widths[index] - 1; bit_index >= 0; bit_index--) begin
+            for (int bit_index = output_width(index) - 1; bit_index >= 0; bit_index--) begin
               value = {value, $sformatf("%b", watched[index][bit_index])};
             end
             $display("first unknown: %s = %0d'b%s at %0.3f ns, core cycle %0d after the reset",
-                     names[index], widths[index], value, $realtime, cycle);
+                     output_name(index), output_width(index), value, $realtime, cycle);
           end
         end
       end
@@ -283,9 +300,9 @@ module four_state_tb;
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown_cycles[index] > 0) begin
         failures++;
-        $display("%-16s unknown in %0d of %0d cycles  FAIL", names[index], unknown_cycles[index], cycles);
+        $display("%-16s unknown in %0d of %0d cycles  FAIL", output_name(index), unknown_cycles[index], cycles);
       end else begin
-        $display("%-16s known in all %0d cycles  PASS", names[index], cycles);
+        $display("%-16s known in all %0d cycles  PASS", output_name(index), cycles);
       end
     end
     $display("ring words out %0d, stream beats %0d", ring_beats, out_beats);

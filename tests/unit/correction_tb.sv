@@ -23,8 +23,10 @@ module correction_tb;
   string        case_name;
   int           cycles;
 
-  // Clock
-  logic clk = 1'b0;
+  // Clock, high at time 0
+  // Its first edge falls, so the reset of cycle 0 is applied there like any other stimulus. A
+  // reset edge at time 0 races the start of the always_ff processes, and Verilator 5.032 misses it.
+  logic clk = 1'b1;
 
   always #4 clk = ~clk;
 
@@ -283,7 +285,6 @@ module correction_tb;
     event_index = 0;
     mismatches = 0;
     updates = 0;
-    apply(0);
   end
 
   // Compare every output with the model just before the edge that ends the cycle

@@ -9,7 +9,6 @@ module lanes_tb;
   localparam int PERIOD_WORDS = 32767;
   localparam int LEAD_WORDS = 200;
   localparam int MAX_EDGES = 101000;
-  localparam real LATENCY_LIMIT = 12.0;
   localparam int WINDOW_LAST = 67;
   localparam int SECOND_MARKER = LEAD_WORDS + PERIOD_WORDS;
   localparam int THIRD_MARKER = LEAD_WORDS + 2 * PERIOD_WORDS;
@@ -26,6 +25,7 @@ module lanes_tb;
   int    delay_bits [4];
   real   phase_words [4];
   real   phase_shift = 0.0;
+  real   latency_limit = 12.0;
   real   wander_words [4];
   int    wander_period [4];
   int    wander_start;
@@ -489,11 +489,11 @@ module lanes_tb;
         fail($sformatf("lane %0d offset %0d", lane, lane_offset[lane]));
       end
     end
-    if (latency_max > LATENCY_LIMIT) begin
-      fail($sformatf("latency %.2f cycles over the limit", latency_max));
+    if (latency_max > latency_limit) begin
+      fail($sformatf("latency %.4f cycles over the limit of %.4f", latency_max, latency_limit));
     end
-    $display("latency from the latest lane's pins: %.2f to %.2f core cycles (limit %.0f)",
-             latency_min, latency_max, LATENCY_LIMIT);
+    $display("latency from the latest lane's pins: %.4f to %.4f core cycles (limit %.4f)",
+             latency_min, latency_max, latency_limit);
     $display("occupancy while aligned: lane 0 %0d-%0d, lane 1 %0d-%0d, lane 2 %0d-%0d, lane 3 %0d-%0d",
              occupancy_min[0], occupancy_max[0], occupancy_min[1], occupancy_max[1],
              occupancy_min[2], occupancy_max[2], occupancy_min[3], occupancy_max[3]);
@@ -709,6 +709,11 @@ module lanes_tb;
     end
     if ($value$plusargs("phase_shift=%f", phase_shift)) begin
       $display("lane clocks shifted by %.2f words against the core clock", phase_shift);
+    end
+
+    // Take a lower latency limit only for the case that must fail
+    if ($value$plusargs("latency_limit=%f", latency_limit)) begin
+      $display("latency limit set to %.4f core cycles", latency_limit);
     end
     $timeformat(-9, 1, " ns", 12);
     $display("lanes_tb: test %s", test_name);
