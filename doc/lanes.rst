@@ -498,7 +498,7 @@ pointer condition to ``occupancy`` and pointer flags           2 cycles
 overflow threshold                                             occupancy 252
 latest lane's occupancy while aligned                          3, from 2 to 4 with wander
 PRBS error flags for one bit error on the line                 2 or 3 words
-latency, latest lane's pins to ``sample``                      below 12 cycles with wander
+latency, latest lane's pins to ``sample``                      at most 12 cycles with wander
 =============================================================  ====================================
 
 Verification
@@ -558,9 +558,12 @@ against the core clock.
      - marker position 9, lane 2 64.85 words late and drifting a word later after alignment
      - pass, no underflow, lane 2 occupancy 3 to 4, latency 10.20 to 11.20 cycles
 
-With ``+phase_shift`` from 0.0 to 0.9 in steps of 0.1, ``align`` and ``wander_late`` all pass. The
-markers are read over 65 to 67 cycles, so the window is needed in full. The largest latency is
-11.9999 cycles, just below the limit, for ``align`` at a shift of 0.7 with the full word of wander. Restarting
+``make unit-lanes-sweep`` runs ``align`` and ``wander_late`` with ``+phase_shift`` from 0.0 to
+0.9 in steps of 0.1, and ``make unit`` (so CI) includes it. All 20 runs pass. The markers are read
+over 65 to 67 cycles, so the window is needed in full. The largest latency is 11.9999 cycles for
+``align`` at a shift of 0.7 with the full word of wander, and the same for ``wander_late`` at 0.2.
+That is 0.0001 cycles (about 1.5 ps) under the limit of 12, so the design sits at the limit rather
+than below it. ``make unit-lanes-sweep-case`` holds the sweep to 11 cycles and must fail. Restarting
 at marker plus one instead of plus two fails ``align`` on its first aligned sample.
 
 The bench runs on the RTL with the kit's behavioural SRAM model only. Metastability is not

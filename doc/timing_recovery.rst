@@ -350,6 +350,14 @@ operands, products and error in cycles 7 to 9, the loop filter's terms in cycle 
 word in cycle 11 and the step register in cycle 12. The phase update at the end of cycle 13 is
 the first to use it. Each order adds or removes two cycles of Horner steps.
 
+``make unit-timing-recovery`` measures the loop in two legs on a second instance of the unit that
+sees one stepped input. A step of the loop filter's gain reaches the interpolants after 7, 9 and
+11 cycles at orders 1 to 3, and a step of ``NCO_W`` reaches the control word 5 cycles after the
+interpolants move. The bench prints their sums, 12, 14 and 16 cycles, and fails above 18
+(``make unit-timing-recovery-case`` holds it to 11 and must fail). A large step of ``NCO_W`` can
+answer one cycle sooner, because the slot 1 strobe (P < W) compares the new W before it passes
+the phase register. That path is shorter than the loop and is not counted.
+
 An interpolant reaches the output registers 2 x ``FARROW_ORDER`` + 2 clock edges after the edge
 that takes in the sample pair holding its last tap, so 6 edges at order 2. The NCO phase update,
 which advances both positions, closes in one cycle.
