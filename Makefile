@@ -27,7 +27,7 @@ STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
   picture-placed check-floorplan check-floorplan-case clock-report clock-report-case flow-guards-case ci-flow \
   clean-flow
 
-all: final views power-sources picture check-floorplan clock-report
+all: final views handoff-sdc power-sources picture check-floorplan clock-report
 
 # Synthesis in OpenROAD-flow-scripts
 # The recipe calls make by name, since 'make -n' runs every recipe line that names $(MAKE),
@@ -125,15 +125,15 @@ picture: final
 	   klayout -zz -rd gds_file=$(BUILD)/final.gds -rd image_file=runs/layout_final.png \
 	     -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture_final.py"
 
-# Hand-off views of the routed block: abstract, netlists, parasitics, pin orders, a timing
-# model for each corner (each in a session of its own), constraints and GDS
+# Hand-off views of the routed block: abstract, netlists, pin orders, parasitics and a timing
+# model for each corner (each corner in a session of its own), constraints and GDS
+# A corner's session scales the final extraction into its SPEF and writes its model from that.
 VIEWS := $(BUILD)/views
 views: final
-	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl \
-	  $(STAGE_COMMON) -- \
+	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(BUILD)/final.odb flow/views.tcl $(STAGE_COMMON) -- \
 	  $(OPENROAD) flow/views.tcl
 	@for corner in slow fast typ; do \
-	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(VIEWS)/daisy_rxfe.spef $(BUILD)/final.odb \
+	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(BUILD)/final.spef $(BUILD)/final.odb \
 	    flow/views.tcl $(STAGE_COMMON) -- VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
@@ -147,6 +147,15 @@ power-sources: final
 	  POWER_DATABASE=$(BUILD)/final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
+# Standalone SDC of both modes for the hand-off, each mode in a session of its own
+# The budget references are picked with both corners loaded, each with its own parasitics.
+.PHONY: handoff-sdc
+handoff-sdc: views
+	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_func.sdc $(BUILD)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
+	  $(VIEWS)/daisy_rxfe_fast.spef scripts/handoff_sdc.tcl constraints/shift.sdc $(STAGE_COMMON) -- \
+	  "HANDOFF_MODE=func $(OPENROAD) scripts/handoff_sdc.tcl && \
+	   HANDOFF_MODE=shift $(OPENROAD) scripts/handoff_sdc.tcl"
+
 # Floorplan and scan targets on the placed block
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -159,9 +168,9 @@ check-floorplan-case: place
 	  echo "check-floorplan failed the flipped macro, as it must"; \
 	fi
 
-# Insertion delay and skew of every clock at both corners
+# Insertion delay and skew of every clock at each corner
 clock-report: final
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow fast typ; do \
 	  CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 

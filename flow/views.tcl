@@ -19,7 +19,7 @@ set generated_note "Written by flow/views.tcl from the routed block; do not edit
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# One corner's timing model, with only that corner loaded
+# One corner's parasitics and timing model, with only that corner loaded
 # With several corners loaded, the fast model takes the slow corner's clock-to-output delays.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
@@ -28,6 +28,37 @@ if {[info exists ::env(VIEW_CORNER)]} {
   if {![dict exists $views $corner]} {
     error "unknown corner $corner: slow, fast or typ"
   }
+
+  # Scale the final stage's extraction to the corner
+  # The kit's rules hold one RC corner. These are the capacitance scales that sign-off applies
+  # to that extraction at each corner. The divider is sign-off's '|' too, because the flat
+  # netlist's names contain '/'.
+  set capacitance_scales {slow 1.12 fast 0.88 typ 1}
+  set spef $view_dir/daisy_rxfe_$corner.spef
+  set source [open $build_dir/final.spef]
+  set target [open $spef w]
+  set units 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+      set line [format "*C_UNIT %g %s" [expr {$value * [dict get $capacitance_scales $corner]}] $unit]
+      incr units
+    } elseif {[string match {[*]DIVIDER *} $line]} {
+      set line "*DIVIDER |"
+    }
+    puts $target $line
+    if {$line eq "*NAME_MAP"} {
+      break
+    }
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {$units != 1} {
+    error "$build_dir/final.spef: expected one *C_UNIT line in the header, found $units"
+  }
+  mark_generated $spef {^[*]SPEF} "// $generated_note\n*SPEF"
+  puts "wrote $spef"
+
   read_liberty $platform_dir/lib/[dict get $views $corner].lib
   foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_[dict get $macro_views $corner].lib
@@ -48,7 +79,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   close $handle
   read_constraints $copy
 
-  read_spef $view_dir/daisy_rxfe.spef
+  read_spef $spef
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name daisy_rxfe_$corner $view_dir/daisy_rxfe_$corner.lib
   mark_generated $view_dir/daisy_rxfe_$corner.lib {comment\s*: "";} "comment : \"$generated_note\";"
@@ -56,15 +87,16 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-# Abstract, netlist and parasitics
-# The parasitics are those that the final stage extracted from the same database.
+# Abstract and netlists
 load_stage final
 write_abstract_lef -bloat_occupied_layers $view_dir/daisy_rxfe.lef
 mark_generated $view_dir/daisy_rxfe.lef {^VERSION} "# $generated_note\nVERSION"
 write_verilog $view_dir/daisy_rxfe.v
 write_verilog -include_pwr_gnd $view_dir/daisy_rxfe_pg.v
-file copy -force $build_dir/final.spef $view_dir/daisy_rxfe.spef
-puts "wrote $view_dir/daisy_rxfe.lef, daisy_rxfe.v, daisy_rxfe_pg.v and daisy_rxfe.spef"
+puts "wrote $view_dir/daisy_rxfe.lef, daisy_rxfe.v and daisy_rxfe_pg.v"
+
+# Remove the single nominal SPEF of earlier builds, since each corner now has its own
+file delete $view_dir/daisy_rxfe.spef
 
 # Pin orders: each edge's signal pins from north to south, with layer and centre
 proc pin_order {block edge pattern file} {

@@ -47,3 +47,23 @@ gray-bus-case:
 	  $(CHECK_OPENROAD) scripts/gray_bus_report.tcl | tee build/checks/gray_bus_case.log
 	@grep -q 'GRAY-BUS FAIL: [0-9]* of [0-9]* bus and corner figures miss' build/checks/gray_bus_case.log \
 	  && echo "gray-bus failed the far capture flop, as it must"
+
+# Liberty model of each corner against the flat routed block
+.PHONY: check-liberty liberty-case
+
+check-liberty: views
+	CHECK_THREADS=$(CHECK_THREADS) scripts/check_liberty
+
+# The check on a model whose clock-to-output table of one port is 100 ps late, which it must fail
+liberty-case: views
+	@mkdir -p build/checks
+	@CHECK_THREADS=$(CHECK_THREADS) LIBERTY_CORNERS=slow LIBERTY_CASE=tests/cases/liberty/shifted_arc.tcl \
+	  LIBERTY_SCRATCH=build/checks/liberty_case scripts/check_liberty > build/checks/liberty_case.log 2>&1; \
+	  status=$$?; cat build/checks/liberty_case.log; \
+	  if [ $$status -eq 0 ]; then echo "check-liberty passed a shifted arc"; exit 1; fi
+	@if grep -q '^LIBERTY FAIL: 1 of 12 figures outside the tolerance$$' build/checks/liberty_case.log \
+	  && grep -q '^slow  *out_tdata\[0\]  *clock to output rise .* FAIL$$' build/checks/liberty_case.log; then \
+	  echo "check-liberty failed the shifted arc, as it must"; \
+	else \
+	  echo "check-liberty failed the shifted arc for another reason"; exit 1; \
+	fi

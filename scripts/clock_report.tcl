@@ -25,6 +25,8 @@ dict for {name value} $limits {
 }
 
 # Read one corner, so that every arrival belongs to it
+set ::cell_views [dict merge $::cell_views {typ sg13g2_stdcell_typ_1p20V_25C}]
+set ::sram_views [dict merge $::sram_views {typ typ_1p20V_25C}]
 read_libraries $corner
 read_db $database
 set ::clock_tree_built 1
