@@ -136,7 +136,6 @@ views: final
 	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(BUILD)/final.spef $(BUILD)/final.odb \
 	    flow/views.tcl $(STAGE_COMMON) -- VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	cp $(BUILD)/final.gds $(VIEWS)/daisy_rxfe.gds
 	@ls -l $(VIEWS)
 
@@ -147,14 +146,26 @@ power-sources: final
 	  POWER_DATABASE=$(BUILD)/final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
-# Standalone SDC of both modes for the hand-off, each mode in a session of its own
-# The budget references are picked with both corners loaded, each with its own parasitics.
+# Standalone SDC of each mode at each corner for the hand-off, each in a session of its own with
+# only that corner loaded, so that every budget reference is the register that sign-off picks there
+# Both modes of a corner run in parallel.
 .PHONY: handoff-sdc
+HANDOFF_SDC := HANDOFF_DATABASE=$(BUILD)/final.odb HANDOFF_DIR=$(VIEWS) $(OPENROAD) scripts/handoff_sdc.tcl
 handoff-sdc: views
-	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_func.sdc $(BUILD)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
-	  $(VIEWS)/daisy_rxfe_fast.spef scripts/handoff_sdc.tcl constraints/shift.sdc $(STAGE_COMMON) -- \
-	  "HANDOFF_MODE=func $(OPENROAD) scripts/handoff_sdc.tcl && \
-	   HANDOFF_MODE=shift $(OPENROAD) scripts/handoff_sdc.tcl"
+	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_shift_typ.sdc $(BUILD)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
+	  $(VIEWS)/daisy_rxfe_fast.spef $(VIEWS)/daisy_rxfe_typ.spef scripts/handoff_sdc.tcl constraints/shift.sdc \
+	  $(STAGE_COMMON) -- \
+	  'rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/daisy_rxfe_func.sdc $(VIEWS)/daisy_rxfe_shift.sdc; \
+	   for corner in slow fast typ; do \
+	     for mode in func shift; do \
+	       HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS)/daisy_rxfe_$$corner.spef $(HANDOFF_SDC) \
+	         > $(BUILD)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 & \
+	       eval pid_$$mode=$$!; \
+	     done; \
+	     wait $$pid_func; func_status=$$?; wait $$pid_shift; shift_status=$$?; \
+	     cat $(BUILD)/logs/handoff_sdc_func_$$corner.log $(BUILD)/logs/handoff_sdc_shift_$$corner.log; \
+	     if [ $$func_status -ne 0 ] || [ $$shift_status -ne 0 ]; then echo "handoff-sdc failed at $$corner"; exit 1; fi; \
+	   done'
 
 # Floorplan and scan targets on the placed block
 check-floorplan: place
@@ -346,7 +357,7 @@ include mk/checks.mk
 
 # Everything from a clean checkout: the flow to GDS, the full sign-off and the own checks
 # The Gray-bus report reads the parasitics that sign-off extracted at each corner.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_FLAGS ?=
 signoff: all
 	@status=0; \
@@ -357,4 +368,6 @@ signoff: all
 	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(BUILD)/final.odb \
 	  GRAY_SPEF_SLOW=build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef \
 	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc handoff-sdc-case || status=1; \
+	$(MAKE) --no-print-directory check-liberty liberty-case || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status

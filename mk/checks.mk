@@ -67,3 +67,43 @@ liberty-case: views
 	else \
 	  echo "check-liberty failed the shifted arc for another reason"; exit 1; \
 	fi
+
+# Standalone hand-off SDC against the project's constraints, each mode at each corner with that
+# corner's file and the parasitics that sign-off extracted, two sessions at a time
+HANDOFF_DATABASE ?= build/flow/final.odb
+HANDOFF_DIR ?= build/flow/views
+HANDOFF_SPEF_SLOW ?= build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_FAST ?= build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef
+HANDOFF_SPEF_TYP ?= build/signoff/daisy_rxfe/parasitics/typ_1p20V_25C.spef
+HANDOFF_CHECK := HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_SPEF_SLOW=$(HANDOFF_SPEF_SLOW) HANDOFF_SPEF_FAST=$(HANDOFF_SPEF_FAST) \
+  HANDOFF_SPEF_TYP=$(HANDOFF_SPEF_TYP) HANDOFF_THREADS=$(CHECK_THREADS)
+
+.PHONY: check-handoff-sdc handoff-sdc-case
+
+check-handoff-sdc:
+	$(HANDOFF_CHECK) HANDOFF_CASE= $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl
+
+# The check on functional SDCs without the output stream's budget, at slow and fast, which it
+# must fail on the stream's 75 ports alone
+handoff-sdc-case:
+	@mkdir -p build/checks
+	@$(HANDOFF_CHECK) HANDOFF_CASE=tests/cases/handoff_sdc/stream_budget_left_out.tcl \
+	  HANDOFF_WORK=build/checks/handoff_sdc_case $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl \
+	  > build/checks/handoff_sdc_case.log 2>&1; \
+	  status=$$?; cat build/checks/handoff_sdc_case.log; \
+	  if [ $$status -eq 0 ]; then echo "check-handoff-sdc passed a missing stream budget"; exit 1; fi
+	@log=build/checks/handoff_sdc_case.log; \
+	if grep -q '^HANDOFF-SDC FAIL: [0-9]* figures differ: ' $$log \
+	  && grep -q '^func   slow  unconstrained endpoints  *0  *75  *+75  FAIL$$' $$log \
+	  && grep -q '^func   fast  unconstrained endpoints  *0  *75  *+75  FAIL$$' $$log \
+	  && grep -q '^func   slow  output setup, timed  *122  *47  *-75  FAIL$$' $$log \
+	  && grep -q '^func   fast  output hold, timed  *122  *47  *-75  FAIL$$' $$log \
+	  && grep -q '^func slow output setup: timed on one side only at 75 ports: out_tdata' $$log \
+	  && ! grep -q '^func   \(slow\|fast\)  [a-z_0-9]* *[-+][0-9.]* *[-+][0-9.]*  FAIL$$' $$log \
+	  && ! grep -q '^func   \(slow\|fast\)  \(setup\|hold\)  .*FAIL$$' $$log \
+	  && ! grep -q '^\(shift\|func   typ\) ' $$log; then \
+	  echo "check-handoff-sdc failed the missing stream budget, as it must"; \
+	else \
+	  echo "check-handoff-sdc failed the missing stream budget for another reason"; exit 1; \
+	fi

@@ -70,5 +70,9 @@ committed = "views/pin_order_*.txt"
 built = "$flow/views/pin_order_*.txt"
 
 [[rebuilt]]
+committed = "views/daisy_rxfe_*_*.sdc"
+built = "$flow/views/daisy_rxfe_*_*.sdc"
+
+[[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "$flow/power_sources.toml"
