@@ -1,91 +1,197 @@
 Integration
 ===========
 
-daisy-rxfe is handed to the chip as one flat hard block of 2,037 x 1,358 um (the planned size,
-replaced by the trial synthesis), with the lanes from the PHY on its west edge, the output
-stream to the matched filter on its east edge, the control ring in the middle of its north edge
-and the core clock, reset and core scan ports in the middle of its south edge. Signals use Metal1
-to Metal5, the block's power grid ends on TopMetal1, and TopMetal2 is left to the chip. The
-block itself is described in :doc:`specification` and its ports and registers in
-:doc:`interface`.
+daisy-rxfe is handed to the chip as one flat hard block of 2,099.55 x 1,399.70 um. The lanes from
+the PHY enter on its west edge, the output stream to the matched filter leaves on its east edge,
+the control ring passes through the middle of its north edge, and the core clock, reset and core
+scan ports sit in the middle of its south edge. Signals use Metal1 to Metal5, the block's power
+grid ends on TopMetal1, and TopMetal2 is left to the chip. The block itself is described in
+:doc:`specification` and its ports and registers in :doc:`interface`.
+
+Unless a figure names another run, the figures below come from the clean ``make signoff`` at
+commit ff57703 (``runs/06_clean_make_signoff.rst``) and its sign-off run ``final``
+(``runs/07_final_signoff.rst``). The design has not changed since then.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the repository. All timing views come
-from the routed block with extracted parasitics.
+Every view is built by the Makefile from a clean checkout, and every timing view comes from the
+routed block with its extracted parasitics. ``make views`` writes them all to
+``build/flow/views``. The LEF, the Liberty models, the standalone SDC and the pin orders are also
+committed in ``views/``, and sign-off's ``rebuilt`` check compares each committed copy with the
+one just built.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - file in ``build/flow/views``
+     - built by
+     - checked
    * - GDS
-     - the full layout, Metal1 to TopMetal1, with the SRAM macros merged (``build/flow/views``)
+     - ``daisy_rxfe.gds``, Metal1 to TopMetal1 with the SRAM macros merged
+     - ``make final`` (copied by ``make views``)
+     - sign-off's drc and lvs on the same file, and its comparison of the GDS with the database
    * - LEF
-     - the abstract, with signal pins on Metal2, Metal3 and Metal4, the TopMetal1 straps as
-       ``VDD`` and ``VSS`` pins, and obstructions on Metal1 to TopMetal1 outside the pins
-       (committed as ``views/daisy_rxfe.lef``)
-   * - Liberty
-     - a timing model for each corner (slow 1.08 V 125 C, fast 1.32 V -40 C, typical 1.2 V 25 C),
-       with the clock insertion of each of the five roots in its arcs, each written in a session
-       with only its own corner loaded (committed as ``views/daisy_rxfe_<corner>.lib``)
+     - ``daisy_rxfe.lef``, the abstract with signal pins on Metal2 to Metal4, the TopMetal1 straps
+       as ``VDD`` and ``VSS`` pins, and obstructions on Metal1 to TopMetal1 outside the pins
+     - ``make views``, stage ``views`` (``write_abstract_lef``)
+     - sign-off's ``rebuilt`` comparison with ``views/daisy_rxfe.lef``. No check of its own
+       compares it with the layout.
    * - netlist
-     - the gate-level Verilog of the routed block, scan chains included, without and with
-       supply pins (``daisy_rxfe.v``, ``daisy_rxfe_pg.v``)
+     - ``daisy_rxfe.v`` and ``daisy_rxfe_pg.v`` (with supply pins), scan chains included
+     - ``make views``, stage ``views``
+     - sign-off runs the bench on a netlist of the routed database and proves that netlist
+       equal to the synthesized one with ``scan_en`` at 0. This file is written from the same
+       database and is not compared by a check of its own.
    * - SPEF
-     - the extracted parasitics of the routed block (``daisy_rxfe.spef``). The kit's extraction
-       rules hold one RC corner, so one file serves every corner.
+     - ``daisy_rxfe_slow.spef``, ``daisy_rxfe_fast.spef`` and ``daisy_rxfe_typ.spef``
+     - ``make views``, stages ``views_slow``, ``views_fast`` and ``views_typ``, from the final
+       stage's extraction
+     - each Liberty model is written from its corner's file, and the Liberty check times the
+       block flat with it
+   * - Liberty
+     - ``daisy_rxfe_slow.lib``, ``daisy_rxfe_fast.lib`` and ``daisy_rxfe_typ.lib``
+     - ``make views``, stages ``views_slow``, ``views_fast`` and ``views_typ``, each in a
+       session with only its own corner loaded
+     - ``make check-liberty``: one port of each interface against flat timing at each corner
    * - SDC
-     - the block's constraints for the two modes, ``func`` and ``shift``, as used at sign-off.
-       They source the helper procedures of the sign-off tool (``at_mean_arrival``), which the
-       chip's own timing must provide or replace by the figures that they compute.
+     - ``daisy_rxfe_<mode>_<corner>.sdc`` for ``func`` and ``shift`` at slow, fast and typical,
+       standard commands only
+     - ``make handoff-sdc``, from the final database by ``scripts/handoff_sdc.tcl``, one session
+       for each mode and corner
+     - ``make check-handoff-sdc``: the worst setup and hold slack, the unconstrained endpoints
+       and every port's slack within 1 ps of the project's constraints, in each mode at each
+       corner
    * - pin order for the PHY
-     - the west-edge pins of each lane, in order from north to south, with layer and position
-       (committed as ``views/pin_order_phy.txt``)
+     - ``pin_order_phy.txt``, the west-edge pins of each lane from north to south, with layer and
+       centre
+     - ``make views``, stage ``views``
+     - written from the database, so it matches the LEF by construction
    * - pin order for the matched filter
-     - the east-edge pins of the output stream, in order from north to south, with layer and
-       position (committed as ``views/pin_order_matched_filter.txt``)
+     - ``pin_order_matched_filter.txt``, the east-edge pins of the output stream
+     - ``make views``, stage ``views``
+     - as for the PHY
 
-``make views`` writes all of them to ``build/flow/views``. The committed LEF, Liberty and pin
-orders are copies that sign-off compares with the built ones. The timing models are written from
-the functional constraints without their port driving cell, which the model writer would
-otherwise count into every arc.
+The kit's extraction rules hold one RC corner. The SPEF of each corner therefore carries the
+same extraction with its capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast,
+1.0 at typical). Apart from its first line, each file equals the parasitics that sign-off
+extracts for that corner. The timing models are written from the functional constraints without
+their port driving cell, which the model writer would otherwise count into every arc. They carry
+no on-chip variation derate, because the model writer sets the derates aside, so you apply the
+chip's own derates to their arcs. The Liberty check therefore times the block flat without the
+derates too, and holds each figure within 5 ps or 1% of the flat one, whichever is larger.
 
-The pin orders are written from the placed design, so they always match the LEF. The lane groups
-lie with lane 0 northmost. Within each group the lane clock sits between ``lane_data<k>[9:5]`` and
-``lane_data<k>[4:0]``, and you should keep the PHY's clock and data wires of one lane matched in
-length up to these pins.
+The constraints in ``constraints/`` take the clock's mean arrival at the port registers from
+helper procedures of the sign-off tool, which your timer does not have. Use the standalone SDC
+in ``views/`` instead. It states every port budget against the register whose clock pin lies
+nearest that mean, written out by name. The nearest register differs between corners, as it
+does at sign-off, which times one corner at a time, so each mode has one file for each corner.
+Read the file of the corner that you time. A single register for both corners would move some
+port budgets by up to 1.5 ps.
 
 Clocks
 ------
 
 The five clock roots are ports of the block, and the block builds its own trees. You balance the
-chip's clocks against the insertion delays below, which the block keeps at the slow and fast
-corners. The Liberty model gives the exact figures of the delivered layout.
+chip's clocks against the insertion delays below. Insertion is the latest arrival at a register
+or SRAM clock pin and skew the spread of arrivals, from the clock report without derates.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
-     - insertion in the block
-     - skew in the block
+     - sinks
+     - insertion slow
+     - insertion typical
+     - insertion fast
+     - skew slow
+     - limit
    * - ``core_clk``
-     - 120 MHz from the chip PLL, 25 MHz in scan shift
-     - at most 2.7 ns (estimate 2.3 to 2.4 ns at the slow corner)
-     - at most 0.8 ns
-   * - ``lane_clk0`` to ``lane_clk3``
-     - 120 MHz from the PHY's CDR, 25 MHz in scan shift
-     - at most 1.5 ns
-     - at most 0.5 ns
+     - 4,477 and 8 SRAMs
+     - 2.053 ns
+     - 1.327 ns
+     - 0.926 ns
+     - 0.295 ns
+     - 2.7 ns, 0.8 ns
+   * - ``lane_clk0``
+     - 144 and its lane buffer
+     - 0.651 ns
+     - 0.419 ns
+     - 0.287 ns
+     - 0.074 ns
+     - 1.5 ns, 0.5 ns
+   * - ``lane_clk1``
+     - 144 and its lane buffer
+     - 0.518 ns
+     - 0.336 ns
+     - 0.233 ns
+     - 0.042 ns
+     - 1.5 ns, 0.5 ns
+   * - ``lane_clk2``
+     - 144 and its lane buffer
+     - 0.533 ns
+     - 0.345 ns
+     - 0.237 ns
+     - 0.026 ns
+     - 1.5 ns, 0.5 ns
+   * - ``lane_clk3``
+     - 144 and its lane buffer
+     - 0.666 ns
+     - 0.430 ns
+     - 0.295 ns
+     - 0.099 ns
+     - 1.5 ns, 0.5 ns
 
-The ``core_clk`` insertion matches the equalizer and carrier-recovery blocks on the same spine.
-The lane clocks are asynchronous to the core and to each other, and the block needs nothing from
-the chip to relate them. The PHY's data must change between 0.6 and 3.3 ns after its lane clock
-edge, measured at the block's pins. The output stream is timed for an output delay of 3.8 ns and
-the control ring for input and output delays of 4.5 ns, both against ``core_clk`` at the block's
-registers.
+The slow and fast figures are from the clock report of the clean ``make signoff``. The typical
+figures are from the same report (``make clock-report``, corner ``typ``) run on that build's
+final database afterwards. The Liberty models give the insertion of the delivered layout in
+their arcs at each corner.
+
+``core_clk`` runs at 120 MHz from the chip PLL and must match the equalizer and carrier-recovery
+blocks on the same spine. The lane clocks run at 120 MHz from the PHY's clock recovery, and are
+asynchronous to the core and to each other. The block needs nothing from the chip to relate them.
+In scan shift every root runs at 25 MHz.
+
+Port budgets
+------------
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF in the block's constraints. The
+budgets below are the time that the block leaves outside its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock and reference
+     - budget in ``func``
+   * - lanes, west edge
+     - ``lane_data<k>[9:0]``
+     - ``lane_clk<k>`` at the pin
+     - data changes 0.6 to 3.3 ns after the lane clock edge
+   * - output stream, east edge
+     - ``out_tdata``, ``out_tkeep``, ``out_tuser``, ``out_tvalid``
+     - ``core_clk`` at the mean arrival of its registers
+     - 3.8 ns output delay, 0 ns hold
+   * - control ring in, north edge
+     - ``ctrl_in_tdata``, ``ctrl_in_tvalid``, ``ctrl_in_tlast``, ``ctrl_out_tready``
+     - as for the output stream
+     - 4.5 ns input delay, 0 ns hold
+   * - control ring out, north edge
+     - ``ctrl_out_tdata``, ``ctrl_out_tvalid``, ``ctrl_out_tlast``, ``ctrl_in_tready``
+     - as for the output stream
+     - 4.5 ns output delay, 0 ns hold
+   * - scan, west and south edges
+     - ``scan_in<n>``, ``scan_out<n>``
+     - the chain's clock at the mean arrival of its registers
+     - 3.333 ns each way, the shift budget's share of the period
+   * - resets
+     - ``rst_n``, ``lane_rst_n<k>``
+     - none
+     - 4.0 ns from the pin to each reset synchronizer, no hold
+
+In ``shift`` every port has 16 ns of input and output delay against its clock at 40 ns.
 
 Resets and the control ring
 ---------------------------
@@ -95,22 +201,66 @@ any time and on its own. Assertion takes effect at once, and the release is sync
 the block, so a release takes effect two cycles of that domain's clock later. The clock of a
 domain must therefore run when its reset is released.
 
-At power-up, hold all five resets low until the clocks run. Release each lane reset once its CDR
-is locked and its lane clock runs at frequency, and release ``rst_n`` once ``core_clk`` runs. The
-order of the releases is free. Assert a lane's reset before its recovered clock stops or glitches,
-for example when its CDR loses lock, and release it only when the clock is stable again, because
-a glitch on a running lane clock can corrupt the lane's write pointer.
+A core reset alone clears the readers, the correction and estimator state, the timing loop, the
+ring logic and every register, while the four lanes keep running, keep their lock and keep
+writing their buffers. ``ctrl_in_tready``, ``ctrl_out_tvalid`` and ``out_tvalid`` fall at once,
+so a ring packet in flight is truncated. After the release the block aligns again at the first
+common marker, within one PRBS sequence, and you must configure it again, because every register
+is back at its reset value.
 
-The control ring must be idle at this block when the block's core is reset alone, since a packet
-passing through the block at that moment is truncated. After every release of ``rst_n`` the block
-discards the words it receives up to and including the next ``tlast``. The ring master must
-therefore send a one-word null packet (destination ``8'h00``, ``tlast`` high) first after every
-core reset, so that only the null packet is lost. A node that discards the null packet does not
-pass it on. If several ring nodes that follow the same rule leave reset together, send one null
-packet for each of them.
+A lane reset alone leaves the ring and every register unchanged. The block drops alignment, so
+``STATUS.aligned`` falls and the output stream stops. After the release the lane locks again
+after two markers one sequence apart, and the block aligns again at the marker that confirms the
+lock. :doc:`interface` gives the outputs in reset and the steps in detail.
+
+At power-up, hold all five resets low until the clocks run. Release each lane reset once its clock
+recovery is locked and its lane clock runs at frequency, and release ``rst_n`` once ``core_clk``
+runs. The order of the releases is free. Assert a lane's reset before its recovered clock stops or
+glitches, for example when its clock recovery loses lock, and release it only when the clock is
+stable again, because a glitch on a running lane clock can corrupt the lane's write pointer.
+
+The control ring must be idle at this block when the block's core is reset alone. After every
+release of ``rst_n`` the block discards the words it receives up to and including the next
+``tlast``. The ring master must therefore send a one-word null packet (destination ``8'h00``,
+``tlast`` high) first after every core reset, so that only the null packet is lost. A node that
+discards the null packet does not pass it on. If several ring nodes that follow the same rule
+leave reset together, send one null packet for each of them.
 
 After the resets, configure the block over the ring and send the training pattern on all four
 lanes until ``STATUS.aligned`` reads 1. The lanes can then switch to data.
+
+Scan
+----
+
+The block has twelve scan chains, each within one clock domain. The lengths are those of the
+stitched netlist of the clean ``make signoff`` (``build/flow/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+     - length
+   * - 0 to 3
+     - ``lane_clk0`` to ``lane_clk3``
+     - ``scan_in<k>`` and ``scan_out<k>``, in lane k's group on the west edge
+     - 143 flops each
+   * - 4 to 11
+     - ``core_clk``
+     - ``scan_in4`` to ``scan_in11`` and ``scan_out4`` to ``scan_out11``, on the south edge
+     - 558 or 559 flops (558 for chains 6, 9 and 11)
+
+Every register of the block runs on a free-running clock, and there is no clock gate.
+``test_mode`` high bypasses the reset synchronizers, so each reset follows its pin. ``scan_en``
+high selects the shift path.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and all five resets high (inactive), run all
+five clocks at 25 MHz, and apply each chain's bit at ``scan_in<n>`` ahead of the rising edge of
+its clock. The bit that entered a chain appears at its ``scan_out<n>`` after as many rising edges
+as the chain has flops. In functional operation tie ``test_mode`` and ``scan_en`` low. The
+project's scan shift simulation shifts 256 bits through every chain of the routed netlist with
+these settings.
 
 Power
 -----
@@ -119,42 +269,32 @@ The block's supply pins are its vertical TopMetal1 straps, one ``VDD`` and one `
 4.0 um every 75.6 um. The chip feeds them from its own TopMetal2 straps at each crossing of a
 TopMetal1 strap with a TopMetal2 strap of the same net, through TopVia2.
 
-The block is planned for chip TopMetal2 straps that run west to east over the whole block, one
-``VDD`` and one ``VSS`` strap every 75.6 um. This pitch is an assumption, which the chip team must
-confirm or replace. It gives about 510 feed points for each rail, which
-``scripts/power_sources.tcl`` writes to ``signoff/power_sources.toml``, and the block's static IR
-drop is judged with the grid fed at these points. A sparser chip grid is tolerated well. With
-each strap fed only at the block's north and south edges, the worst drop was 0.34%, against
-0.07% at every crossing (``runs/05_eco_and_feed_points.rst``).
+The block assumes chip TopMetal2 straps that run west to east over the whole block, one ``VDD``
+and one ``VSS`` strap every 75.6 um. The chip team must confirm this pitch or replace it. It
+gives 513 feed points on ``VDD`` and 504 on ``VSS``, which ``scripts/power_sources.tcl`` writes to
+``signoff/power_sources.toml``. With the grid fed at these points, sign-off's static IR drop on
+the sustained workload (65.8 mW) is 0.067% on the worst rail (run ``final``). A sparser chip grid
+is tolerated well. With each strap fed only at the block's north and south edges, the worst drop
+was 0.339% (``runs/05_eco_and_feed_points.rst``).
 
 The static IR drop of the block is at most 3% of the supply on each rail, counted from the feed
 points to every cell and SRAM supply pin. The drops of the levels of a hierarchy add, so this 3%
 is the block's share of the chip's budget. The drop in the chip's TopMetal2 grid, its upper
-levels and the package, up to the feed points, must fit in the rest of the chip's budget. Inside
-the block the 3% is shared out again between its own grid levels, as shown in
-:doc:`specification`.
+levels and the package, up to the feed points, must fit in the rest of the chip's budget.
 
-Scan
-----
+Layers and keep-outs
+--------------------
 
-The block has twelve scan chains, which shift at 25 MHz on all five clock roots. Chains 0 to 3
-hold the four lane domains and chains 4 to 11 the core domain, so every chain lies within one
-clock domain.
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and its LEF
+obstructs all of them over the whole block outside the pins. You can route over the block on
+TopMetal2 only. Signal pins lie on Metal3 on the west and east edges and on Metal2 and Metal4 on
+the north and south edges.
 
-.. list-table::
-   :header-rows: 1
+Pin orders
+----------
 
-   * - chains
-     - clock
-     - ports
-   * - 0 to 3
-     - ``lane_clk0`` to ``lane_clk3``
-     - ``scan_in<k>`` and ``scan_out<k>``, in lane k's group on the west edge
-   * - 4 to 11
-     - ``core_clk``
-     - ``scan_in4`` to ``scan_in11`` and ``scan_out4`` to ``scan_out11``, on the south edge
-
-``test_mode`` high bypasses the reset synchronizers, so each reset follows its pin, and forces
-every clock gate on. ``scan_en`` high selects the shift path. During shift you hold ``test_mode``
-and ``scan_en`` high and all five resets inactive. In functional operation both ``test_mode`` and
-``scan_en`` must be tied low. The chain lengths come from the scan-inserted netlist.
+The pin orders are written from the routed database, so they always match the LEF. The lane
+groups lie with lane 0 northmost. Within each group the lane clock sits between
+``lane_data<k>[9:5]`` and ``lane_data<k>[4:0]``, and you should keep the PHY's clock and data
+wires of one lane matched in length up to these pins. On the east edge ``out_tvalid`` is
+northmost, followed by ``out_tuser``, ``out_tkeep`` and ``out_tdata``.
