@@ -656,7 +656,10 @@ Constraints
 -----------
 
 There is one SDC file for each mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``,
-arranged by clock and interface.
+arranged by clock and interface. They take the mean clock arrival at the port registers from the
+sign-off tool's helper procedures. For the hand-off, ``scripts/handoff_sdc.tcl`` writes them out
+for each mode and corner in standard commands, with each reference register named (see
+:doc:`integration`).
 
 In ``func`` the five clocks have a period of 8.333 ns, with 0.25 ns of setup and 0.05 ns of hold
 uncertainty, and 5% early and late derates on cells and nets. Every port is driven by
