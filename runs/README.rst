@@ -109,3 +109,13 @@ area is their synthesized area. A record of each run that decided something foll
      - not run
      - 47,918
      - 709,287
+   * - :doc:`09_release_bars`
+     - 8c03bce (build of ff57703)
+     - release bars, PASS
+     - +0.348
+     - 0.000
+     - +0.057
+     - 0 (global route)
+     - 0 (main rules)
+     - 47,425
+     - 798,369 (placed)
