@@ -357,7 +357,8 @@ include mk/checks.mk
 
 # Everything from a clean checkout: the flow to GDS, the full sign-off and the own checks
 # The Gray-bus report reads the parasitics that sign-off extracted at each corner.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
+# SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv. Sign-off
+# refuses both in one run, because a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 signoff: all
 	@status=0; \

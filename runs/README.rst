@@ -119,3 +119,13 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (main rules)
      - 47,425
      - 798,369 (placed)
+   * - :doc:`10_release_1_0`
+     - dcd356f
+     - clean ``make signoff``, release bars, PASS
+     - +0.348
+     - 0.000
+     - +0.057
+     - 0 (global route)
+     - 0 (all 862 rules in the record run)
+     - 47,425
+     - 798,369 (placed)
