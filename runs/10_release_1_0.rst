@@ -127,3 +127,8 @@ equivalence is argued in ``tb/test_plan.rst``, and no test can catch it. The rec
 cores and the release run 8. The gate-level benches ran on the netlists of the synthesized and
 the routed block, and the SRAMs are black boxes to LVS. The density rules and metal fill are
 left to the chip.
+
+After the release run, the Liberty check was changed to read the driver-less constraints that the
+views stage wrote the models from (``build/flow/views/func_no_driver.sdc``), instead of deriving
+its own copy from ``constraints/func.sdc`` a second time. Run again on the release build, it gave
+the same 36 figures, and the shifted arc still failed it.

@@ -49,6 +49,7 @@ proc setting {name default} {
 set database [setting LIBERTY_DATABASE build/flow/final.odb]
 set model [setting LIBERTY_MODEL_[string toupper $corner] views/daisy_rxfe_$corner.lib]
 set spef [setting LIBERTY_SPEF_[string toupper $corner] build/flow/views/daisy_rxfe_$corner.spef]
+set sdc [setting LIBERTY_SDC build/flow/views/func_no_driver.sdc]
 set scratch_dir [setting LIBERTY_SCRATCH build/checks/liberty]
 file mkdir $scratch_dir
 
@@ -64,7 +65,7 @@ set libraries [list $platform_dir/lib/[dict get $cell_views $corner].lib]
 foreach master {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   lappend libraries $sram_dir/${master}_[dict get $sram_views $corner].lib
 }
-foreach file [concat [list $database $model $spef constraints/func.sdc] $libraries] {
+foreach file [concat [list $database $model $spef $sdc] $libraries] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -82,6 +83,7 @@ puts "corner $corner"
 puts "model: $model"
 puts "database: $database"
 puts "parasitics: $spef"
+puts "constraints: $sdc"
 
 # Model text and units
 set handle [open $model]
@@ -226,29 +228,18 @@ foreach library $libraries {
 puts "reading $database"
 read_db $database
 
-# Read the constraints the model was written from: without the port driving cell, clocks
-# propagated and no source latency
-set handle [open constraints/func.sdc]
-set sdc [read $handle]
-close $handle
-set dropped [regsub -all -line {^set_driving_cell .*$} $sdc {} sdc]
-if {$dropped != 1} {
-  fail "expected one set_driving_cell line in constraints/func.sdc, found $dropped"
-}
-set sdc_copy $scratch_dir/func_no_driver_$corner.sdc
-set handle [open $sdc_copy w]
-puts -nonewline $handle $sdc
-close $handle
+# Read the constraints that the views stage wrote the model from: without the port driving cell,
+# clocks propagated and no source latency
 set ::clock_tree_built 1
 utl::redirectStringBegin
-set failed [catch {read_sdc $sdc_copy} message]
+set failed [catch {read_sdc $sdc} message]
 set log [utl::redirectStringEnd]
 puts -nonewline $log
 if {$failed} {
-  fail "reading $sdc_copy: $message"
+  fail "reading $sdc: $message"
 }
 if {[regexp -line {^\[(WARNING|ERROR) STA-} $log]} {
-  fail "$sdc_copy gave warnings, each a query that matched nothing or a constraint dropped"
+  fail "$sdc gave warnings, each a query that matched nothing or a constraint dropped"
 }
 puts "reading $spef"
 read_spef $spef

@@ -22,25 +22,25 @@ Each figure is the worst that its run measured, and the margin is its distance t
 |---|---|---|---|---|
 | setup slack, func and shift, every corner | >= 0 ns | +0.348 ns, func at slow, `u_estimator/step_cycle[2]` to `u_estimator/u_step/remainder[26]` | 0.348 ns | release run |
 | hold slack, every mode and corner | >= 0 ns | +0.057 ns, func and shift at fast, port `scan_in11` to `u_estimator/g_rail[1].u_window/accumulator_even_previous[21]` (scan data pin) | 0.057 ns | release run |
-| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.053 ns, 0.295 ns | 0.647 ns, 0.505 ns | clock report in `make signoff` |
-| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.666 ns (lane 3), 0.099 ns (lane 3) | 0.834 ns, 0.401 ns | clock report in `make signoff` |
-| Gray-bus source to synchronizer | <= 4.0 ns | 0.648 ns (bus 2, slow) | 3.352 ns | Gray-bus report in `make signoff` |
-| Gray-bus arrival spread | <= 1.0 ns | 0.272 ns (bus 2, slow) | 0.728 ns | Gray-bus report in `make signoff` |
+| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.053 ns, 0.295 ns | 0.647 ns, 0.505 ns | clock report in the release `make signoff` |
+| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.666 ns (lane 3), 0.099 ns (lane 3) | 0.834 ns, 0.401 ns | clock report in the release `make signoff` |
+| Gray-bus source to synchronizer | <= 4.0 ns | 0.648 ns (bus 2, slow) | 3.352 ns | Gray-bus report in the release `make signoff` |
+| Gray-bus arrival spread | <= 1.0 ns | 0.272 ns (bus 2, slow) | 0.728 ns | Gray-bus report in the release `make signoff` |
 | lane pins to aligned sample | <= 12 core cycles beyond skew | 11.9999 cycles, unit run `align` at a lane clock shift of 0.7 words with a full word of wander | 0.0001 cycles, about 1.5 ps: the design sits at the limit | `make unit-lanes-sweep` (in CI), commit dcd356f |
 | timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 6 cycles | `make unit-timing-recovery` (in CI), frozen RTL, commit dcd356f |
 | symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | 0.007 Mbaud | bench run `workload`, release run |
 | static IR drop per rail | <= 3% | 0.067%, fed at the chip's TopMetal2 crossings | 2.93 points | release run |
 | die area | <= 2,940,000 um2 | 2,938,740 um2 | 1,260 um2 (0.04%) | release run |
-| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.90% | a goal, met as planned | floorplan check in `make signoff` |
+| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.90% | a goal, met as planned | floorplan check in the release `make signoff` |
 | planned size | 32,000 cells, ceiling 64,000 | 47,425 logic cells | 48% over the plan, 16,575 cells under the ceiling | release run |
 | slew, capacitance, fanout | kit and SDC limits | no miss; worst 0.371 ns of 0.595 (`u_lane_buffer3/u_ram/A_MEN`, slow), 287.7 fF of 300, fanout 7 of 8 | 0.224 ns, 12.3 fF, 1 | release run |
 | DRC, LVS, antennas, routing | no marker | 0 (the 590 main rules; all 862 in the record run on the same GDS), clean, 0, 0 | none allowed | release run |
 | coverage, lines and branches | >= 90% | 97.8%, 95.1% | 7.8 and 5.1 points | release run |
 | mutants caught, all and control | >= 85%, 70% | 100% (30 of 30), 100% (20 of 20) | 15 and 30 points | release run |
-| scan shift through twelve chains | every chain | 256 bits through each of the 12 | none allowed | scan shift simulation in `make signoff` |
-| four-state control outputs after reset | none unknown | 18 of 18 known | none allowed | four-state simulation in `make signoff` |
-| hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical, same reference registers, 0 unconstrained endpoints | 1 ps | `make check-handoff-sdc` in `make signoff` |
-| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 0.8 ps | at least 4.2 ps | `make check-liberty` in `make signoff` |
+| scan shift through twelve chains | every chain | 256 bits through each of the 12 | none allowed | scan shift simulation in the release `make signoff` |
+| four-state control outputs after reset | none unknown | 18 of 18 known | none allowed | four-state simulation in the release `make signoff` |
+| hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical, same reference registers, 0 unconstrained endpoints | 1 ps | `make check-handoff-sdc` in the release `make signoff` |
+| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 0.8 ps | at least 4.2 ps | `make check-liberty` in the release `make signoff`, and again after the change in commit LIBFIX |
 
 ## Release 1.0
 
