@@ -40,7 +40,7 @@ Each figure is the worst that its run measured, and the margin is its distance t
 | scan shift through twelve chains | every chain | 256 bits through each of the 12 | none allowed | scan shift simulation in the release `make signoff` |
 | four-state control outputs after reset | none unknown | 18 of 18 known | none allowed | four-state simulation in the release `make signoff` |
 | hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical, same reference registers, 0 unconstrained endpoints | 1 ps | `make check-handoff-sdc` in the release `make signoff` |
-| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 0.8 ps | at least 4.2 ps | `make check-liberty` in the release `make signoff`, and again after the change in commit LIBFIX |
+| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 0.8 ps | at least 4.2 ps | `make check-liberty` in the release `make signoff`, and again after the change in commit e3b9d9a |
 
 ## Release 1.0
 
