@@ -44,11 +44,13 @@ Each figure is the worst that its run measured, and the margin is its distance t
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, whose message starts with "Release 1.0". Its
+Release 1.0 is commit a43590a, whose message starts with "Release 1.0". Its
 figures come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of commit
 dcd356f with an empty build folder (`runs/10_release_1_0.rst`), which gave SIGNOFF PASS with the
 release bars and passed every own check. The release commit differs from dcd356f only in
-documents, run records and Makefile comments. It contains:
+documents, run records and Makefile comments. The commits after it only change how the Liberty
+check reads its constraints, and that check gave the same figures on the release build. It
+contains:
 
 - the RTL in `rtl/`, frozen at commit ea79fd9, with `FARROW_ORDER` 1,
 - the testbench in `tb/`, the unit benches in `tests/unit/` and the reference model in `model/`,
