@@ -82,18 +82,22 @@ Lane front end
      - out
      - 1
      - handshake acknowledge, registered
-   * - ``buffer_write``, ``buffer_address``, ``buffer_data``
+   * - ``buffer_write``, ``buffer_address``
      - out
-     - 1, 8, 16
-     - buffer write port, registered
+     - 1, 8
+     - buffer write enable and address, registered
+   * - ``buffer_data``
+     - out
+     - 16
+     - buffer word, from the slipped word register and the aligned checker
    * - ``write_pointer_gray``
      - out
      - 9
      - words written, Gray code, registered
 
-The front end works through four lane edges. Counting from the edge that captures a word at the
-pins as edge 0, the slipped word and the raw checker word are registered at edge 1, the buffer
-word with its tag at edge 2, and at edge 3 the SRAM writes it while the Gray pointer advances.
+The front end works through three lane edges. Counting from the edge that captures a word at the
+pins as edge 0, the slipped word and the raw checker word are registered at edge 1, and at edge 2
+the SRAM writes the buffer word with its tag while the Gray pointer advances.
 
 Bit slip
 ~~~~~~~~
@@ -251,10 +255,14 @@ Deskew
      - out
      - 4 x 1, 4 x 8
      - buffer read ports, registered
-   * - ``read_data``
+   * - ``read_word``
      - in
-     - 4 x 16
-     - buffer words, two cycles after the address
+     - 4 x 10
+     - sample bits of the buffer words, from the SRAMs, one cycle after the address
+   * - ``read_status``
+     - in
+     - 4 x 6
+     - status bits 15:10 of the buffer words, registered, two cycles after the address
    * - ``aligned``, ``sample_valid``
      - out
      - 1
@@ -279,8 +287,8 @@ Each lane has a reader with the lane's synchronized write pointer converted back
 distance is that pointer minus the address of the next word to read, taken modulo 512, and values
 of 256 and above mean that the reader is ahead of its writer. Before alignment every reader
 follows its own writer and reads one word whenever the distance is at least two. Each read
-carries its address through the SRAM and the read data register, so that the address of every
-word arrives with the word.
+carries its address through the SRAM and the read status register, so that the address of every
+tag arrives with the tag.
 
 Acquisition
 ~~~~~~~~~~~
@@ -290,7 +298,7 @@ reads and keeps following its writer. The first tag from any lane opens the acce
 tag read up to 67 cycles after the first is accepted, and the window closes after that cycle
 (DR-2). When the fourth lane's tag is read, every reader restarts on the next edge at its own
 marker address plus two, all in the same cycle (SR-5). The reads still in flight are dropped,
-and from then on the four readers read every cycle. ``aligned`` and ``sample_valid`` rise three
+and from then on the four readers read every cycle. ``aligned`` and ``sample_valid`` rise two
 cycles after the restart, with the words at marker plus two in ``sample``.
 
 The window covers 64 words plus 9 bits of skew, up to one word of capture phase and up to two
@@ -341,7 +349,7 @@ The latency is counted from the lane edge that captures a word at the pins to th
 loads it into the aligned sample register. The latest lane sets it, and every other lane's words
 wait longer by that lane's skew. The table follows the latest lane's marker word M and the first
 aligned word M + 2. Here phi, in (0, 1], is the time from the Gray pointer's change to the next
-core edge.
+core edge. Lane and core clocks have the same frequency, so a lane cycle counts as a core cycle.
 
 .. list-table::
    :header-rows: 1
@@ -355,50 +363,153 @@ core edge.
    * - slipped word and raw checker word registered
      - lane
      - 1
-   * - buffer word registered, with the tag
+   * - SRAM write of M with its tag, Gray pointer M + 1
      - lane
      - 2
-   * - SRAM write of M
-     - lane
-     - 3
    * - SRAM write of M + 1, Gray pointer M + 2, so that M is readable
      - lane
-     - 4
+     - 3
    * - first synchronizer stage
      - core
-     - 4 + phi
+     - 3 + phi
    * - second synchronizer stage
      - core
-     - 5 + phi
+     - 4 + phi
    * - read of M issued
      - core
-     - 6 + phi
+     - 5 + phi
    * - SRAM read
+     - core
+     - 6 + phi
+   * - read status register, tag read
      - core
      - 7 + phi
-   * - read data register, tag read
-     - core
-     - 8 + phi
    * - restart, read of M + 2 issued in every reader
      - core
-     - 9 + phi
+     - 8 + phi
    * - SRAM read
      - core
-     - 10 + phi
-   * - read data register
-     - core
-     - 11 + phi
+     - 9 + phi
    * - aligned sample register holds M + 2
      - core
-     - 12 + phi
+     - 10 + phi
 
-M + 2 is captured two cycles after M, so its latency and that of every later word is 10 + phi,
-at most 11 cycles at a fixed phase. Lane clock wander of up to one word adds at most one cycle.
+M + 2 is captured two cycles after M, so its latency and that of every later word is 8 + phi,
+at most 9 cycles at a fixed phase. The contributions beyond that are listed below, each against
+the specification's limit of 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - adds
+     - worst latency
+   * - fixed phase
+     -
+     - 9
+   * - lane clock wander of one word peak to peak
+     - 1
+     - 10
+   * - as above, with a first synchronizer stage that resolves a pointer change one cycle late
+     - 1
+     - 11
+   * - lane clock wander of one word either way of the nominal phase
+     - 2
+     - 11
+
 A reader in follow mode reads at most one word per cycle, so a lane that drifts earlier leaves
-its reader up to one word further behind, and that lag is carried into the restart. The lag and
-any later drift together stay within the wander of one word, so the latency stays below 12 core
-cycles, the specification's limit. After the restart the latest lane's occupancy is three words,
-and wander moves it between two and four.
+its reader up to one word further behind, and that lag is carried into the restart. A lane that
+drifts later after the restart then delays its words by the same amount. With one word peak to
+peak the lag and the later drift together stay within one word. With one word either way they
+can reach two, which is why that case adds two cycles. A late synchronizer delays the tag read and
+so the restart by one cycle, and it cannot move a word earlier.
+
+Stages taken out
+~~~~~~~~~~~~~~~~
+
+Release 1.1 loaded M + 2 into the aligned sample register at 12 + phi, two cycles later than the
+table above. Two stages were taken out, and one candidate was kept.
+
+* The buffer word register is gone. The SRAM's write port registers its data and address at its
+  own clock edge, so the buffer word only repeated that register. The write port now takes the
+  aligned word straight from the slipped word register, with the tag and the PRBS error flag from
+  the aligned checker and the slip from ``marker_lock``. The buffer word at an address is the same
+  as before, and it is written one lane cycle earlier.
+* The read data register now holds only the six status bits (tag, PRBS error flag and slip). The
+  ten sample bits go from the SRAM's port B output straight into the aligned sample register. The
+  status bits keep their register, because the tag drives the restart logic (the four-lane
+  restart condition, the marker address plus two and the restart multiplexer in front of the read
+  address register), which would not fit behind 5.4 ns of SRAM clock-to-output.
+* The Gray pointer that makes a word readable one word after its write is kept. Reading a word as
+  soon as the pointer shows it written would save a cycle as well, but it would leave the latest
+  lane's occupancy at 2 (1 to 3 with wander). A late synchronizer bit or a word of wander either
+  way could then take the reader's distance to 0, which raises ``underflow_event`` on a word that
+  has been written, and the occupancy would leave the range of 2 to 4 that the specification gives.
+
+Single-cycle paths
+~~~~~~~~~~~~~~~~~~
+
+Each change makes one new path of a single cycle. Both are timed at the slow corner against the
+period less the setup uncertainty, 8.333 - 0.25 = 8.083 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - clock
+     - estimate at the slow corner
+   * - ``aligned_word`` through the aligned checker and the tag and error logic to the SRAM's
+       ``A_DIN``
+     - ``lane_clk<k>``
+     - about 2.5 ns of register and logic delay, and the SRAM's setup on ``A_DIN`` is negative
+       (-0.16 to -0.75 ns in the kit's slow Liberty model)
+   * - SRAM ``B_CLK`` to ``B_DOUT[9:0]``, through the load enable of the aligned sample register
+     - ``core_clk``
+     - 5.07 to 5.39 ns of clock-to-output over the Liberty table (5.14 ns in the datasheet's
+       Timing Characteristics), plus about 0.5 ns for the multiplexer and setup, leaving about
+       2 ns for the wire
+
+The aligned sample register must be placed between its SRAM's pins and the correction stage, and
+``B_DOUT`` may carry at most 64 fF. The flow's reports of the lane domain and of this path are in
+the run record of release 1.2.
+
+Write-to-read distance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The datasheet of ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (sections Introduction and Timing
+Characteristics) says that the two ports work independently with no conflict handling, and it
+gives no time between a write on one port and a read of the same address on the other. The design
+sets its own bound of one clock period plus the array access time that the datasheet gives as
+clock-to-output (5.14 ns at the slow corner), 8.333 + 5.14 = 13.5 ns from the write edge to the
+read edge, so that the write has ended before the read starts.
+
+A word n is written at the lane edge at which the pointer becomes n + 1. In follow mode its read
+waits for pointer n + 2, one lane cycle later, and the SRAM reads it 3 + phi core cycles after
+that, so the read edge comes more than 4 cycles (33 ns) after the write edge. While aligned, a
+read issued with a synchronized distance d reaches the SRAM 2 + phi + d cycles after the word's
+write. The smallest distance in operation is 1 (below), so the write-to-read time is never less
+than 3 cycles (25 ns), and the reader never reads the address being written.
+
+Occupancy and flags
+~~~~~~~~~~~~~~~~~~~
+
+The restart rule is unchanged. When the fourth lane's tag is read, every reader restarts on the
+next edge at its marker address plus two, and reads in flight are dropped. At that edge the latest
+lane's synchronized pointer shows M + 5, so its occupancy is 3. One word of wander peak to peak
+moves it between 2 and 4, and one word either way between 2 and 5. A late synchronizer bit
+lowers the seen distance by one for one cycle, so the smallest distance is 1 and no underflow is
+raised in normal operation.
+
+``underflow_event`` is raised when a reader is made to read with a distance of 0 or less, that is a
+word that the synchronized pointer does not show written. The real pointer is never behind the
+synchronized one, so the flag is never missed, and it is never false with the distances above.
+
+``overflow_event`` is raised at a distance of 252 to 255. At the SRAM read edge the real pointer is
+at most 3 words ahead of the synchronized one with an ideal synchronizer and 4 with a late one,
+while the writer overwrites the word being read only at a lead of 257 over the read pointer. The
+distance grows by at most one word per cycle, or two when a late bit resolves, so it cannot jump
+over the four values. The flag is therefore raised at the latest in the cycle of the first read
+that the writer could overwrite.
 
 Resets
 ------
@@ -476,8 +587,10 @@ reset and in scan shift.
 
 ``lane_buffer`` wraps ``RM_IHPSG13_2P_256x16_c2_bm_bist`` as instance ``u_ram``. Port A writes on
 ``write_clk`` and port B reads on ``read_clk``. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
-inputs are inactive and the bit masks are all ones. The port B output goes straight into the
-read data register, so ``read_data`` holds the word two edges after its address is registered.
+inputs are inactive and the bit masks are all ones. Bits 15:10 of the port B output go straight into the
+read status register, so ``read_status`` holds them two edges after the address is registered.
+Bits 9:0 leave the wrapper unregistered as ``read_word``, valid from the SRAM's clock-to-output
+after the edge that follows the address, for the aligned sample register.
 The ports have no collision logic, and the reader never reads the address being written.
 
 Figures for testbenches
@@ -491,7 +604,7 @@ first aligned sample set                                       words at the comm
 first tag of a lane after an arm or a lane reset               second complete marker
 acceptance window, last accepted tag after the first           67 cycles
 latest tag read to restart                                     1 cycle
-restart to ``aligned`` and ``sample_valid`` high               3 cycles
+restart to ``aligned`` and ``sample_valid`` high               2 cycles
 lane pin assertion to ``lane_reset`` high                      2 to 3 cycles
 lane pin release to ``lane_reset`` low                         4 to 5 cycles
 ``lane_reset`` low, or core reset released, to reader reload   3 cycles
@@ -501,7 +614,8 @@ pointer condition to ``occupancy`` and pointer flags           2 cycles
 overflow threshold                                             occupancy 252
 latest lane's occupancy while aligned                          3, from 2 to 4 with wander
 PRBS error flags for one bit error on the line                 2 or 3 words
-latency, latest lane's pins to ``sample``                      at most 12 cycles with wander
+latency, latest lane's pins to ``sample``                      at most 10 cycles with wander, 11 with
+                                                               a late synchronizer
 =============================================================  ====================================
 
 Verification

@@ -297,9 +297,9 @@ pointer's change to the next core edge.
    * - step, for the latest lane
      - clock
      - cycles
-   * - slipped word and checker word, buffer word with its tag, SRAM write
+   * - slipped word and checker word, SRAM write with the tag
      - lane
-     - 3
+     - 2
    * - next SRAM write and Gray pointer register, so the word is two behind the pointer
      - lane
      - 1
@@ -312,21 +312,21 @@ pointer's change to the next core edge.
    * - SRAM read
      - core
      - 1
-   * - read data register
-     - core
-     - 1
-   * - aligned sample register
+   * - aligned sample register, loaded from the SRAM output
      - core
      - 1
    * - total at a fixed phase
      -
-     - 10 + phi, at most 11
+     - 8 + phi, at most 9
    * - lane clock wander of up to one word
+     - core
+     - 1
+   * - first synchronizer stage resolving a pointer change one cycle late
      - core
      - 1
    * - total
      -
-     - at most 12 (limit 12)
+     - at most 11 (limit 12)
 
 The restart costs one cycle, because a reader in follow mode could issue the read one cycle
 earlier. :doc:`lanes` traces the same path edge by edge and gives the measured figures.
