@@ -229,8 +229,8 @@ the totals at zero, counts no sets and takes no step. A clear starts
 * after every fall of ``aligned`` with the same timing, because the estimator starts from its
   initial state with every new alignment.
 
-A new request restarts a clear in progress from entry 0 and abandons a step in progress, whose
-remaining updates are not issued. ``ring_clearing`` (``STATUS.ring_clearing``) is high from
+A new request restarts a clear in progress from entry 0 and abandons a step in progress, as
+given under Update interface. ``ring_clearing`` (``STATUS.ring_clearing``) is high from
 reset until the last clear write. The estimator counts the first set in the cycle after the clear
 if the sets arrive valid, so a run that aligns during the clear starts counting when the clear
 ends.
@@ -330,6 +330,13 @@ keep every counted window clean.
 While ``adapt_enable`` is low no step begins, and updates of a step in progress are dropped
 (``update_valid`` stays low). ``step_count`` (``STEP_COUNT``) counts the steps whose last update
 was issued. It wraps at 16 bits and only a core reset clears it.
+
+A change of ``window_log2`` or a fall of ``aligned`` seen in cycle t abandons a step in
+progress. The updates due in cycles t and t + 1 are still issued, and none of that step is issued
+from cycle t + 2, the first clear write. If t is step cycle k, the last update issued is the last
+one in the table at step cycle k + 1 or earlier. For example, a change seen in step cycle 45 still
+issues gain 3 in step cycle 46, while one seen in step cycle 44 ends the step after gain 1. A core
+reset ends a step at once and returns every register to its reset value.
 
 ADAPT register
 ~~~~~~~~~~~~~~

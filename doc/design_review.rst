@@ -37,7 +37,7 @@ commit 5a1e742), and flow and sign-off results from the runs recorded in ``runs/
      - A lane 640 bits late, at any word-clock phase and through two asynchronous synchronizers,
        is seen up to 67 core cycles after the first, so a 64-word window rejects it.
      - serious
-     - The acceptance window is 67 core cycles.
+     - The acceptance window is 67 core cycles (70 from release 1.2, LP-3).
      - lanes unit runs ``align`` (64 words and 9 bits of skew, markers read over 65 cycles)
        and ``wander_late`` (64.85 words late), bench run ``alignment`` (phase swept across a
        word with skew and wander)
@@ -280,8 +280,134 @@ write in the same cycle.
        abandons a step is not given to the cycle, and the table of concurrent requests has no row
        for it. This is older than the gating, which does not change it.
      - low
-     - Not fixed in release 1.1. The RTL and the reference model agree cycle by cycle in the
-       correction unit's ``collision`` case, which includes a window change that abandons a step,
-       but the text does not yet name the last update.
-     - correction unit run ``collision``
-     - open in the text
+     - Fixed in the text of release 1.2. The correction chapter gives the rule under Update
+       interface: the updates due in the cycle in which the window change or the loss of
+       alignment is seen and in the next cycle are issued, and none from the first clear write
+       on. The table of concurrent requests has a row for it. The RTL and the model were not
+       changed.
+     - correction unit run ``collision``, which abandons a step at step cycle 41. The boundary
+       (an event seen at step cycle 44 ends the step after gain 1, one seen at 45 still issues
+       gain 3 at 46) was run once on variants of the case made by the model outside the
+       repository, which are not kept.
+     - closed, RTL and model agree
+
+Lane pipeline review
+--------------------
+
+Release 1.2 takes two stages out of the lane pipeline, so its plan (the latency section of the
+lanes chapter with the parts of the specification it changes) had the same review. Two reviewers
+with no part in it had only the requirements, the plan and the SRAM's datasheet and Liberty
+models. They worked the cases below through the plan by reading and arithmetic and reported the
+faults LP-1 to LP-11. Cases worked without a fault were a pointer change just before and just
+after a core edge, a single late bit of a Gray change, one word of drift earlier and later with
+the wander peak to peak, the restart and its dropped reads, a lane reset alone in traffic, a core
+reset alone, the lane's release, the write-to-read time in one address (more than 4 + phi cycles
+in follow mode and 3 + phi while aligned, against the design's own bound of 13.5 ns, since the
+datasheet gives none), the lane's new path to ``A_DIN`` and the overflow flag against a jump of
+two words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - result
+   * - LP-1
+     - The latency table leaves out the pointer's flight from the lane edge to the first
+       synchronizer stage. With the route at its bound of 4.0 ns the worst case at a fixed phase
+       is 9.5 cycles and not 9.
+     - medium
+     - phi is taken at the first stage, and the flight D is named as a term of its own. With D at
+       its bound every specified case stays below 12 cycles. The run record gives the layout's
+       figure.
+     - lanes sweeps (D is zero in the unit bench), Gray-bus report of the release run
+     - pass
+   * - LP-2
+     - One word of wander either way with a late synchronizer: the latest lane is at the early end
+       of its range when its reader reloads, drifts two words later after the restart, and a late
+       bit takes the distance from 1 to 0, so ``underflow_event`` is raised on a written word. The
+       latency reaches 12 + D cycles by the table.
+     - medium
+     - Not fixed. The specification takes wander as one word peak to peak, and the lanes chapter
+       names this case as beyond the design. Raising underflow only at a distance below 0, as
+       proposed, was rejected, since a reader whose writer has stopped would then read an
+       unwritten word without a flag.
+     - lanes sweep with one word either way and an ideal synchronizer (limit 12)
+     - open
+   * - LP-3
+     - The acquisition window of 67 cycles had 0.1 cycle of margin and no term for wander or
+       pointer flight. With 64 words and 9 bits of skew, a first stage that resolves late on the
+       latest lane puts its tag 68 cycles after the first, so the window closes without it and
+       alignment slips by a whole sequence.
+     - serious
+     - The window is 70 cycles, derived in the lanes chapter (69.4 cycles of spread).
+     - lanes sweeps with the late synchronizer, ``align`` with 64 words and 9 bits of skew
+     - pass
+   * - LP-4
+     - The plan had the direction of drift backwards. A lane that drifts later after the restart
+       lowers its latency and occupancy, and one that drifts earlier raises both.
+     - minor
+     - The text is corrected.
+     - lanes unit runs ``align`` (drifts earlier) and ``wander_late`` (drifts later)
+     - fixed
+   * - LP-5
+     - The plan did not say what keeps the SRAM output before the first read after a reset, or of a
+       dropped read, out of the tags, the flags and the aligned sample register.
+     - medium
+     - The plan states the valid bit that each read carries and that the aligned sample register
+       loads only in the cycle after a lock-step read. The RTL already had both.
+     - lanes unit runs ``lane_reset`` and ``core_reset``, bench runs ``resets_core`` and
+       ``resets_lane``
+     - pass
+   * - LP-6
+     - ``misalign_event`` and ``prbs_error_event`` now rise one cycle after the sample set whose
+       words carry them, and the plan gave no relation.
+     - minor
+     - The plan states the relation.
+     - lanes unit run ``align`` (one misalignment flag, two PRBS error flags)
+     - fixed
+   * - LP-7
+     - A bit error within the words that the earliest lane's reader passes in follow mode before
+       the restart is flagged again when those words are read aligned. This is older than
+       release 1.2.
+     - minor
+     - Not fixed in release 1.2.
+     - reading
+     - open
+   * - LP-8
+     - The overflow derivation counted the lead only to the read edge. Counted to the end of the
+       read access, a late synchronizer lets the first overwritten read come in the cycle of the
+       flag.
+     - minor
+     - The derivation is corrected. The threshold stays at 252, since the distance cannot pass
+       over 252 to 255 and the flag is never missed.
+     - bench run ``resets_core`` (overflow on lane 0), lanes unit runs (no overflow)
+     - fixed
+   * - LP-9
+     - The budget of the new path from ``B_DOUT`` left out the 5% derate and the core skew, and the
+       specification still said that no logic follows an SRAM output.
+     - minor
+     - 1.1 ns is left for the wire, so the aligned sample register must sit at the SRAM's pins.
+       The Memories section names the load enable as the one multiplexer allowed.
+     - setup slack of the release run, path in ``runs/12_release_1_2.rst``
+     - pass
+   * - LP-10
+     - Smaller errors in the plan: the late bit's shortfall can last many cycles (never more than
+       one word), the ``A_DIN`` setup range was misquoted, the unit table and the verification
+       figures were those of release 1.1.
+     - minor
+     - The text is corrected.
+     - reading, lanes sweeps
+     - fixed
+   * - LP-11
+     - After a core reset the lanes align again at the next marker only if the readers reload
+       before that marker's tags are read. A reload within the marker span makes them align one
+       sequence later. This is older than release 1.2.
+     - minor
+     - Not fixed in release 1.2.
+     - lanes unit run ``core_reset`` (reset away from a marker)
+     - open

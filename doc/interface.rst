@@ -160,7 +160,10 @@ interpolants. Bits 16k+15 to 16k hold the 10-bit sample of lane k, sign-extended
 ``out_tkeep`` is ``8'hFF``, ``out_tuser`` is zero, and ``out_tvalid`` is high for every aligned
 sample set. The raw word leaves exactly one core cycle after the aligned sample register is
 loaded. The specification's limit of 12 core cycles from a lane's pins to the aligned sample
-therefore becomes 13 core cycles from the pins to ``out_tdata``, beyond that lane's skew. A change
+therefore becomes 13 core cycles from the pins to ``out_tdata``, beyond that lane's skew. The
+latest lane's words reach the aligned sample register at most 9 core cycles after its pins at a
+fixed clock phase, 10 with one word of lane clock wander and 11 if a pointer synchronizer also
+resolves a cycle late, so ``out_tdata`` follows the pins by at most 10, 11 and 12 cycles. A change
 of ``CONTROL.raw_output`` takes effect between two words, and no word mixes the two modes.
 
 Control ring
@@ -509,6 +512,12 @@ The table gives the outcome wherever two requests can meet on one register or re
        update.
    * - a read in the cycle of an estimator update or of a status change
      - The read returns the value before the update or change.
+   * - a change of ``CONTROL.window_log2``, or a fall of ``STATUS.aligned``, during an estimator
+       step
+     - The step is abandoned and the ring is cleared. The updates issued before the clear stay
+       in the OFFSET, GAIN and SKEW registers, and the remaining ones are never issued.
+       STEP_COUNT counts the step only if its SKEW_Q update was issued. :doc:`correction` gives
+       the last update issued, to the cycle.
    * - a read and a write of one register in one packet
      - They execute in packet order. A read after the write returns the new value, and a read
        before it returns the old value. Of two writes the later one stays.

@@ -22,7 +22,7 @@ Gray write pointer, its reset and its acknowledge.
    * - ``lane_buffer`` (x4)
      - ``lane_buffer.sv``
      - both
-     - SRAM and 16 flip-flops
+     - SRAM and 6 flip-flops
    * - ``lane_control`` (x4)
      - ``lane_control.sv``
      - ``core_clk``
@@ -287,22 +287,28 @@ Each lane has a reader with the lane's synchronized write pointer converted back
 distance is that pointer minus the address of the next word to read, taken modulo 512, and values
 of 256 and above mean that the reader is ahead of its writer. Before alignment every reader
 follows its own writer and reads one word whenever the distance is at least two. Each read
-carries its address through the SRAM and the read status register, so that the address of every
-tag arrives with the tag.
+carries its address and a valid bit through the SRAM and the read status register, so that the
+address of every tag arrives with the tag. A status word is used only when its read was valid, the
+reader is live and no restart came between, so the SRAM output before the first read after a
+reset, or of a dropped read, never reaches a tag or a flag. The aligned sample register loads
+only in the cycle after a lock-step read.
 
 Acquisition
 ~~~~~~~~~~~
 
 While the lanes are not aligned, every reader records the address of the first tagged word it
 reads and keeps following its writer. The first tag from any lane opens the acceptance window. A
-tag read up to 67 cycles after the first is accepted, and the window closes after that cycle
-(DR-2). When the fourth lane's tag is read, every reader restarts on the next edge at its own
+tag read up to 70 cycles after the first is accepted, and the window closes after that cycle
+(DR-2, LP-3). When the fourth lane's tag is read, every reader restarts on the next edge at its own
 marker address plus two, all in the same cycle (SR-5). The reads still in flight are dropped,
 and from then on the four readers read every cycle. ``aligned`` and ``sample_valid`` rise two
 cycles after the restart, with the words at marker plus two in ``sample``.
 
-The window covers 64 words plus 9 bits of skew, up to one word of capture phase and up to two
-cycles of synchronizer uncertainty, which is less than 68 cycles. If it closes with a lane
+The window covers 64 words plus 9 bits of skew, up to one word of capture phase, one word of
+wander between the first and the latest lane, up to two cycles of synchronizer uncertainty (the
+phase phi and a first stage that resolves a cycle late) and up to half a cycle of difference in
+pointer flight between two lanes. That is 69.4 cycles, so the last tag can be read 70 cycles after
+the first. If it closes with a lane
 missing, the recorded addresses are discarded and acquisition retries with the next sequence.
 No reader ever waits for a marker, so a missed marker or a lane held in reset cannot let a writer
 overrun its reader (DR-3).
@@ -348,8 +354,12 @@ Latency
 The latency is counted from the lane edge that captures a word at the pins to the core edge that
 loads it into the aligned sample register. The latest lane sets it, and every other lane's words
 wait longer by that lane's skew. The table follows the latest lane's marker word M and the first
-aligned word M + 2. Here phi, in (0, 1], is the time from the Gray pointer's change to the next
-core edge. Lane and core clocks have the same frequency, so a lane cycle counts as a core cycle.
+aligned word M + 2. Here phi, in (0, 1], is the time from the Gray pointer's arrival at the first
+synchronizer stage to the next core edge there. Lane and core clocks have the same frequency, so a
+lane cycle counts as a core cycle. The table leaves out the pointer's flight D, from the lane edge
+through the pointer register and its route to the first stage, less the difference in clock
+insertion. The constraints bound the route to 4.0 ns, so D is at most about 0.5 cycle, and the
+layout's figure is given in the run record of each release.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +404,10 @@ core edge. Lane and core clocks have the same frequency, so a lane cycle counts 
      - core
      - 10 + phi
 
-M + 2 is captured two cycles after M, so its latency and that of every later word is 8 + phi,
-at most 9 cycles at a fixed phase. The contributions beyond that are listed below, each against
-the specification's limit of 12 cycles.
+M + 2 is captured two cycles after M, so its latency and that of every later word is 8 + phi + D,
+at most 9 cycles at a fixed phase with D at zero, as in the unit bench. The contributions beyond
+that are listed below, each against the specification's limit of 12 cycles. With D at its bound
+each figure rises by about half a cycle and stays below 12.
 
 .. list-table::
    :header-rows: 1
@@ -417,12 +428,20 @@ the specification's limit of 12 cycles.
      - 2
      - 11
 
-A reader in follow mode reads at most one word per cycle, so a lane that drifts earlier leaves
-its reader up to one word further behind, and that lag is carried into the restart. A lane that
-drifts later after the restart then delays its words by the same amount. With one word peak to
-peak the lag and the later drift together stay within one word. With one word either way they
-can reach two, which is why that case adds two cycles. A late synchronizer delays the tag read and
-so the restart by one cycle, and it cannot move a word earlier.
+After the restart the reads come at fixed core edges. A lane that drifts earlier then writes each
+word sooner before its read, which raises both its latency and its occupancy by the drift, and a
+lane that drifts later lowers both. Before the restart, a reader in follow mode reads at most one
+word per cycle, so a lane that drifts earlier leaves its reader up to one word further behind, and
+that lag is carried into the restart. The worst latency therefore comes from a lane that is at its
+latest when its marker is read and drifts earlier afterwards. With one word peak to peak the lag
+and the drift together stay within one word, and with one word either way they can reach two. A
+late synchronizer delays the tag read and so the restart by one cycle, and it cannot move a word
+earlier.
+
+A late synchronizer together with one word of wander either way is beyond what the design meets.
+By the table its latency can reach 12 + D cycles, and the occupancy can reach 0 for a cycle, which raises
+``underflow_event`` on a word that has been written (LP-2). The specification takes lane clock
+wander as one word peak to peak.
 
 Stages taken out
 ~~~~~~~~~~~~~~~~
@@ -462,15 +481,15 @@ period less the setup uncertainty, 8.333 - 0.25 = 8.083 ns.
        ``A_DIN``
      - ``lane_clk<k>``
      - about 2.5 ns of register and logic delay, and the SRAM's setup on ``A_DIN`` is negative
-       (-0.16 to -0.75 ns in the kit's slow Liberty model)
+       (-0.12 to -0.87 ns in the kit's slow Liberty model)
    * - SRAM ``B_CLK`` to ``B_DOUT[9:0]``, through the load enable of the aligned sample register
      - ``core_clk``
      - 5.07 to 5.39 ns of clock-to-output over the Liberty table (5.14 ns in the datasheet's
-       Timing Characteristics), plus about 0.5 ns for the multiplexer and setup, leaving about
-       2 ns for the wire
+       Timing Characteristics), 5.66 ns with the 5% derate, plus about 0.5 ns for the multiplexer
+       and setup. With the core skew at its limit of 0.8 ns, 1.1 ns is left for the wire
 
-The aligned sample register must be placed between its SRAM's pins and the correction stage, and
-``B_DOUT`` may carry at most 64 fF. The flow's reports of the lane domain and of this path are in
+The aligned sample register must therefore be placed at its SRAM's pins, and ``B_DOUT`` may carry
+at most 64 fF. The flow's reports of the lane domain and of this path are in
 the run record of release 1.2.
 
 Write-to-read distance
@@ -496,20 +515,27 @@ Occupancy and flags
 The restart rule is unchanged. When the fourth lane's tag is read, every reader restarts on the
 next edge at its marker address plus two, and reads in flight are dropped. At that edge the latest
 lane's synchronized pointer shows M + 5, so its occupancy is 3. One word of wander peak to peak
-moves it between 2 and 4, and one word either way between 2 and 5. A late synchronizer bit
-lowers the seen distance by one for one cycle, so the smallest distance is 1 and no underflow is
-raised in normal operation.
+moves it between 2 and 4, and one word either way between 1 and 5. A first stage that resolves
+late lowers the seen distance by one. With the clocks at the same frequency the next changes can
+fall close to the core edge as well, so the shortfall can last many cycles, but it never exceeds
+one word. With one word of wander peak to peak the smallest distance is therefore 1, and no
+underflow is raised in normal operation.
 
 ``underflow_event`` is raised when a reader is made to read with a distance of 0 or less, that is a
 word that the synchronized pointer does not show written. The real pointer is never behind the
 synchronized one, so the flag is never missed, and it is never false with the distances above.
 
-``overflow_event`` is raised at a distance of 252 to 255. At the SRAM read edge the real pointer is
-at most 3 words ahead of the synchronized one with an ideal synchronizer and 4 with a late one,
-while the writer overwrites the word being read only at a lead of 257 over the read pointer. The
-distance grows by at most one word per cycle, or two when a late bit resolves, so it cannot jump
-over the four values. The flag is therefore raised at the latest in the cycle of the first read
-that the writer could overwrite.
+``overflow_event`` is raised at a distance of 252 to 255. From the time the first stage takes the
+pointer to the end of the SRAM's read access, about 4.2 cycles pass, so the real pointer is up to
+4 words ahead of the synchronized one with an ideal synchronizer and 5 with a late one. The writer
+reaches the word being read at a lead of 256. The distance grows by at most one word per cycle,
+or two when a late bit resolves, so it cannot pass over the four values, and the flag is never
+missed. With a late synchronizer it can come in the same cycle as the first overwritten read
+rather than before it.
+
+``misalign_event`` and ``prbs_error_event`` come from the read status register, which now loads in
+the same cycle as the aligned sample register. Their own register makes them rise one cycle after
+the sample set whose words carry them.
 
 Resets
 ------
@@ -602,7 +628,7 @@ figure                                                         value
 sequence length                                                32,767 words
 first aligned sample set                                       words at the common marker plus two
 first tag of a lane after an arm or a lane reset               second complete marker
-acceptance window, last accepted tag after the first           67 cycles
+acceptance window, last accepted tag after the first           70 cycles
 latest tag read to restart                                     1 cycle
 restart to ``aligned`` and ``sample_valid`` high               2 cycles
 lane pin assertion to ``lane_reset`` high                      2 to 3 cycles

@@ -214,14 +214,15 @@ Acquisition and alignment
 
 Until the lanes are aligned, each core reader follows its own writer. It reads only when the
 synchronized write pointer is at least two words ahead, and every read carries its address
-through the SRAM and the read data register, so that each word arrives with its address. A
+through the SRAM and the read status register, so that each tag arrives with its address. A
 reader records the address of the first tagged word it reads and keeps following its writer.
 Since the restart below works from these addresses and not from where each reader happens to
 be, no reader can end up a word early or late because of its read pipeline (DR-7).
 
-The first tag from any lane opens an acceptance window of 67 core cycles. It covers 64 words and
-9 bits of skew, up to one word of capture phase and up to two cycles of synchronizer
-uncertainty, which stays below 68 cycles (DR-2). If all four lanes report a tag within the
+The first tag from any lane opens an acceptance window of 70 core cycles. It covers 64 words and
+9 bits of skew, up to one word of capture phase, one word of wander between two lanes, up to two
+cycles of synchronizer uncertainty (the phase and a first stage that resolves late) and up to
+half a cycle of difference in pointer flight, 69.4 cycles in all (DR-2, LP-3). If all four lanes report a tag within the
 window, every reader restarts one cycle after the latest tag at its own marker address plus
 two, all in the same cycle (SR-5). The reads still in flight are dropped, and from then on the
 four readers advance together every cycle. The restart at plus two keeps the latest lane's
@@ -380,8 +381,10 @@ The eight macros cover 830,492 um2 (230,082 for the lane buffers and 600,410 for
 RAMs). All their signal pins are on the bottom edge on Metal2, and their supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) run upright on Metal4. Read access at the slow corner is 5.1 ns for
 the two-port and 6.5 ns for the 512x64 macro. Of the 8.333 ns period, the 512x64 read then leaves
-8.333 - 0.25 - 6.5 = 1.58 ns for wire, clock skew and setup, so every SRAM output goes straight
-into a register placed at its pins, with no logic between. ``A_DLY`` and ``B_DLY`` are tied to 1,
+8.333 - 0.25 - 6.5 = 1.58 ns for wire, clock skew and setup, so every output of a stats RAM goes
+straight into a register placed at its pins, with no logic between. A lane buffer's status bits
+do the same. Its ten sample bits go through the load enable of the aligned sample register, the
+one multiplexer allowed behind an SRAM, to save a cycle of lane latency (:doc:`lanes`). ``A_DLY`` and ``B_DLY`` are tied to 1,
 the BIST inputs are tied inactive and the bit masks are tied to all ones. The two ports of a lane
 buffer have no collision logic, which is why every reader stays two words behind its writer.
 
@@ -632,7 +635,7 @@ first figure.
      - each reader's marker address
      - 4
      - 9
-     - the first tag in the acquisition window, taken from the read data register
+     - the first tag in the acquisition window, taken from the read status register
      - 0.021 to 0.023%
      - 0
    * - ``marker_lock``
