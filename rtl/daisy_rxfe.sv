@@ -91,7 +91,8 @@ module daisy_rxfe #(
   logic [3:0][15:0] buffer_data;
   logic [3:0]       read_enable;
   logic [3:0][7:0]  read_address;
-  logic [3:0][15:0] read_data;
+  logic [3:0][9:0]  read_word;
+  logic [3:0][5:0]  read_status;
   logic [3:0]       control_request;
   logic [3:0]       control_arm;
   logic [3:0][3:0]  control_marker_position;
@@ -181,7 +182,8 @@ module daisy_rxfe #(
     .read_clk      (core_clk),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
-    .read_data     (read_data[0])
+    .read_word     (read_word[0]),
+    .read_status   (read_status[0])
   );
 
   lane_buffer u_lane_buffer1 (
@@ -192,7 +194,8 @@ module daisy_rxfe #(
     .read_clk      (core_clk),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
-    .read_data     (read_data[1])
+    .read_word     (read_word[1]),
+    .read_status   (read_status[1])
   );
 
   lane_buffer u_lane_buffer2 (
@@ -203,7 +206,8 @@ module daisy_rxfe #(
     .read_clk      (core_clk),
     .read_enable   (read_enable[2]),
     .read_address  (read_address[2]),
-    .read_data     (read_data[2])
+    .read_word     (read_word[2]),
+    .read_status   (read_status[2])
   );
 
   lane_buffer u_lane_buffer3 (
@@ -214,7 +218,8 @@ module daisy_rxfe #(
     .read_clk      (core_clk),
     .read_enable   (read_enable[3]),
     .read_address  (read_address[3]),
-    .read_data     (read_data[3])
+    .read_word     (read_word[3]),
+    .read_status   (read_status[3])
   );
 
   // Alignment
@@ -238,7 +243,8 @@ module daisy_rxfe #(
     .lane_reset         (lane_reset),
     .read_enable        (read_enable),
     .read_address       (read_address),
-    .read_data          (read_data),
+    .read_word          (read_word),
+    .read_status        (read_status),
     .aligned            (aligned),
     .sample_valid       (sample_valid),
     .sample             (sample),

@@ -9,7 +9,8 @@ module deskew (
   output logic [3:0]       lane_reset,
   output logic [3:0]       read_enable,
   output logic [3:0][7:0]  read_address,
-  input  logic [3:0][15:0] read_data,
+  input  logic [3:0][9:0]  read_word,
+  input  logic [3:0][5:0]  read_status,
   output logic             aligned,
   output logic             sample_valid,
   output logic [3:0][9:0]  sample,
@@ -23,7 +24,7 @@ module deskew (
 );
 
   // Last cycle after the first marker in which another is accepted
-  localparam logic [6:0] WINDOW_LAST = 7'd67;
+  localparam logic [6:0] WINDOW_LAST = 7'd70;
 
   // Lane resets, already asserted asynchronously in the core domain
   sync_2ff #(
@@ -57,7 +58,7 @@ module deskew (
     .clear_marker       (clear_marker),
     .read_enable        (read_enable[0]),
     .read_address       (read_address[0]),
-    .read_status        (read_data[0][15:10]),
+    .read_status        (read_status[0]),
     .live               (live[0]),
     .tag                (tag[0]),
     .marked             (marked[0]),
@@ -81,7 +82,7 @@ module deskew (
     .clear_marker       (clear_marker),
     .read_enable        (read_enable[1]),
     .read_address       (read_address[1]),
-    .read_status        (read_data[1][15:10]),
+    .read_status        (read_status[1]),
     .live               (live[1]),
     .tag                (tag[1]),
     .marked             (marked[1]),
@@ -105,7 +106,7 @@ module deskew (
     .clear_marker       (clear_marker),
     .read_enable        (read_enable[2]),
     .read_address       (read_address[2]),
-    .read_status        (read_data[2][15:10]),
+    .read_status        (read_status[2]),
     .live               (live[2]),
     .tag                (tag[2]),
     .marked             (marked[2]),
@@ -129,7 +130,7 @@ module deskew (
     .clear_marker       (clear_marker),
     .read_enable        (read_enable[3]),
     .read_address       (read_address[3]),
-    .read_status        (read_data[3][15:10]),
+    .read_status        (read_status[3]),
     .live               (live[3]),
     .tag                (tag[3]),
     .marked             (marked[3]),
@@ -181,22 +182,18 @@ module deskew (
       stepping <= ~drop & (stepping | restart);
       step_read <= ~drop & stepping;
       step_data <= ~drop & step_read;
-      aligned <= ~drop & step_data;
+      aligned <= ~drop & step_read;
     end
   end
 
   assign sample_valid = aligned;
 
-  // Aligned sample register
-  logic [3:0][9:0] read_sample;
-
-  assign read_sample = {read_data[3][9:0], read_data[2][9:0], read_data[1][9:0], read_data[0][9:0]};
-
+  // Aligned sample register, loaded from the SRAM outputs one cycle after each read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
-    end else if (step_data) begin
-      sample <= read_sample;
+    end else if (step_read) begin
+      sample <= read_word;
     end
   end
 

@@ -8,7 +8,8 @@ module lane_buffer (
   input  logic        read_clk,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
-  output logic [15:0] read_data
+  output logic [9:0]  read_word,
+  output logic [5:0]  read_status
 );
 
   logic [15:0] ram_read_data;
@@ -54,9 +55,12 @@ module lane_buffer (
     .B_BIST_BM   (16'd0)
   );
 
-  // Register the read data at the macro pins, with no logic before it
+  // Sample bits go straight to the aligned sample register, and the status bits,
+  // which feed the restart logic, are registered at the macro pins
+  assign read_word = ram_read_data[9:0];
+
   always_ff @(posedge read_clk) begin
-    read_data <= ram_read_data;
+    read_status <= ram_read_data[15:10];
   end
 
 endmodule

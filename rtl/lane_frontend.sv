@@ -143,14 +143,14 @@ module lane_frontend (
     .prbs_error      (prbs_error)
   );
 
-  // Buffer word
+  // Buffer word from the aligned word register, latched by the SRAM's own input register
+  assign buffer_data = {slip, prbs_error, tag, aligned_word};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write <= 1'b0;
-      buffer_data <= 16'd0;
     end else begin
       buffer_write <= 1'b1;
-      buffer_data <= {slip, prbs_error, tag, aligned_word};
     end
   end
 

@@ -9,7 +9,7 @@ module lanes_tb;
   localparam int PERIOD_WORDS = 32767;
   localparam int LEAD_WORDS = 200;
   localparam int MAX_EDGES = 101000;
-  localparam int WINDOW_LAST = 67;
+  localparam int WINDOW_LAST = 70;
   localparam int SECOND_MARKER = LEAD_WORDS + PERIOD_WORDS;
   localparam int THIRD_MARKER = LEAD_WORDS + 2 * PERIOD_WORDS;
   localparam int FOURTH_MARKER = LEAD_WORDS + 3 * PERIOD_WORDS;
@@ -65,7 +65,8 @@ module lanes_tb;
   logic [3:0][8:0]  write_pointer_gray;
   logic [3:0]       read_enable;
   logic [3:0][7:0]  read_address;
-  logic [3:0][15:0] read_data;
+  logic [3:0][9:0]  read_word;
+  logic [3:0][5:0]  read_status;
   logic             aligned;
   logic             sample_valid;
   logic [3:0][9:0]  sample;
@@ -126,7 +127,8 @@ module lanes_tb;
       .read_clk      (core_clk),
       .read_enable   (read_enable[lane]),
       .read_address  (read_address[lane]),
-      .read_data     (read_data[lane])
+      .read_word     (read_word[lane]),
+      .read_status   (read_status[lane])
     );
 
     lane_control u_lane_control (
@@ -154,7 +156,8 @@ module lanes_tb;
     .lane_reset         (lane_reset),
     .read_enable        (read_enable),
     .read_address       (read_address),
-    .read_data          (read_data),
+    .read_word          (read_word),
+    .read_status        (read_status),
     .aligned            (aligned),
     .sample_valid       (sample_valid),
     .sample             (sample),
@@ -308,7 +311,7 @@ module lanes_tb;
         fail("sample_valid differs from aligned");
       end
       for (int lane = 0; lane < 4; lane++) begin
-        if (read_issued_earlier[lane] && read_data[lane][10] && !aligned) begin
+        if (read_issued_earlier[lane] && read_status[lane][0] && !aligned) begin
           last_tag_cycle[lane] = cycle;
         end
       end
@@ -377,7 +380,7 @@ module lanes_tb;
     forever begin
       @(negedge lane_clk[lane]);
       if (buffer_write[lane] && buffer_data[lane][10]) begin
-        aligned_raw = rising_edge_index[lane] - 3;
+        aligned_raw = rising_edge_index[lane] - 2;
         index = (10 * aligned_raw - delay_bits[lane]) / 10 - 2;
         while (completing_raw_word(lane, index) < aligned_raw) begin
           index++;
