@@ -236,17 +236,30 @@ CORRECTION_RTL := $(CLOCK_GATE_RTL) rtl/correction.sv rtl/correction_gain.sv rtl
 TIMING_RTL := rtl/nco.sv rtl/farrow.sv rtl/gardner.sv rtl/loop_filter.sv rtl/timing_recovery.sv
 RING_RTL := $(CLOCK_GATE_RTL) rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
 
-.PHONY: unit unit-lanes unit-lanes-sweep unit-lanes-sweep-case unit-correction unit-timing-recovery \
+.PHONY: unit unit-lanes unit-lanes-late unit-lanes-sweep unit-lanes-sweep-ideal unit-lanes-sweep-late-random \
+  unit-lanes-sweep-late-every unit-lanes-sweep-either unit-lanes-sweep-case unit-correction unit-timing-recovery \
   unit-timing-recovery-case unit-ring model-check bench signoff-early ci signoff
 
-unit: unit-lanes unit-lanes-sweep unit-lanes-sweep-case unit-correction unit-timing-recovery \
-  unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
+unit: unit-lanes unit-lanes-late unit-lanes-sweep unit-lanes-sweep-case unit-lanes-window unit-lanes-window-case \
+  unit-correction unit-timing-recovery unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
   unit-reset-sync-case
 
 build/unit/lanes/lanes_tb: $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv
 	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes -o lanes_tb \
 	  $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv > build/unit/lanes.log 2>&1 || (cat build/unit/lanes.log; exit 1)
+	@touch $@
+
+# The same bench with every synchronizer passing changes late, from the model in place of the wrapper
+LANES_LATE_RTL := $(filter-out rtl/sync_2ff.sv,$(LANES_RTL)) tests/models/sync_2ff_late.sv
+LANES_LATE_SEED ?= 7
+LANES_LATE_RANDOM := +sync_late=random +sync_seed=$(LANES_LATE_SEED)
+LANES_LATE_EVERY := +sync_late=every
+
+build/unit/lanes_late/lanes_tb: $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv
+	@mkdir -p build/unit
+	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes_late -o lanes_tb \
+	  $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_late.log 2>&1 || (cat build/unit/lanes_late.log; exit 1)
 	@touch $@
 
 unit-lanes: build/unit/lanes/lanes_tb
@@ -256,54 +269,223 @@ unit-lanes: build/unit/lanes/lanes_tb
 	  tail -n 5 build/unit/lanes/$$test.log | grep -q '^PASS' || exit 1; \
 	done
 
+# Resets with the late synchronizers, in both modes, after a run without a mode that must fail
+# The model prints its counts after the verdict, so the verdict is found by its own line.
+unit-lanes-late: build/unit/lanes_late/lanes_tb
+	@echo "== lanes late synchronizer without a mode, which must fail"
+	@if build/unit/lanes_late/lanes_tb +test=lane_reset > build/unit/lanes_late/no_mode.log 2>&1; then \
+	  cat build/unit/lanes_late/no_mode.log; echo "the late synchronizer ran without a mode"; exit 1; \
+	fi
+	@if grep -q 'late synchronizer needs +sync_late=every or +sync_late=random' build/unit/lanes_late/no_mode.log \
+	  && ! grep -q '^PASS' build/unit/lanes_late/no_mode.log; then \
+	  echo "the late synchronizer stopped without a mode, as it must"; \
+	else \
+	  cat build/unit/lanes_late/no_mode.log; echo "the late synchronizer failed without a mode for another reason"; exit 1; \
+	fi
+	@for mode in random every; do \
+	  if [ $$mode = random ]; then plusargs="$(LANES_LATE_RANDOM)"; else plusargs="$(LANES_LATE_EVERY)"; fi; \
+	  for test in lane_reset core_reset; do \
+	    echo "== lanes late $$mode $$test"; \
+	    log=build/unit/lanes_late/$$test-$$mode.log; \
+	    build/unit/lanes_late/lanes_tb +test=$$test $$plusargs > $$log 2>&1; \
+	    grep -E '^(occupancy|largest occupancy|flag events)' $$log | sed 's/^/    /'; \
+	    grep -m 10 'FAIL' $$log | sed 's/^/    /'; \
+	    if grep -qx PASS $$log && ! grep -q 'FAIL' $$log; then echo PASS; else echo FAIL; exit 1; fi; \
+	  done; \
+	done
+
 # Latency of align and wander_late with every lane clock shifted against the core clock
-# A run fails on its own when its latency exceeds the bench's limit. LANES_SWEEP_CASE names a
-# file of extra plusargs.
+# Every run must pass all checks of the bench, its latency limit included. The ways differ in
+# the synchronizer and the wander, and each has its own limit. LANES_SWEEP_CASE names a file of
+# plusargs that replaces the limit.
 LANES_SWEEP_TESTS ?= align wander_late
 LANES_SWEEP_PHASES ?= 0.0 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9
 LANES_SWEEP_CASE ?=
-LANES_SWEEP_DIR ?= build/unit/lanes/sweep
+LANES_SWEEP_DIR ?= build/unit/lanes_sweep
+LANES_IDEAL_LIMIT ?= 11.0
+LANES_LATE_LIMIT ?= 12.0
+LANES_EITHER_LIMIT ?= 12.0
 
-unit-lanes-sweep: build/unit/lanes/lanes_tb
-	@mkdir -p $(LANES_SWEEP_DIR)
-	@rm -f $(LANES_SWEEP_DIR)/table.txt
-	@echo "== lanes sweep of the lane clock phase"
+# Run one way of the sweep, one bench run per test and shift, in parallel, and summarize it
+# $(1) way, $(2) bench, $(3) plusargs of the way, $(4) latency limit
+define lanes_sweep
+	@mkdir -p $(LANES_SWEEP_DIR)/$(1)
+	@rm -f $(LANES_SWEEP_DIR)/$(1)/*.log $(LANES_SWEEP_DIR)/$(1)/table.txt
 	@if [ -n "$(LANES_SWEEP_CASE)" ] && [ ! -r "$(LANES_SWEEP_CASE)" ]; then \
 	  echo "LANES SWEEP FAIL: no case file $(LANES_SWEEP_CASE)"; exit 1; \
 	fi
+	@echo "== lanes sweep of the lane clock phase, $(1), $(if $(3),$(3),no extra plusargs)"
+	@for test in $(LANES_SWEEP_TESTS); do for phase in $(LANES_SWEEP_PHASES); do echo $$test $$phase; done; done \
+	  | xargs -P $(NUM_CORES) -L 1 sh -c '$(2) +test=$$0 +phase_shift=$$1 $(3) \
+	    $(if $(LANES_SWEEP_CASE),$$(sed "s/#.*//" $(LANES_SWEEP_CASE)),+latency_limit=$(4)) \
+	    > $(LANES_SWEEP_DIR)/$(1)/$$0-$$1.log 2>&1 || true'
 	@printf '%-12s %6s %10s %10s %8s  %s\n' test shift min max limit result
-	@plusargs="$(if $(LANES_SWEEP_CASE),$$(sed 's/#.*//' $(LANES_SWEEP_CASE)))"; \
-	for test in $(LANES_SWEEP_TESTS); do \
+	@for test in $(LANES_SWEEP_TESTS); do \
 	  for phase in $(LANES_SWEEP_PHASES); do \
-	    log=$(LANES_SWEEP_DIR)/$$test-$$phase.log; \
-	    build/unit/lanes/lanes_tb +test=$$test +phase_shift=$$phase $$plusargs > $$log 2>&1; \
+	    log=$(LANES_SWEEP_DIR)/$(1)/$$test-$$phase.log; \
 	    figures=$$(sed -n 's/^latency from the latest lane.s pins: \([0-9.]*\) to \([0-9.]*\) core cycles (limit \([0-9.]*\))$$/\1 \2 \3/p' $$log); \
 	    result=FAIL; \
-	    if tail -n 5 $$log | grep -q '^PASS' && [ -n "$$figures" ]; then result=PASS; fi; \
+	    if grep -qx PASS $$log && ! grep -q 'FAIL' $$log && [ -n "$$figures" ]; then result=PASS; fi; \
 	    set -- $${figures:-none none none}; \
-	    printf '%-12s %6s %10s %10s %8s  %s\n' $$test $$phase $$1 $$2 $$3 $$result | tee -a $(LANES_SWEEP_DIR)/table.txt; \
-	    if [ $$result = FAIL ]; then grep -m 5 'FAIL' $$log | sed 's/^/    /'; fi; \
+	    printf '%-12s %6s %10s %10s %8s  %s\n' $$test $$phase $$1 $$2 $$3 $$result | tee -a $(LANES_SWEEP_DIR)/$(1)/table.txt; \
+	    if [ $$result = FAIL ]; then grep -m 5 -E 'FAIL|%Error|%Fatal' $$log | sed 's/^/    /'; fi; \
 	  done; \
 	done
-	@awk '$$6 == "FAIL" {failed++} \
+	@awk -v way=$(1) '$$6 == "FAIL" {failed++} \
 	  $$4 != "none" && (worst == "" || $$4 + 0 > worst + 0) {worst = $$4; limit = $$5; test = $$1; phase = $$2} \
 	  END { \
-	    if (worst != "") printf "worst latency %s cycles, %s at shift %s, margin %.4f cycles to the limit of %g\n", \
-	      worst, test, phase, limit - worst, limit; \
-	    if (worst == "" || failed) {printf "LANES SWEEP FAIL: %d of %d runs failed\n", failed, NR; exit 1} \
-	    printf "lanes sweep: %d of %d runs passed\n", NR, NR}' $(LANES_SWEEP_DIR)/table.txt
+	    if (worst != "") printf "lanes sweep %s: worst latency %s cycles, %s at shift %s, limit %g, margin %.4f cycles\n", \
+	      way, worst, test, phase, limit, limit - worst; \
+	    if (worst == "" || failed) {printf "LANES SWEEP FAIL: %s, %d of %d runs failed\n", way, failed, NR; exit 1} \
+	    printf "lanes sweep %s: %d of %d runs passed\n", way, NR, NR}' $(LANES_SWEEP_DIR)/$(1)/table.txt
+endef
 
-# The sweep with a latency limit below the bench's figures, which must fail
-unit-lanes-sweep-case: build/unit/lanes/lanes_tb
-	@if $(MAKE) --no-print-directory unit-lanes-sweep LANES_SWEEP_PHASES=0.7 LANES_SWEEP_DIR=build/unit/lanes/sweep_case \
-	  LANES_SWEEP_CASE=tests/cases/lanes_sweep/latency_limit_11.args > build/unit/lanes/sweep_case.log 2>&1; then \
-	  cat build/unit/lanes/sweep_case.log; echo "unit-lanes-sweep passed a latency limit of 11 cycles"; exit 1; \
-	fi
-	@if grep -q '^LANES SWEEP FAIL: 2 of 2 runs failed' build/unit/lanes/sweep_case.log \
-	  && [ $$(grep -c 'FAIL latency .* over the limit of 11.0000' build/unit/lanes/sweep_case.log) -eq 2 ]; then \
-	  echo "unit-lanes-sweep failed a latency limit of 11 cycles, as it must"; \
+unit-lanes-sweep: unit-lanes-sweep-ideal unit-lanes-sweep-late-random unit-lanes-sweep-late-every unit-lanes-sweep-either
+
+unit-lanes-sweep-ideal: build/unit/lanes/lanes_tb
+	$(call lanes_sweep,ideal,build/unit/lanes/lanes_tb,,$(LANES_IDEAL_LIMIT))
+
+unit-lanes-sweep-late-random: build/unit/lanes_late/lanes_tb
+	$(call lanes_sweep,late-random,build/unit/lanes_late/lanes_tb,$(LANES_LATE_RANDOM),$(LANES_LATE_LIMIT))
+
+unit-lanes-sweep-late-every: build/unit/lanes_late/lanes_tb
+	$(call lanes_sweep,late-every,build/unit/lanes_late/lanes_tb,$(LANES_LATE_EVERY),$(LANES_LATE_LIMIT))
+
+unit-lanes-sweep-either: build/unit/lanes/lanes_tb
+	$(call lanes_sweep,either,build/unit/lanes/lanes_tb,+wander_either_way,$(LANES_EITHER_LIMIT))
+
+# Each way of the sweep held to a limit below its own worst latency, which must fail on latency alone
+# $(1) sweep target, $(2) case file
+define lanes_sweep_case
+	@echo "== lanes sweep $(patsubst unit-lanes-sweep-%,%,$(1)) with $(2), which must fail"
+	@dir=build/unit/lanes_sweep_case; way=$(patsubst unit-lanes-sweep-%,%,$(1)); \
+	limit=$$(sed -n 's/^+latency_limit=\([0-9.]*\).*/\1/p' $(2)); \
+	if [ -z "$$limit" ]; then echo "$(2) sets no latency limit"; exit 1; fi; \
+	if $(MAKE) --no-print-directory $(1) LANES_SWEEP_DIR=$$dir LANES_SWEEP_CASE=$(2) > $$dir-$$way.log 2>&1; then \
+	  cat $$dir-$$way.log; echo "lanes sweep $$way passed a latency limit of $$limit cycles"; exit 1; \
+	fi; \
+	failed=0; other=0; \
+	for log in $$dir/$$way/*.log; do \
+	  if ! grep -q '^latency from the latest lane.s pins' $$log; then other=1; echo "    $$log did not run to its end"; fi; \
+	  if ! grep -qx PASS $$log; then failed=$$((failed + 1)); fi; \
+	  if grep 'FAIL' $$log | grep -vx 'FAIL' | grep -v "FAIL latency [0-9.]* cycles over the limit of $$limit" | sed "s|^|    $$log: |" | grep .; then \
+	    other=1; \
+	  fi; \
+	done; \
+	grep -E '^lanes sweep .*worst latency|^LANES SWEEP FAIL' $$dir-$$way.log; \
+	if [ $$failed -gt 0 ] && [ $$other -eq 0 ]; then \
+	  echo "lanes sweep $$way failed a latency limit of $$limit cycles in $$failed runs, on latency alone, as it must"; \
 	else \
-	  cat build/unit/lanes/sweep_case.log; echo "unit-lanes-sweep failed the latency limit of 11 cycles for another reason"; exit 1; \
+	  echo "lanes sweep $$way failed the latency limit of $$limit cycles for another reason"; exit 1; \
+	fi
+endef
+
+# The ideal synchronizer with one word of wander must meet the limit of the other two cases, so
+# that their failures come from the late model and from the swing.
+unit-lanes-sweep-case: build/unit/lanes/lanes_tb build/unit/lanes_late/lanes_tb
+	@mkdir -p build/unit/lanes_sweep_case
+	$(call lanes_sweep_case,unit-lanes-sweep-ideal,tests/cases/lanes_sweep/ideal_limit_9_9.args)
+	@echo "== lanes sweep ideal with tests/cases/lanes_sweep/late_limit_10_9.args, which must pass"
+	@$(MAKE) --no-print-directory unit-lanes-sweep-ideal LANES_SWEEP_DIR=build/unit/lanes_sweep_case/reference \
+	  LANES_SWEEP_CASE=tests/cases/lanes_sweep/late_limit_10_9.args > build/unit/lanes_sweep_case-reference.log 2>&1 \
+	  || (cat build/unit/lanes_sweep_case-reference.log; echo "the ideal synchronizer exceeds 10.9 cycles"; exit 1)
+	@grep -E '^lanes sweep ideal: worst latency' build/unit/lanes_sweep_case-reference.log
+	$(call lanes_sweep_case,unit-lanes-sweep-late-random,tests/cases/lanes_sweep/late_limit_10_9.args)
+	$(call lanes_sweep_case,unit-lanes-sweep-late-every,tests/cases/lanes_sweep/late_limit_10_9.args)
+	$(call lanes_sweep_case,unit-lanes-sweep-either,tests/cases/lanes_sweep/either_way_limit_10_9.args)
+
+# Acceptance window with only the latest lane's pointer synchronizer late, on every change
+LANES_WINDOW_LATE ?= u_reader2.u_pointer_sync
+LANES_WINDOW_LANE ?= 2
+LANES_WINDOW_PLUSARGS := +sync_late=every +sync_late_only=$(LANES_WINDOW_LATE)
+LANES_WINDOW_CASE_RTL := $(patsubst rtl/deskew.sv,tests/cases/lanes_window/window_67.sv,$(LANES_LATE_RTL))
+
+build/unit/lanes_window/obj/lanes_tb: $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv
+	@mkdir -p build/unit/lanes_window
+	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes_window/obj -o lanes_tb \
+	  $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_window/compile.log 2>&1 \
+	  || (cat build/unit/lanes_window/compile.log; exit 1)
+	@touch $@
+
+build/unit/lanes_window_case/obj/lanes_tb: $(SRAM_2P_MODEL) $(LANES_WINDOW_CASE_RTL) tests/unit/lanes_tb.sv
+	@mkdir -p build/unit/lanes_window_case
+	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes_window_case/obj -o lanes_tb \
+	  $(SRAM_2P_MODEL) $(LANES_WINDOW_CASE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_window_case/compile.log 2>&1 \
+	  || (cat build/unit/lanes_window_case/compile.log; exit 1)
+	@touch $@
+
+# Run align and wander_late over the lane clock shifts and tabulate the spread of the tag reads
+# A run counts as passed only if the bench passed and the model made the selected synchronizer
+# late and no other. $(1) bench, $(2) log folder
+define lanes_window_sweep
+	@mkdir -p $(2)
+	@rm -f $(2)/*.log $(2)/table.txt
+	@echo "== lanes window sweep, $(1), $(LANES_WINDOW_PLUSARGS)"
+	@for test in $(LANES_SWEEP_TESTS); do for phase in $(LANES_SWEEP_PHASES); do echo $$test $$phase; done; done \
+	  | xargs -P $(NUM_CORES) -L 1 sh -c '$(1) +test=$$0 +phase_shift=$$1 $(LANES_WINDOW_PLUSARGS) > $(2)/$$0-$$1.log 2>&1 || true'
+	@printf '%-12s %6s %7s %7s %10s  %s\n' test shift window spread latency result
+	@for test in $(LANES_SWEEP_TESTS); do \
+	  for phase in $(LANES_SWEEP_PHASES); do \
+	    log=$(2)/$$test-$$phase.log; \
+	    window=$$(sed -n 's/^lanes_tb: test .*, acceptance window \([0-9]*\) cycles$$/\1/p' $$log); \
+	    spread=$$(sed -n -e 's/.* markers seen over \([0-9]*\) cycles$$/\1/p' \
+	      -e 's/.*FAIL no alignment by cycle [0-9]*, window of [0-9]* cycles closed before the marker of lane [0-9], read \([0-9]*\) cycles after the first$$/\1/p' $$log | head -n 1); \
+	    latency=$$(sed -n 's/^latency from the latest lane.s pins: [0-9.]* to \([0-9.]*\) core cycles.*/\1/p' $$log); \
+	    late=$$(grep -c '^late synchronizer .*: [0-9]* of [0-9]* input changes passed one cycle late$$' $$log); \
+	    result=FAIL; \
+	    if grep -qx PASS $$log && ! grep -q 'FAIL' $$log && [ -n "$$spread" ] && [ "$$late" -eq 1 ] \
+	      && grep -q '^late synchronizer .*$(LANES_WINDOW_LATE) (every): [1-9][0-9]* of' $$log; then result=PASS; fi; \
+	    printf '%-12s %6s %7s %7s %10s  %s\n' $$test $$phase $${window:-none} $${spread:-none} $${latency:-none} $$result \
+	      | tee -a $(2)/table.txt; \
+	  done; \
+	done
+	@awk '$$4 != "none" && (worst == "" || $$4 + 0 > worst + 0) {worst = $$4; test = $$1; phase = $$2} \
+	  END {if (worst != "") printf "widest spread of tag reads %s cycles, %s at shift %s\n", worst, test, phase}' $(2)/table.txt
+endef
+
+.PHONY: unit-lanes-window unit-lanes-window-case
+
+# Every run must pass with the deskew's own window, after a selection that matches no instance,
+# which must stop the run
+unit-lanes-window: build/unit/lanes_window/obj/lanes_tb
+	@echo "== lanes late synchronizer on an instance that does not exist, which must stop"
+	@log=build/unit/lanes_window/no_match.log; \
+	if build/unit/lanes_window/obj/lanes_tb +test=wander_late +sync_late=every +sync_late_only=u_reader4.u_pointer_sync \
+	  > $$log 2>&1; then \
+	  cat $$log; echo "the late synchronizer ran with a selection that matches nothing"; exit 1; \
+	fi; \
+	if grep -q 'late synchronizer: +sync_late_only=u_reader4.u_pointer_sync matches no instance' $$log && ! grep -q '^PASS' $$log; then \
+	  echo "the late synchronizer stopped on a selection that matches nothing, as it must"; \
+	else \
+	  cat $$log; echo "the late synchronizer stopped on a selection that matches nothing for another reason"; exit 1; \
+	fi
+	$(call lanes_window_sweep,build/unit/lanes_window/obj/lanes_tb,build/unit/lanes_window/sweep)
+	@awk '$$6 != "PASS" {failed++} END { \
+	  if (failed || NR == 0) {printf "LANES WINDOW FAIL: %d of %d runs failed\n", failed, NR; exit 1} \
+	  printf "lanes window: %d of %d runs passed\n", NR, NR}' build/unit/lanes_window/sweep/table.txt
+
+# The same sweep on a deskew whose window closes after 67 cycles. It must fail, and every failed
+# run must fail only because the window closed before the latest lane's marker was read.
+unit-lanes-window-case: build/unit/lanes_window_case/obj/lanes_tb
+	$(call lanes_window_sweep,build/unit/lanes_window_case/obj/lanes_tb,build/unit/lanes_window_case/sweep)
+	@dir=build/unit/lanes_window_case/sweep; failed=0; other=0; \
+	for log in $$dir/*.log; do \
+	  if ! grep -q '^lanes_tb: test .*, acceptance window 67 cycles$$' $$log; then other=1; echo "    $$log: not run with a window of 67"; fi; \
+	  if grep -qx PASS $$log; then continue; fi; \
+	  failed=$$((failed + 1)); \
+	  grep 'FAIL' $$log | grep -vx 'FAIL' | sed "s|^|    $$log: |"; \
+	  if ! grep -q 'FAIL no alignment by cycle [0-9]*, window of 67 cycles closed before the marker of lane $(LANES_WINDOW_LANE), read [0-9]* cycles after the first$$' $$log \
+	    || grep 'FAIL' $$log | grep -vx 'FAIL' \
+	      | grep -v 'FAIL no alignment by cycle [0-9]*, window of 67 cycles closed before the marker of lane $(LANES_WINDOW_LANE), read' \
+	      | grep -v 'FAIL aligned on marker [0-9]*, expected [0-9]*$$' \
+	      | grep -qv 'FAIL no alignment by cycle [0-9]* either, markers read over [0-9]* cycles$$'; then \
+	    other=1; echo "    $$log failed for another reason"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ] && [ $$other -eq 0 ]; then \
+	  echo "lanes window of 67 cycles failed in $$failed runs, each because lane $(LANES_WINDOW_LANE)'s marker came after the window, as it must"; \
+	else \
+	  echo "lanes window of 67 cycles passed, or failed for another reason"; exit 1; \
 	fi
 
 unit-correction:

@@ -336,7 +336,9 @@ two words.
        names this case as beyond the design. Raising underflow only at a distance below 0, as
        proposed, was rejected, since a reader whose writer has stopped would then read an
        unwritten word without a flag.
-     - lanes sweep with one word either way and an ideal synchronizer (limit 12)
+     - lanes sweep with one word either way and an ideal synchronizer (limit 12, worst 10.9999).
+       The late model with the wander either way, run once outside ``make unit``, gave 11.9999
+       cycles and no flag at the shifts swept, which does not reach the case above.
      - open
    * - LP-3
      - The acquisition window of 67 cycles had 0.1 cycle of margin and no term for wander or

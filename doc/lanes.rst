@@ -688,7 +688,7 @@ against the core clock.
        earlier after alignment, 400 words of data mode with lane-coded words, one bit error on
        lane 1, lane 3's third marker left out
      - pass, aligned at marker 32,967, markers read over 65 cycles, 2 PRBS error flags on lane 1
-       only, 1 misalignment flag, latency 10.70 to 11.70 cycles
+       only, 1 misalignment flag, latency 8.70 to 9.70 cycles
    * - ``lane_reset``
      - lane 2 reset alone at write pointer 200 while aligned, after one arm, marker position 5
      - pass, window closes without lane 2 at marker 65,734, aligned again at 98,501, three
@@ -700,15 +700,51 @@ against the core clock.
        align again at marker 65,734, no flag
    * - ``wander_late``
      - marker position 9, lane 2 64.85 words late and drifting a word later after alignment
-     - pass, no underflow, lane 2 occupancy 3 to 4, latency 10.20 to 11.20 cycles
+     - pass, no underflow, lane 2 occupancy 3 to 4, latency 8.20 to 9.20 cycles
 
 ``make unit-lanes-sweep`` runs ``align`` and ``wander_late`` with ``+phase_shift`` from 0.0 to
-0.9 in steps of 0.1, and ``make unit`` (so CI) includes it. All 20 runs pass. The markers are read
-over 65 to 67 cycles, so the window is needed in full. The largest latency is 11.9999 cycles for
-``align`` at a shift of 0.7 with the full word of wander, and the same for ``wander_late`` at 0.2.
-That is 0.0001 cycles (about 1.5 ps) under the limit of 12, so the design sits at the limit rather
-than below it. ``make unit-lanes-sweep-case`` holds the sweep to 11 cycles and must fail. Restarting
-at marker plus one instead of plus two fails ``align`` on its first aligned sample.
+0.9 in steps of 0.1, in four ways, and ``make unit`` (so CI) includes it. Every run must pass all
+checks of the testbench against its way's latency limit. The late synchronizer model
+``tests/models/sync_2ff_late.sv`` replaces every ``sync_2ff`` of the bench and passes a change of
+its input one edge late, on every change (``+sync_late=every``) or on a seeded random choice for
+the latest change of each bit (``+sync_late=random +sync_seed=7``). With ``+wander_either_way``
+the latest lane swings a word to either side of its phase, so its reader carries a word of lag
+into the restart and the lane then drifts a word earlier.
 
-The bench runs on the RTL with the kit's behavioural SRAM model only. Metastability is not
-modelled, and no run resets a lane across a marker or for only one to three cycles (SR-3).
+.. list-table::
+   :header-rows: 1
+
+   * - way
+     - limit (cycles)
+     - worst latency (cycles)
+   * - ideal synchronizer, one word of wander
+     - 11
+     - 9.9999
+   * - late synchronizer, random and on every change, one word of wander
+     - 12
+     - 10.9999
+   * - ideal synchronizer, one word of wander either way
+     - 12
+     - 10.9999
+
+Every worst figure comes from ``align`` at a shift of 0.7 and ``wander_late`` at 0.2, and the
+markers are read over 65 to 67 cycles. ``make unit-lanes-sweep-case`` holds the three ways to 9.9,
+10.9 and 10.9 cycles and must fail on latency alone, while the ideal synchronizer must meet 10.9.
+``make unit-lanes-late`` runs ``lane_reset`` and ``core_reset`` with the late model in both modes.
+They show no overflow, no underflow and no misalignment flag, and since every aligned sample is
+compared with the transmitted word of its index, no word is lost or repeated. A run of the late
+build without a mode stops. Restarting at marker plus one instead of plus two fails ``align`` on
+its first aligned sample.
+
+``make unit-lanes-window`` runs the sweep with only lane 2's pointer synchronizer late
+(``+sync_late_only=u_reader2.u_pointer_sync``). The markers are then read over 66 to 68 cycles,
+68 in ``wander_late`` at shifts of 0.2 and 0.3, and all 20 runs pass with the window of 70 cycles.
+``make unit-lanes-window-case`` runs the same sweep on a deskew with release 1.1's window of 67
+cycles and must fail. Those two runs find no alignment at marker 32,967, because lane 2's tag is
+read 68 cycles after the first (LP-3).
+
+The late model together with the wander either way, outside ``make unit``, gave 11.9999 cycles
+and no flag over the same shifts (LP-2).
+
+The bench runs on the RTL with the kit's behavioural SRAM model only. The pointer's flight D is
+zero in it, and no run resets a lane across a marker or for only one to three cycles (SR-3).

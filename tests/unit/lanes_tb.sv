@@ -9,7 +9,6 @@ module lanes_tb;
   localparam int PERIOD_WORDS = 32767;
   localparam int LEAD_WORDS = 200;
   localparam int MAX_EDGES = 101000;
-  localparam int WINDOW_LAST = 70;
   localparam int SECOND_MARKER = LEAD_WORDS + PERIOD_WORDS;
   localparam int THIRD_MARKER = LEAD_WORDS + 2 * PERIOD_WORDS;
   localparam int FOURTH_MARKER = LEAD_WORDS + 3 * PERIOD_WORDS;
@@ -29,6 +28,8 @@ module lanes_tb;
   real   wander_words [4];
   int    wander_period [4];
   int    wander_start;
+  bit    wander_either_way = 1'b0;
+  int    latest_lane = -1;
   int    data_first = -1;
   int    data_last = -1;
   int    error_lane = -1;
@@ -38,6 +39,10 @@ module lanes_tb;
   int    suppress_index = -1;
   int    next_alignment;
   int    errors = 0;
+
+  // Take the acceptance window from the deskew under test, so that a copy with another window
+  // is held to its own
+  int    window_last;
 
   // Pins and unit wiring
   logic             core_clk = 1'b0;
@@ -242,9 +247,17 @@ module lanes_tb;
   real   last_core_edge = 0.0;
   longint cycle = 0;
 
+  // The latest lane may swing a full word either side of its phase instead. It then passes its
+  // phase moving earlier at the wander start, a quarter period after its latest point, so that
+  // its reader carries a word of lag into the restart and the lane drifts another word earlier.
   function automatic real wander_ns(input int lane, input int edge_index);
     real angle;
+    real swing;
     angle = 6.283185307 * real'(edge_index - wander_start) / real'(wander_period[lane]);
+    if (wander_either_way && lane == latest_lane) begin
+      swing = wander_words[lane] < 0.0 ? -wander_words[lane] : wander_words[lane];
+      return -swing * PERIOD_NS * $sin(angle);
+    end
     return wander_words[lane] * PERIOD_NS * (1.0 - $cos(angle)) / 2.0;
   endfunction
 
@@ -295,16 +308,56 @@ module lanes_tb;
   int  misalign_count = 0;
   int  occupancy_max [4] = '{0, 0, 0, 0};
   int  occupancy_min [4] = '{255, 255, 255, 255};
+  int  occupancy_aligned_max [4] = '{0, 0, 0, 0};
   longint last_tag_cycle [4] = '{0, 0, 0, 0};
   logic [3:0] read_issued_previous = 4'd0;
   logic [3:0] read_issued_earlier = 4'd0;
   int  window_gap = -1;
+
+  // Latest marker whose word two after it has been captured on every lane
+  function automatic int captured_marker();
+    int marker;
+    bit captured;
+    marker = -1;
+    for (int candidate = LEAD_WORDS; candidate < MAX_EDGES; candidate += PERIOD_WORDS) begin
+      captured = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (completing_raw_word(lane, candidate + 2) + 1 >= edge_count[lane]) begin
+          captured = 1'b0;
+        end
+      end
+      if (captured) begin
+        marker = candidate;
+      end
+    end
+    return marker;
+  endfunction
+
+  // Cycles between the first and the last lane's tag read before alignment, and the last lane
+  function automatic int tag_spread(output int last_lane);
+    int spread;
+    spread = 0;
+    last_lane = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (last_tag_cycle[lane] > last_tag_cycle[last_lane]) begin
+        last_lane = lane;
+      end
+      for (int other = 0; other < 4; other++) begin
+        if (int'(last_tag_cycle[lane] - last_tag_cycle[other]) > spread) begin
+          spread = int'(last_tag_cycle[lane] - last_tag_cycle[other]);
+        end
+      end
+    end
+    return spread;
+  endfunction
 
   // Check aligned samples, latency and flags once per core cycle
   task automatic monitor_core();
     real    latest_capture;
     real    latency;
     int     raw_index;
+    int     marker;
+    int     last_lane;
     forever begin
       @(negedge core_clk);
       if (sample_valid !== aligned) begin
@@ -320,18 +373,17 @@ module lanes_tb;
       if (aligned && !was_aligned) begin
         alignment_count++;
         sample_index = next_alignment + 2;
-        window_gap = 0;
-        for (int lane = 0; lane < 4; lane++) begin
-          for (int other = 0; other < 4; other++) begin
-            if (int'(last_tag_cycle[lane] - last_tag_cycle[other]) > window_gap) begin
-              window_gap = int'(last_tag_cycle[lane] - last_tag_cycle[other]);
-            end
-          end
-        end
-        $display("%t  aligned at cycle %0d, first sample index %0d, markers seen over %0d cycles",
-                 $realtime, cycle, sample_index, window_gap);
-        if (window_gap > WINDOW_LAST) begin
+        window_gap = tag_spread(last_lane);
+        marker = captured_marker();
+        $display("%t  aligned at cycle %0d on marker %0d, first sample index %0d, markers seen over %0d cycles",
+                 $realtime, cycle, marker, sample_index, window_gap);
+        if (window_gap > window_last) begin
           fail($sformatf("markers spread over %0d cycles", window_gap));
+        end
+
+        // Samples of the training pattern repeat every sequence, so find a late alignment by time
+        if (marker != next_alignment) begin
+          fail($sformatf("aligned on marker %0d, expected %0d", marker, next_alignment));
         end
       end
       if (aligned) begin
@@ -365,6 +417,9 @@ module lanes_tb;
         end
         if (aligned && occupancy[lane] < occupancy_min[lane]) begin
           occupancy_min[lane] = occupancy[lane];
+        end
+        if (aligned && occupancy[lane] > occupancy_aligned_max[lane]) begin
+          occupancy_aligned_max[lane] = occupancy[lane];
         end
       end
       misalign_count += int'(misalign_event);
@@ -427,14 +482,56 @@ module lanes_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // End the run with its verdict
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+    end
+    $finish;
+  endtask
+
   // Wait until aligned, or fail after the given transmitted word index
   task automatic wait_aligned(input int limit_index);
+    int spread;
+    int last_lane;
+    int missing_lane;
     while (!aligned && cycle < longint'(limit_index)) begin
       @(negedge core_clk);
     end
-    if (!aligned) begin
-      fail($sformatf("no alignment by cycle %0d", limit_index));
+    if (aligned) begin
+      return;
     end
+
+    // Name a window that closed before the last lane's marker was read
+    spread = tag_spread(last_lane);
+    missing_lane = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (last_tag_cycle[lane] == 0) begin
+        missing_lane = lane;
+      end
+    end
+    if (missing_lane >= 0) begin
+      fail($sformatf("no alignment by cycle %0d, no marker read on lane %0d", limit_index, missing_lane));
+    end else if (spread > window_last) begin
+      fail($sformatf("no alignment by cycle %0d, window of %0d cycles closed before the marker of lane %0d, read %0d cycles after the first",
+                     limit_index, window_last, last_lane, spread));
+    end else begin
+      fail($sformatf("no alignment by cycle %0d, markers read over %0d cycles", limit_index, spread));
+    end
+
+    // Wait one sequence for the marker it aligns on, then stop, because every later check of
+    // the test assumes the expected marker
+    while (!aligned && cycle < longint'(limit_index + PERIOD_WORDS)) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(1);
+    if (!aligned) begin
+      spread = tag_spread(last_lane);
+      fail($sformatf("no alignment by cycle %0d either, markers read over %0d cycles", limit_index + PERIOD_WORDS, spread));
+    end
+    finish_run();
   endtask
 
   // Reset, start the clocks and arm every lane once
@@ -445,6 +542,15 @@ module lanes_tb;
       end
     end
     marker_position_field = 4'(tx_marker_position);
+    if (wander_either_way) begin
+      if (latest_lane < 0) begin
+        fail($sformatf("test %s names no latest lane to swing either way", test_name));
+      end else begin
+        $display("lane %0d swings %.2f words either side of its phase, moving earlier at lane edge %0d",
+                 latest_lane, wander_words[latest_lane] < 0.0 ? -wander_words[latest_lane] : wander_words[latest_lane],
+                 wander_start);
+      end
+    end
     fork
       run_core_clock();
       run_lane_clock(0);
@@ -500,8 +606,15 @@ module lanes_tb;
     $display("latency from the latest lane's pins: %.4f to %.4f core cycles (limit %.4f)",
              latency_min, latency_max, latency_limit);
     $display("occupancy while aligned: lane 0 %0d-%0d, lane 1 %0d-%0d, lane 2 %0d-%0d, lane 3 %0d-%0d",
-             occupancy_min[0], occupancy_max[0], occupancy_min[1], occupancy_max[1],
-             occupancy_min[2], occupancy_max[2], occupancy_min[3], occupancy_max[3]);
+             occupancy_min[0], occupancy_aligned_max[0], occupancy_min[1], occupancy_aligned_max[1],
+             occupancy_min[2], occupancy_aligned_max[2], occupancy_min[3], occupancy_aligned_max[3]);
+    $display("largest occupancy: lane 0 %0d, lane 1 %0d, lane 2 %0d, lane 3 %0d",
+             occupancy_max[0], occupancy_max[1], occupancy_max[2], occupancy_max[3]);
+    $display("flag events by lane: overflow %0d %0d %0d %0d, underflow %0d %0d %0d %0d, PRBS error %0d %0d %0d %0d, misalignment %0d",
+             overflow_count[0], overflow_count[1], overflow_count[2], overflow_count[3],
+             underflow_count[0], underflow_count[1], underflow_count[2], underflow_count[3],
+             prbs_error_count[0], prbs_error_count[1], prbs_error_count[2], prbs_error_count[3],
+             misalign_count);
   endtask
 
   // Lock, alignment under the largest skew, data mode, error flag, misalignment
@@ -512,6 +625,7 @@ module lanes_tb;
     wander_words = '{0.6, -0.4, -1.0, 0.8};
     wander_period = '{9000, 7000, 8000, 11000};
     wander_start = SECOND_MARKER + 70;
+    latest_lane = 2;
     tx_marker_position = 5;
     next_alignment = SECOND_MARKER;
     start_up();
@@ -691,6 +805,7 @@ module lanes_tb;
     wander_words = '{0.2, -0.3, 1.0, 0.3};
     wander_period = '{9000, 7000, 8000, 11000};
     wander_start = SECOND_MARKER + 70;
+    latest_lane = 2;
     tx_marker_position = 9;
     next_alignment = SECOND_MARKER;
     start_up();
@@ -716,18 +831,19 @@ module lanes_tb;
       $display("lane clocks shifted by %.2f words against the core clock", phase_shift);
     end
 
-    // Take a lower latency limit only for the case that must fail
+    // Take the latency limit of the run, the specification's by default
     if ($value$plusargs("latency_limit=%f", latency_limit)) begin
       $display("latency limit set to %.4f core cycles", latency_limit);
     end
+    wander_either_way = $test$plusargs("wander_either_way");
+    window_last = int'(u_deskew.WINDOW_LAST);
     $timeformat(-9, 1, " ns", 12);
-    $display("lanes_tb: test %s", test_name);
+    $display("lanes_tb: test %s, acceptance window %0d cycles", test_name, window_last);
     fork
       begin
         #(real'(FOURTH_MARKER + 2000) * PERIOD_NS);
         fail("watchdog");
-        $display("FAIL");
-        $finish;
+        finish_run();
       end
     join_none
     case (test_name)
@@ -737,12 +853,7 @@ module lanes_tb;
       "wander_late": test_wander_late();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -1,0 +1,209 @@
+// Bad deskew with an acceptance window of 67 cycles (see tests/cases/README.rst)
+
+module deskew (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [3:0][8:0]  write_pointer_gray,
+  input  logic [3:0]       lane_reset_async,
+  output logic [3:0]       lane_reset,
+  output logic [3:0]       read_enable,
+  output logic [3:0][7:0]  read_address,
+  input  logic [3:0][9:0]  read_word,
+  input  logic [3:0][5:0]  read_status,
+  output logic             aligned,
+  output logic             sample_valid,
+  output logic [3:0][9:0]  sample,
+  output logic [3:0]       lane_tagged,
+  output logic [3:0][3:0]  lane_offset,
+  output logic [3:0][7:0]  occupancy,
+  output logic [3:0]       overflow_event,
+  output logic [3:0]       underflow_event,
+  output logic [3:0]       prbs_error_event,
+  output logic             misalign_event
+);
+
+  // Last cycle after the first marker in which another is accepted
+  localparam logic [6:0] WINDOW_LAST = 7'd67;
+
+  // Lane resets, already asserted asynchronously in the core domain
+  sync_2ff #(
+    .WIDTH (4)
+  ) u_lane_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (lane_reset_async),
+    .q     (lane_reset)
+  );
+
+  // Readers
+  logic [3:0] live;
+  logic [3:0] tag;
+  logic [3:0] marked;
+  logic       stepping;
+  logic       restart;
+  logic       follow_reload;
+  logic       clear_marker;
+  logic       drop;
+
+  lane_reader u_reader0 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .write_pointer_gray (write_pointer_gray[0]),
+    .lane_reset         (lane_reset[0]),
+    .stepping           (stepping),
+    .restart            (restart),
+    .follow_reload      (follow_reload),
+    .clear_marker       (clear_marker),
+    .read_enable        (read_enable[0]),
+    .read_address       (read_address[0]),
+    .read_status        (read_status[0]),
+    .live               (live[0]),
+    .tag                (tag[0]),
+    .marked             (marked[0]),
+    .tag_seen           (lane_tagged[0]),
+    .offset             (lane_offset[0]),
+    .occupancy          (occupancy[0]),
+    .overflow_event     (overflow_event[0]),
+    .underflow_event    (underflow_event[0]),
+    .prbs_error_event   (prbs_error_event[0])
+  );
+
+  lane_reader u_reader1 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .write_pointer_gray (write_pointer_gray[1]),
+    .lane_reset         (lane_reset[1]),
+    .stepping           (stepping),
+    .restart            (restart),
+    .follow_reload      (follow_reload),
+    .clear_marker       (clear_marker),
+    .read_enable        (read_enable[1]),
+    .read_address       (read_address[1]),
+    .read_status        (read_status[1]),
+    .live               (live[1]),
+    .tag                (tag[1]),
+    .marked             (marked[1]),
+    .tag_seen           (lane_tagged[1]),
+    .offset             (lane_offset[1]),
+    .occupancy          (occupancy[1]),
+    .overflow_event     (overflow_event[1]),
+    .underflow_event    (underflow_event[1]),
+    .prbs_error_event   (prbs_error_event[1])
+  );
+
+  lane_reader u_reader2 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .write_pointer_gray (write_pointer_gray[2]),
+    .lane_reset         (lane_reset[2]),
+    .stepping           (stepping),
+    .restart            (restart),
+    .follow_reload      (follow_reload),
+    .clear_marker       (clear_marker),
+    .read_enable        (read_enable[2]),
+    .read_address       (read_address[2]),
+    .read_status        (read_status[2]),
+    .live               (live[2]),
+    .tag                (tag[2]),
+    .marked             (marked[2]),
+    .tag_seen           (lane_tagged[2]),
+    .offset             (lane_offset[2]),
+    .occupancy          (occupancy[2]),
+    .overflow_event     (overflow_event[2]),
+    .underflow_event    (underflow_event[2]),
+    .prbs_error_event   (prbs_error_event[2])
+  );
+
+  lane_reader u_reader3 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .write_pointer_gray (write_pointer_gray[3]),
+    .lane_reset         (lane_reset[3]),
+    .stepping           (stepping),
+    .restart            (restart),
+    .follow_reload      (follow_reload),
+    .clear_marker       (clear_marker),
+    .read_enable        (read_enable[3]),
+    .read_address       (read_address[3]),
+    .read_status        (read_status[3]),
+    .live               (live[3]),
+    .tag                (tag[3]),
+    .marked             (marked[3]),
+    .tag_seen           (lane_tagged[3]),
+    .offset             (lane_offset[3]),
+    .occupancy          (occupancy[3]),
+    .overflow_event     (overflow_event[3]),
+    .underflow_event    (underflow_event[3]),
+    .prbs_error_event   (prbs_error_event[3])
+  );
+
+  // Restart every reader once all four markers are in
+  assign drop = ~&live;
+  assign restart = ~stepping & (&(marked | tag));
+  assign follow_reload = stepping & drop;
+
+  // Acquisition window from the first marker
+  logic       window_open;
+  logic [6:0] window_count;
+
+  assign clear_marker = window_open & (window_count == WINDOW_LAST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+      window_count <= 7'd0;
+    end else if (stepping | restart | clear_marker) begin
+      window_open <= 1'b0;
+      window_count <= 7'd0;
+    end else if (window_open) begin
+      window_count <= window_count + 7'd1;
+    end else if (|tag) begin
+      window_open <= 1'b1;
+      window_count <= 7'd1;
+    end
+  end
+
+  // Lock-step reads, followed to the sample register
+  logic step_read;
+  logic step_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stepping <= 1'b0;
+      step_read <= 1'b0;
+      step_data <= 1'b0;
+      aligned <= 1'b0;
+    end else begin
+      stepping <= ~drop & (stepping | restart);
+      step_read <= ~drop & stepping;
+      step_data <= ~drop & step_read;
+      aligned <= ~drop & step_read;
+    end
+  end
+
+  assign sample_valid = aligned;
+
+  // Aligned sample register, loaded from the SRAM outputs one cycle after each read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else if (step_read) begin
+      sample <= read_word;
+    end
+  end
+
+  // Markers must arrive on all four lanes together once aligned
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      misalign_event <= 1'b0;
+    end else begin
+      misalign_event <= step_data & ~drop & (|tag) & ~(&tag);
+    end
+  end
+
+endmodule

@@ -139,7 +139,7 @@ make and a C++ compiler come from packages, and `.ci/run` installs them where th
 |---|---|
 | `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check |
 | `.ci/run` | what CI runs: installs Verilator, Icarus Verilog, numpy and other packaged tools where missing, stops with a plain message where a tool of the machine's image is missing (OpenROAD, the flow scripts, Yosys with `read_slang`, `signoff`, the kit), then `make ci` |
-| `make unit` | the unit benches of lanes (with the lane clock phase sweep), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: two latency limits, three gate cells and one gate wrapper, and two synchronizers |
+| `make unit` | the unit benches of lanes (with the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, and two synchronizers |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid and placement |
 | `make` | the flow through routing, the ECO stage and the GDS, the hand-off views, the feed points, the layout picture, and the floorplan and clock checks |
