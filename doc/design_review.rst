@@ -175,8 +175,9 @@ commit 5a1e742), and flow and sign-off results from the runs recorded in ``runs/
      - serious
      - Every reader restarts at its marker address plus two in the same cycle. The latency
        table counts the extra cycle, 12 against the limit of 12.
-     - lanes unit run ``align`` (latency 10.70 to 11.70 cycles), which fails on its first
-       aligned sample with a restart at plus one, bench run ``alignment`` (latency against 12)
+     - lanes unit run ``align`` (latency 10.70 to 11.70 cycles, 8.70 to 9.70 from release 1.2),
+       which fails on its first aligned sample with a restart at plus one, bench run
+       ``alignment`` (latency against 12)
      - unit run and bench run pass
 
 Clock gating review

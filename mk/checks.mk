@@ -8,7 +8,7 @@ GRAY_SPEF_SLOW ?=
 GRAY_SPEF_FAST ?=
 FOUR_STATE_CYCLES ?= 1000
 
-.PHONY: checks scan-sim scan-sim-case four-state four-state-case gray-bus gray-bus-case
+.PHONY: checks scan-sim scan-sim-case four-state four-state-case gray-bus gray-bus-case lane-paths
 
 checks: scan-sim four-state gray-bus
 
@@ -24,6 +24,18 @@ four-state:
 gray-bus:
 	GRAY_DATABASE=$(GRAY_DATABASE) GRAY_SPEF_SLOW=$(GRAY_SPEF_SLOW) GRAY_SPEF_FAST=$(GRAY_SPEF_FAST) GRAY_CASE= \
 	  $(CHECK_OPENROAD) scripts/gray_bus_report.tcl
+
+# Lane paths of the routed block at the slow corner, for the run record: the SRAM output into the
+# aligned sample register, the lane registers into the SRAM's write port, the worst paths of each
+# lane clock and the Gray pointer's flight to its first synchronizer stage
+lane-paths:
+	@mkdir -p build/checks
+	$(CHECK_OPENROAD) scripts/lane_paths.tcl > build/checks/lane_paths.txt 2>&1; status=$$?; \
+	  grep -E '^(==|lane|LANE PATHS FAIL)' build/checks/lane_paths.txt; \
+	  if [ $$status -ne 0 ] || grep -q 'LANE PATHS FAIL\|^Error' build/checks/lane_paths.txt \
+	    || [ $$(grep -c '^lane [0-3]: D = ' build/checks/lane_paths.txt) -ne 4 ]; then \
+	    echo "lane-paths: the report did not complete"; exit 1; \
+	  fi
 
 # Each check on its bad input, which it must fail with a miss, not with an error
 scan-sim-case:
