@@ -231,6 +231,19 @@ leave reset together, send one null packet for each of them.
 After the resets, configure the block over the ring and send the training pattern on all four
 lanes until ``STATUS.aligned`` reads 1. The lanes can then switch to data.
 
+Lane skew and latency
+---------------------
+
+The block accepts up to 64 words and 9 bits of skew between its lanes, with a word of wander
+between any two of them. A tag read more than 70 core cycles after the first is not accepted,
+and the block then tries again at the next marker, a PRBS sequence later. The latest lane's words
+reach the aligned sample register at most 9 core cycles after its pins at a fixed clock phase, 10
+with one word of lane clock wander peak to peak and 11 if a pointer synchronizer also resolves a
+cycle late, against the specification's 12. In raw output mode ``out_tdata`` follows one cycle
+later. Plan the chip's lane clock wander as one word peak to peak. With one word either way the
+block still aligns and meets the limit, but a late synchronizer on top of that can raise a false
+``underflow_event`` (finding LP-2 of :doc:`design_review`).
+
 Scan
 ----
 
