@@ -1,5 +1,5 @@
 name,figure,value
-daisy_rxfe,bench_lane_latency_cycles,11.65
+daisy_rxfe,bench_lane_latency_cycles,9.65
 daisy_rxfe,bench_symbol_rate_mbaud,100.007
 daisy_rxfe,cell_area_um2,782126
 daisy_rxfe,core_area_um2,2.79438e+06
