@@ -8,11 +8,11 @@ scan ports sit in the middle of its south edge. Signals use Metal1 to Metal5, th
 grid ends on TopMetal1, and TopMetal2 is left to the chip. The block itself is described in
 :doc:`specification` and its ports and registers in :doc:`interface`.
 
-This is release 1.1. Unless a figure names another run, the figures below come from its build, a
-clean ``make`` of commit ca10e06, with the release run of ``make signoff`` and the record run of
-sign-off on that build (``runs/11_release_1_1.rst``). Release 1.1 adds clock gates to release 1.0
-and keeps its ports, pins, outline, LEF and feed points. Its clock insertion delays and Liberty
-models differ from release 1.0's.
+This is release 1.2. Unless a figure names another run, the figures below come from its build, a
+clean ``make`` of commit a7845bd, with the release run of ``make signoff`` and the record run of
+sign-off on that build (``runs/12_release_1_2.rst``). Release 1.2 takes two cycles out of the lane
+pipeline of release 1.1 and keeps its ports, pins, outline, LEF and feed points. Its Liberty
+models, standalone SDC, clock insertion delays and scan chain lengths differ from release 1.1's.
 
 Hand-off views
 --------------
@@ -110,44 +110,45 @@ or SRAM clock pin and skew the spread of arrivals, from the clock report without
      - skew slow
      - limit
    * - ``core_clk``
-     - 4,473 and 8 SRAMs, 1,242 of them behind 67 clock gates
-     - 2.360 ns
-     - 1.520 ns
-     - 1.052 ns
-     - 0.474 ns
+     - 4,440 and 8 SRAMs, 1,242 of them behind 67 clock gates
+     - 2.166 ns
+     - 1.393 ns
+     - 0.964 ns
+     - 0.428 ns
      - 2.7 ns, 0.8 ns
    * - ``lane_clk0``
-     - 143 and its lane buffer, 8 of them behind one clock gate
-     - 0.897 ns
-     - 0.572 ns
-     - 0.388 ns
-     - 0.128 ns
+     - 137 and its lane buffer, 8 of them behind one clock gate
+     - 0.894 ns
+     - 0.571 ns
+     - 0.389 ns
+     - 0.130 ns
      - 1.5 ns, 0.5 ns
    * - ``lane_clk1``
-     - 143 and its lane buffer, 8 of them behind one clock gate
-     - 0.768 ns
-     - 0.490 ns
-     - 0.333 ns
-     - 0.024 ns
+     - 137 and its lane buffer, 8 of them behind one clock gate
+     - 0.771 ns
+     - 0.493 ns
+     - 0.335 ns
+     - 0.031 ns
      - 1.5 ns, 0.5 ns
    * - ``lane_clk2``
-     - 143 and its lane buffer, 8 of them behind one clock gate
-     - 0.768 ns
-     - 0.489 ns
-     - 0.330 ns
-     - 0.061 ns
+     - 137 and its lane buffer, 8 of them behind one clock gate
+     - 0.771 ns
+     - 0.486 ns
+     - 0.329 ns
+     - 0.065 ns
      - 1.5 ns, 0.5 ns
    * - ``lane_clk3``
-     - 143 and its lane buffer, 8 of them behind one clock gate
-     - 0.941 ns
-     - 0.602 ns
-     - 0.409 ns
-     - 0.175 ns
+     - 137 and its lane buffer, 8 of them behind one clock gate
+     - 0.946 ns
+     - 0.605 ns
+     - 0.410 ns
+     - 0.186 ns
      - 1.5 ns, 0.5 ns
 
-The figures are from the clock report at the slow, typical and fast corners of the release 1.1
-build, which times every register through its clock gate. Insertion grew by 0.25 to 0.31 ns from
-release 1.0 with the gates. The Liberty models give the insertion of the delivered layout in
+The figures are from the clock report at the slow, typical and fast corners of the release 1.2
+build, which times every register through its clock gate. Release 1.1 added 0.25 to 0.31 ns of
+insertion with the gates, and release 1.2's ``core_clk`` tree is 0.19 ns shorter at the slow
+corner than release 1.1's. The Liberty models give the insertion of the delivered layout in
 their arcs at each corner.
 
 ``core_clk`` runs at 120 MHz from the chip PLL and must match the equalizer and carrier-recovery
@@ -248,7 +249,7 @@ Scan
 ----
 
 The block has twelve scan chains, each within one clock domain. The lengths are those of the
-stitched netlist of the release 1.1 build (``build/flow/reports/scan_chains.txt``). Every chain
+stitched netlist of the release 1.2 build (``build/flow/reports/scan_chains.txt``). Every chain
 starts and ends on a register that no clock gate drives.
 
 .. list-table::
@@ -261,11 +262,11 @@ starts and ends on a register that no clock gate drives.
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``
      - ``scan_in<k>`` and ``scan_out<k>``, in lane k's group on the west edge
-     - 143 flops each
+     - 137 flops each
    * - 4 to 11
      - ``core_clk``
      - ``scan_in4`` to ``scan_in11`` and ``scan_out4`` to ``scan_out11``, on the south edge
-     - 559 or 560 flops (560 for chain 4)
+     - 554 flops each
 
 Scan shift opens every clock gate, since each gate's test enable is ``scan_en``, so every
 register shifts on every edge of its chain's clock. ``test_mode`` high bypasses the reset
@@ -289,8 +290,8 @@ The block assumes chip TopMetal2 straps that run west to east over the whole blo
 and one ``VSS`` strap every 75.6 um. The chip team must confirm this pitch or replace it. It
 gives 513 feed points on ``VDD`` and 504 on ``VSS``, which ``scripts/power_sources.tcl`` writes to
 ``signoff/power_sources.toml``. With the grid fed at these points, sign-off's static IR drop on
-the sustained workload (56.6 mW in release 1.1) is 0.085% on the worst rail, ``VSS`` (record run
-of the release 1.1 build). A sparser chip grid
+the sustained workload (56.0 mW in release 1.2) is 0.094% on the worst rail, ``VSS`` (release run
+of the release 1.2 build). A sparser chip grid
 is tolerated well. With each strap fed only at the block's north and south edges, the worst drop
 was 0.339% at release 1.0's power (``runs/05_eco_and_feed_points.rst``).
 

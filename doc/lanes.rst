@@ -439,9 +439,9 @@ late synchronizer delays the tag read and so the restart by one cycle, and it ca
 earlier.
 
 A late synchronizer together with one word of wander either way is beyond what the design meets.
-By the table its latency can reach 12 + D cycles, and the occupancy can reach 0 for a cycle, which raises
-``underflow_event`` on a word that has been written (LP-2). The specification takes lane clock
-wander as one word peak to peak.
+By the table its latency can reach 12 + D cycles, and the occupancy can reach 0 for a cycle,
+which raises ``underflow_event`` on a word that has been written (LP-2). The specification takes
+lane clock wander as one word peak to peak.
 
 Stages taken out
 ~~~~~~~~~~~~~~~~
@@ -488,9 +488,10 @@ period less the setup uncertainty, 8.333 - 0.25 = 8.083 ns.
        Timing Characteristics), 5.66 ns with the 5% derate, plus about 0.5 ns for the multiplexer
        and setup. With the core skew at its limit of 0.8 ns, 1.1 ns is left for the wire
 
-The aligned sample register must therefore be placed at its SRAM's pins, and ``B_DOUT`` may carry
-at most 64 fF. The flow's reports of the lane domain and of this path are in
-the run record of release 1.2.
+The aligned sample register must therefore be placed near its SRAM's pins, and ``B_DOUT`` may
+carry at most 64 fF. In the release 1.2 layout the path has 1.39 ns of slack with three buffers on
+its wire, and the lane registers reach ``A_DIN`` with 3.18 ns (``make lane-paths``, run record of
+release 1.2).
 
 Write-to-read distance
 ~~~~~~~~~~~~~~~~~~~~~~

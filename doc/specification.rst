@@ -757,17 +757,19 @@ Power of release 1.1
 The target of release 1.1 is at most 58.0 mW on the sustained workload, 12% below release 1.0's
 65.8 mW, and sign-off holds it as a goal. The record run of the release 1.1 build measured the
 following (typical corner, ``runs/11_release_1_1.rst``). Synthesis keeps 71 of the 79 gates, since
-it removes the registers that nothing reads, and 1,274 registers are gated.
+it removes the registers that nothing reads, and 1,274 registers are gated. Release 1.2 keeps the
+goal, and its shorter lane pipeline has 24 fewer registers in the lanes and 40 fewer in the core
+(release run of the release 1.2 build, ``runs/12_release_1_2.rst``).
 
-==============  ===========  ===========
-group           release 1.0  release 1.1
-==============  ===========  ===========
-clock trees     13.365 mW    9.862 mW
-sequential      28.549 mW    23.013 mW
-combinational   6.567 mW     6.447 mW
-SRAM macros     17.285 mW    17.285 mW
-total           65.767 mW    56.607 mW
-==============  ===========  ===========
+==============  ===========  ===========  ===========
+group           release 1.0  release 1.1  release 1.2
+==============  ===========  ===========  ===========
+clock trees     13.365 mW    9.862 mW     9.724 mW
+sequential      28.549 mW    23.013 mW    22.481 mW
+combinational   6.567 mW     6.447 mW     6.509 mW
+SRAM macros     17.285 mW    17.285 mW    17.285 mW
+total           65.767 mW    56.607 mW    55.999 mW
+==============  ===========  ===========  ===========
 
 Floorplan
 ---------

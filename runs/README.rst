@@ -149,3 +149,13 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (all 862 rules in the record run)
      - 45,697
      - 782,126 (placed)
+   * - :doc:`12_release_1_2`
+     - 1f5da1c (build of a7845bd)
+     - clean ``make``, release bars, PASS, then record run
+     - +0.393
+     - 0.000
+     - +0.033
+     - 0 (global route)
+     - 0 (all 862 rules in the record run)
+     - 45,691
+     - 779,087 (placed)

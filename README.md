@@ -12,71 +12,78 @@ flat level in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
 ## Targets and results
 
-Unless a row names another source, the figures come from the release run of release 1.1, the
-sign-off run with the release bars (`runs/11_release_1_1.rst`), on the database, GDS and views
-that `make` built from a clean checkout of commit ca10e06, signed off at commit 95ea18e. The slow
+Unless a row names another source, the figures come from the release run of release 1.2, the
+sign-off run with the release bars (`runs/12_release_1_2.rst`), on the database, GDS and views
+that `make` built from a clean checkout of commit a7845bd, signed off at commit 1f5da1c. The slow
 corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. The SRAMs are
 timed by the kit's Liberty views at each corner. Each figure is the worst that its run measured,
 and the margin is its distance to the limit.
 
 | target | limit | measured (worst) | margin | source |
 |---|---|---|---|---|
-| setup slack, func and shift, every corner | >= 0 ns | +0.408 ns, func at slow, `u_estimator/state[3]` to `u_regs/g_correction[2].offset_value[3]` | 0.408 ns | release run |
-| hold slack, every mode and corner | >= 0 ns | +0.056 ns, shift at fast, port `lane_data2[6]` to `g_lane[2].u_lane_frontend/capture[6]` | 0.056 ns | release run |
-| clock gating setup and hold, every corner | >= 0 ns | +2.822 ns setup at slow, +0.376 ns hold at fast, at the `GATE` pins of all 71 gates | 0.376 ns | timing reports of the record run on the same build |
-| power on the sustained workload | <= 58.0 mW, release 1.1's goal (65.8 mW at release 1.0) | 56.607 mW: clock trees 9.862, flops 23.013, other logic 6.447, SRAMs 17.285 | 1.393 mW | release run |
-| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.360 ns, 0.474 ns, through the clock gates | 0.340 ns, 0.326 ns | clock report in the release `make signoff` |
-| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.941 ns (lane 3), 0.175 ns (lane 3) | 0.559 ns, 0.325 ns | clock report in the release `make signoff` |
-| Gray-bus source to synchronizer | <= 4.0 ns | 0.902 ns (bus 3, slow) | 3.098 ns | Gray-bus report in the release `make signoff` |
-| Gray-bus arrival spread | <= 1.0 ns | 0.503 ns (bus 3, slow) | 0.497 ns | Gray-bus report in the release `make signoff` |
-| lane pins to aligned sample | <= 12 core cycles beyond skew | 11.9999 cycles, unit run `align` at a lane clock shift of 0.7 words with a full word of wander | 0.0001 cycles, about 1.5 ps: the design sits at the limit | `make unit-lanes-sweep` in `make ci` on a clean clone of commit ca10e06 (the same at dcd356f) |
-| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 6 cycles | `make unit-timing-recovery` in `make ci` on a clean clone of commit ca10e06 |
+| setup slack, func and shift, every corner | >= 0 ns | +0.393 ns, func at slow, `u_estimator/state[3]` to `u_regs/g_correction[0].offset_value[9]` | 0.393 ns | release run |
+| hold slack, every mode and corner | >= 0 ns | +0.033 ns, shift and func at fast, `u_stats_ram2/g_slice[0].slice_data[0]` to the scan input of `g_lane[3].u_lane_reset_core/release_stage1` | 0.033 ns | release run |
+| clock gating setup and hold, every corner | >= 0 ns | +2.752 ns setup at slow, +0.373 ns hold at fast, at the `GATE` pins of all 71 gates | 0.373 ns | timing tables of the release run |
+| new lane paths, slow | >= 0 ns | SRAM output to the aligned sample register +1.393 ns, lane registers to the SRAM's write port +3.179 ns | 1.393 ns | `make lane-paths` on the release build |
+| power on the sustained workload | <= 58.0 mW, the goal since release 1.1 | 55.999 mW: clock trees 9.724, flops 22.481, other logic 6.509, SRAMs 17.285 | 2.001 mW | release run |
+| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.166 ns, 0.428 ns, through the clock gates | 0.534 ns, 0.372 ns | clock report in the release build's `make` |
+| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.946 ns (lane 3), 0.186 ns (lane 3) | 0.554 ns, 0.314 ns | clock report in the release build's `make` |
+| Gray-bus source to synchronizer | <= 4.0 ns | 0.908 ns (bus 3, slow) | 3.092 ns | Gray-bus report in the release `make signoff` |
+| Gray-bus arrival spread | <= 1.0 ns | 0.497 ns (bus 3, slow) | 0.503 ns | Gray-bus report in the release `make signoff` |
+| lane pins to aligned sample, ideal synchronizer, one word of wander | <= 11 core cycles (a cycle inside the limit of 12) | 9.9999 cycles, `align` at a lane clock shift of 0.7 and `wander_late` at 0.2 | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit 8e11a12 |
+| the same with a synchronizer that resolves a cycle late | <= 12 core cycles beyond skew | 10.9999 cycles, random per bit (seed 7) and on every change | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit 8e11a12 |
+| the same with one word of wander either way | <= 12 core cycles beyond skew | 10.9999 cycles | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit 8e11a12 |
+| lane latency in the locked testbench | <= 12 core cycles beyond skew | 9.65 cycles (`FIGURE lane_latency_cycles`) | 2.35 cycles | bench check of the release run |
+| acceptance window, latest lane's synchronizer late | every run aligns | tags read over at most 68 cycles, window 70 | 2 cycles | `make unit-lanes-window` in `make ci` on a clean clone of commit 8e11a12 |
+| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 6 cycles | `make unit-timing-recovery` in `make ci` on a clean clone of commit 8e11a12 |
 | symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | 0.007 Mbaud | bench run `workload`, release run |
-| static IR drop per rail | <= 3% | 0.085% (`VSS`), fed at the chip's TopMetal2 crossings | 2.92 points | release run |
+| static IR drop per rail | <= 3% | 0.094% (`VSS`, at a `lane_clk3` leaf buffer), fed at the chip's TopMetal2 crossings | 2.91 points | release run |
 | die area | <= 2,940,000 um2 | 2,938,740 um2, the outline of release 1.0 | 1,260 um2 (0.04%) | release run |
-| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.45% (52.90% at release 1.0, before the gates removed the enable multiplexers) | a goal; the outline is frozen | floorplan check in the release `make signoff` |
-| planned size | 32,000 cells, ceiling 64,000 | 45,697 logic cells | 43% over the plan, 18,303 cells under the ceiling | release run |
-| slew, capacitance, fanout | kit and SDC limits | no miss; worst 2.264 ns of 2.507 (`u_estimator/g_rail[0].u_window/_7209_/B`, slow), 286 fF of 300, fanout 3 of 8 | 0.243 ns, 14 fF, 5 | release run |
-| DRC, LVS, antennas, routing | no marker | 0 (the 590 main rules; all 862 in the record run on the same GDS), clean, 0, 0 | none allowed | release run |
+| outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.34% | a goal; the outline is frozen | floorplan check in the release build's `make` |
+| planned size | 32,000 cells, ceiling 64,000 | 45,691 logic cells | 43% over the plan, 18,309 cells under the ceiling | release run |
+| slew, capacitance, fanout | kit and SDC limits | no miss; worst slew 0.331 ns of 0.595 (`u_stats_ram3/u_ram/A_DIN[14]`, slow), capacitance 12.6 fF of 64 (`u_lane_buffer0/u_ram/B_DOUT[4]`), fanout 8 of 8 | 0.264 ns, 51 fF, 0 | release run |
+| DRC, LVS, antennas, routing | no marker | 0 (the 590 main rules, and all 862 in the record run on the same GDS), clean, 0, 0 | none allowed | release run, record run |
 | coverage, lines and branches | >= 90% | 97.9%, 95.2% | 7.9 and 5.2 points | release run |
-| mutants caught, all and control | >= 85%, 70% | 93.3% (28 of 30), 90% (18 of 20); record run on the same build 93.3% (28 of 30), 90% (18 of 20); at release 1.0 the release run gave 100% and 100%, and a repeat on its build 96.7% and 95% (15 and 99 left undecided) | 8.3 and 20 points | release run, record run, `runs/10_release_1_0.rst` |
-| scan shift through twelve chains | every chain | 256 bits through each of the 12, every clock gate open | none allowed | scan shift simulation in the release `make signoff` |
+| mutants caught, all and control | >= 85%, 70% | 93.3% (28 of 30), 90% (18 of 20) in the release run; the same, with the same four survivors, in the record run on the same build and in `make ci` on a clean clone of 8e11a12; release 1.1's runs gave the same, release 1.0's release run 100% and 100% | 8.3 and 20 points | release run, record run, `make ci`, `runs/11_release_1_1.rst` |
+| scan shift through twelve chains | every chain | 256 bits through each of the 12 (137 and 554 flops), every clock gate open | none allowed | scan shift simulation in the release `make signoff` |
 | four-state control outputs and gated clocks after reset | none unknown | 18 of 18 outputs and 79 of 79 gated clocks known | none allowed | four-state simulation in the release `make signoff` |
 | hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical, same reference registers, 0 unconstrained endpoints | 1 ps | `make check-handoff-sdc` in the release `make signoff` |
-| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 0.8 ps | at least 4.9 ps | `make check-liberty` in the release `make signoff` |
+| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 0.9 ps | at least 4.1 ps | `make check-liberty` in the release `make signoff` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit whose message starts with "Release 1.1", the first after commit 95ea18e,
-from which it differs only in documents and run records. Its figures come from `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout with the build of commit ca10e06, whose
-flow inputs 95ea18e keeps unchanged (`runs/11_release_1_1.rst`). It gave SIGNOFF PASS with the
-release bars and the power goal, and every own check passed. `runs/signoff.csv` holds the figures
-of the record run on the same build.
+Release 1.2 is the commit whose message starts with "Release 1.2". Its figures come from `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit 1f5da1c on a clean checkout with the build
+of commit a7845bd, whose flow inputs 1f5da1c keeps unchanged (`runs/12_release_1_2.rst`). It gave
+SIGNOFF PASS with the release bars and the power goal, and every own check passed. A record run
+on the same build followed and renewed `runs/signoff.csv`.
 
-What changed from release 1.0:
+What changed from release 1.1:
 
-- The RTL has 79 clock gates over 1,346 register bits (71 gates over 1,274 registers after
-  synthesis), each a `clock_gate` around the kit's `sg13g2_slgcp_1` with `scan_en` as its test
-  enable. They replace the enable multiplexers of the groups that the rule in the specification's
-  clock gating section picks, and the stats RAM output registers now load only after a read. The
-  reason is release 1.0's power report. The function at the ports is unchanged, and the locked
-  testbench passes all ten runs.
-- The clock trees are built through the gates, with every gated net listed to the tree builder.
-  Scan chains start and end on ungated registers. The floorplan takes the frozen outline as
-  given.
-- Power on the sustained workload fell from 65.8 to 56.6 mW, against the goal of 58.0 mW.
+- The lane pipeline is two cycles shorter. The SRAM writes each lane word straight from the
+  slipped word register, and the aligned sample register loads the sample bits from the SRAM's
+  output, while the status bits keep their register. The acceptance window grows from 67 to 70
+  cycles, so that a synchronizer that resolves late on the latest lane cannot push its tag out
+  of the window. The reason is the lane latency, which sat at its limit (11.9999 of 12 cycles)
+  and went over it with a late synchronizer (12.9999 by the latency table) or with a word of
+  wander either way (12.77 in an earlier bench). The lanes chapter of the specification has the new latency table, the new paths, the
+  write-to-read distance and the flag thresholds, and the plan's review is LP-1 to LP-11 in
+  `doc/design_review.rst`. The function at the ports is unchanged apart from the latency, and the
+  locked testbench passes all ten runs.
+- The lanes unit bench has a synchronizer model that passes changes a cycle late, the phase
+  sweep in three ways with their own limits, the late model through lane and core resets, and a
+  sweep with only the latest lane's synchronizer late, each with a bad input that must fail.
+- Finding CG-9 is closed: the correction chapter names the last estimator update when a step is
+  abandoned, and the interface has its row among the concurrent requests.
 - The hand-off views were rebuilt: the Liberty models and the standalone SDC change, the LEF, the
-  pin orders and the feed points do not.
-- New checks: the clock gate's unit bench with four bad gates, the reset synchronizer's unit bench
-  with two bad ones, the four-state check of every gated clock with a bad enable, the clock report
-  through the gates with a stopped gate, and the plan's review (findings CG-1 to CG-9 in
-  `doc/design_review.rst`).
+  pin orders and the feed points do not. The scan chains hold 137 flops in each lane and 554 in
+  each core chain.
 
-Release 1.0 is commit a43590a, whose message starts with "Release 1.0" (`runs/10_release_1_0.rst`).
-To rebuild it, check out commit dcd356f (its release build; a43590a adds documents only) into an
-empty folder with an empty build folder and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`,
-as for release 1.1.
+Release 1.1 is commit 11e69aa and release 1.0 commit a43590a, each the commit whose message starts
+with its name (`runs/11_release_1_1.rst`, `runs/10_release_1_0.rst`). To rebuild release 1.1,
+check out commit 95ea18e (its release run; 11e69aa adds documents only), and for release 1.0
+commit dcd356f, into an empty folder with an empty build folder, and run `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release`, as for release 1.2.
 
 Each release contains:
 
@@ -92,30 +99,32 @@ Each release contains:
 
 ## Status
 
-The design is signed off and released as release 1.1. Its release run gave SIGNOFF PASS with the
-release bars, 31 checks passed and nothing open, in both modes at the slow, typical and fast corners,
-with the power goal met, and every own check of `make signoff` passed. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit.
+The design is signed off and released as release 1.2. Its release run gave SIGNOFF PASS with the
+release bars, 31 checks passed and nothing open, in both modes at the slow, typical and fast
+corners, with the power goal met, and every own check of `make signoff` passed. A later RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Open and known weak at the release:
 
-- The block is 43% over the planned 32,000 cells (45,697 logic cells at `FARROW_ORDER` 1). The
+- The block is 43% over the planned 32,000 cells (45,691 logic cells at `FARROW_ORDER` 1). The
   specification gives the reason by unit. The ceiling of 64,000 cells holds.
-- The lane latency sits at its limit. The worst over the lane clock phase sweep is 11.9999 cycles
-  against 12, about 1.5 ps of bench time to spare, measured at commit ca10e06 as at dcd356f. Lane clock wander
-  is taken as one word peak to peak. With one word either way, an earlier bench measured 12.77
-  cycles, over the limit.
-- The worst setup path, +0.408 ns at the slow corner, runs from the estimator's state register to
-  the correction offsets. It was not split into more pipeline stages.
-- The gates made the clock trees deeper: `core_clk` has 0.340 ns of margin to its 2.7 ns
-  insertion limit at the slow corner (0.647 ns at release 1.0).
-- Four mutants survive the sign-off check in the runs of release 1.1 (`tb/test_plan.rst`). Two
-  change no output under any input. The other two, an inverted test-mode bypass of a reset
-  synchronizer and a clock gate held open, are not caught by the locked bench; each has a unit
-  test in `tests/` that fails its fault, which the sign-off check does not run.
-- Finding CG-9 of the clock gating review is open: the specification does not yet name the last
-  estimator update issued when a window change or a loss of alignment abandons a step. The RTL and
-  the model agree on it cycle by cycle.
+- A synchronizer that resolves late together with a word of lane clock wander either way is
+  beyond the design (finding LP-2). By the latency table it can reach 12 cycles plus the
+  pointer's flight, and a false `underflow_event` is possible. One run of both outside `make
+  unit` gave 11.9999 cycles and no flag. The specification takes wander as one word peak to peak.
+- The unit bench has no pointer flight (D = 0). The layout's flight is 0.159 to 0.228 of a cycle
+  (`make lane-paths`), which the figures above do not include.
+- The worst setup path, +0.393 ns at the slow corner, runs from the estimator's state register to
+  the correction offsets. It was not split into more pipeline stages. The worst hold, +0.033 ns at
+  the fast corner, is a scan path from a stats RAM output register into a reset synchronizer.
+- Four mutants survive the sign-off check in every run of releases 1.1 and 1.2
+  (`tb/test_plan.rst`). Two change no output under any input. The other two, an inverted
+  test-mode bypass of a reset synchronizer and a clock gate held open, are not caught by the
+  locked bench; each has a unit test in `tests/` that fails its fault, which the sign-off check
+  does not run.
+- A bit error in the words that the earliest lane's reader passes before a restart is flagged
+  twice (LP-7), and after a core reset within a marker's span the lanes align a sequence later
+  (LP-11). Both are older than release 1.2.
 - The chip's TopMetal2 pitch of 75.6 um behind the feed points is an assumption that the chip
   must confirm (`doc/integration.rst`).
 - The kit's extraction rules hold one RC corner. The SPEF of each corner is that extraction
