@@ -398,14 +398,17 @@ unit-lanes-sweep-case: build/unit/lanes/lanes_tb build/unit/lanes_late/lanes_tb
 LANES_WINDOW_LATE ?= u_reader2.u_pointer_sync
 LANES_WINDOW_LANE ?= 2
 LANES_WINDOW_PLUSARGS := +sync_late=every +sync_late_only=$(LANES_WINDOW_LATE)
-LANES_WINDOW_CASE_RTL := $(patsubst rtl/deskew.sv,tests/cases/lanes_window/window_67.sv,$(LANES_LATE_RTL))
+LANES_WINDOW_CASE_DESKEW := build/unit/lanes_window_case/deskew.sv
+LANES_WINDOW_CASE_RTL := $(patsubst rtl/deskew.sv,$(LANES_WINDOW_CASE_DESKEW),$(LANES_LATE_RTL))
 
-build/unit/lanes_window/obj/lanes_tb: $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv
-	@mkdir -p build/unit/lanes_window
-	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes_window/obj -o lanes_tb \
-	  $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_window/compile.log 2>&1 \
-	  || (cat build/unit/lanes_window/compile.log; exit 1)
-	@touch $@
+# Derive the bad deskew from the RTL, so that it follows every other change of rtl/deskew.sv
+# The edit must change exactly the window's line, or the case has lost its meaning.
+$(LANES_WINDOW_CASE_DESKEW): rtl/deskew.sv tests/cases/lanes_window/window_67.sed
+	@mkdir -p $(dir $@)
+	sed -f tests/cases/lanes_window/window_67.sed rtl/deskew.sv > $@
+	@if [ $$(diff rtl/deskew.sv $@ | grep -c '^>') -ne 1 ] || ! grep -q "WINDOW_LAST = 7'd67;" $@; then \
+	  rm -f $@; echo "tests/cases/lanes_window/window_67.sed no longer changes exactly the window of rtl/deskew.sv"; exit 1; \
+	fi
 
 build/unit/lanes_window_case/obj/lanes_tb: $(SRAM_2P_MODEL) $(LANES_WINDOW_CASE_RTL) tests/unit/lanes_tb.sv
 	@mkdir -p build/unit/lanes_window_case
@@ -447,10 +450,11 @@ endef
 
 # Every run must pass with the deskew's own window, after a selection that matches no instance,
 # which must stop the run
-unit-lanes-window: build/unit/lanes_window/obj/lanes_tb
+unit-lanes-window: build/unit/lanes_late/lanes_tb
+	@mkdir -p build/unit/lanes_window
 	@echo "== lanes late synchronizer on an instance that does not exist, which must stop"
 	@log=build/unit/lanes_window/no_match.log; \
-	if build/unit/lanes_window/obj/lanes_tb +test=wander_late +sync_late=every +sync_late_only=u_reader4.u_pointer_sync \
+	if build/unit/lanes_late/lanes_tb +test=wander_late +sync_late=every +sync_late_only=u_reader4.u_pointer_sync \
 	  > $$log 2>&1; then \
 	  cat $$log; echo "the late synchronizer ran with a selection that matches nothing"; exit 1; \
 	fi; \
@@ -459,7 +463,7 @@ unit-lanes-window: build/unit/lanes_window/obj/lanes_tb
 	else \
 	  cat $$log; echo "the late synchronizer stopped on a selection that matches nothing for another reason"; exit 1; \
 	fi
-	$(call lanes_window_sweep,build/unit/lanes_window/obj/lanes_tb,build/unit/lanes_window/sweep)
+	$(call lanes_window_sweep,build/unit/lanes_late/lanes_tb,build/unit/lanes_window/sweep)
 	@awk '$$6 != "PASS" {failed++} END { \
 	  if (failed || NR == 0) {printf "LANES WINDOW FAIL: %d of %d runs failed\n", failed, NR; exit 1} \
 	  printf "lanes window: %d of %d runs passed\n", NR, NR}' build/unit/lanes_window/sweep/table.txt

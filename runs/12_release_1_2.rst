@@ -30,6 +30,18 @@ It was built from a clean clone of commit a7845bd with an empty build folder, in
    renewed every figure of ``runs/signoff.csv`` (commit 5483b1f). Its figures equal the release
    run's.
 
+Development build
+-----------------
+
+A development build of the same RTL in the working folder judged the change before the clean
+build. Its first synthesis failed after 4 s, because a second ``make`` started in the same folder
+had removed the flow's work folder; both were stopped and the build started again. After
+detailed placement (ideal clocks) the new path from ``B_DOUT`` to the aligned sample register had
++1.70 ns and the paths into ``A_DIN`` +5.17 ns or more. At global route the flow read -0.072 ns of
+setup and +0.069 ns of hold, against -0.234 and +0.036 ns for release 1.1 at the same stage, with
+no overflow. That was taken as timing nearly met, and the clean build was started. The development
+build was stopped in detailed routing to free its cores, so its routed figures do not exist.
+
 Lane paths
 ----------
 

@@ -149,6 +149,16 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (all 862 rules in the record run)
      - 45,697
      - 782,126 (placed)
+   * - :doc:`12_release_1_2` (development build)
+     - a7845bd
+     - global route, stopped in detailed routing
+     - -0.072 (global route)
+     - -0.590
+     - +0.069
+     - 0 (global route)
+     - not run
+     - 45,691
+     - not recorded
    * - :doc:`12_release_1_2`
      - 1f5da1c (build of a7845bd)
      - clean ``make``, release bars, PASS, then record run
