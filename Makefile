@@ -23,12 +23,12 @@ endif
 # Inputs every physical stage reads
 STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan global-place place cts global-route detail-route eco final views power-sources picture \
-  picture-placed check-floorplan check-floorplan-case clock-report clock-report-case clock-report-gate-case \
+.PHONY: all synth floorplan spares global-place place cts global-route detail-route eco final views power-sources picture \
+  picture-placed check-floorplan check-floorplan-case check-spares-final clock-report clock-report-case clock-report-gate-case \
   flow-guards-case ci-flow \
   clean-flow
 
-all: final views handoff-sdc power-sources picture check-floorplan clock-report
+all: final views handoff-sdc power-sources picture check-floorplan check-spares-final clock-report
 
 # Synthesis in OpenROAD-flow-scripts
 # The recipe calls make by name, since 'make -n' runs every recipe line that names $(MAKE),
@@ -58,9 +58,14 @@ floorplan: synth
 	@$(STAGE) pdn $(BUILD)/pdn.odb $(BUILD)/scan.odb flow/pdn.tcl $(STAGE_COMMON) -- \
 	  $(OPENROAD) flow/pdn.tcl
 
+# Spare groups, placed by a trial placement's register density and fixed
+spares: floorplan
+	@$(STAGE) spares $(BUILD)/spares.odb $(BUILD)/pdn.odb flow/spares.tcl $(STAGE_COMMON) -- \
+	  $(OPENROAD) flow/spares.tcl
+
 # Global placement with scan stitching
-global-place: floorplan
-	@$(STAGE) global_place $(BUILD)/global_place.odb $(BUILD)/pdn.odb flow/global_place.tcl \
+global-place: spares
+	@$(STAGE) global_place $(BUILD)/global_place.odb $(BUILD)/spares.odb flow/global_place.tcl \
 	  flow/scan_stitch.tcl $(STAGE_COMMON) -- $(OPENROAD) flow/global_place.tcl
 
 # Placement repair and detailed placement
@@ -173,14 +178,18 @@ check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # Each bad floorplan input, which must fail its own item
+SPARE_CASES := spares_lane1_removed:spare_groups_in_every_clock_domain spare_moved:spares_fixed_and_untouched \
+  spare_connected:spare_groups_complete_and_tied
 FLOORPLAN_CASES := flipped_stats_ram:macro_orientations grown_die:frozen_die short_core:core_and_rows \
-  larger_netlist:starting_utilization lost_module:starting_utilization
+  larger_netlist:starting_utilization lost_module:starting_utilization $(SPARE_CASES)
 
-check-floorplan-case: place
+# Run each case of a list on a database, each of which must fail its own item
+# $(1) cases as name:item, $(2) database
+define floorplan_cases
 	@mkdir -p build/checks
-	@status=0; for pair in $(FLOORPLAN_CASES); do \
+	@status=0; for pair in $(1); do \
 	  name=$${pair%%:*}; item=$$(echo $${pair#*:} | tr _ ' '); \
-	  CHECK_CASE=tests/cases/floorplan/$$name.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  CHECK_DATABASE=$(2) CHECK_CASE=tests/cases/floorplan/$$name.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    > build/checks/floorplan_$$name.log 2>&1; \
 	  if grep -q "^FAIL  $$item" build/checks/floorplan_$$name.log; then \
 	    echo "check-floorplan failed $$name on $$item, as it must"; \
@@ -188,6 +197,14 @@ check-floorplan-case: place
 	    cat build/checks/floorplan_$$name.log; echo "check-floorplan did not fail $$name on $$item"; status=1; \
 	  fi; \
 	done; exit $$status
+endef
+
+check-floorplan-case: place
+	$(call floorplan_cases,$(FLOORPLAN_CASES),$(BUILD)/detail_place.odb)
+
+# The spare plan on the routed database, after the change stage
+check-spares-final: final
+	CHECK_DATABASE=$(BUILD)/final.odb CHECK_SPARES_ONLY=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # Insertion delay and skew of every clock at each corner
 clock-report: final
@@ -219,6 +236,7 @@ flow-guards-case: global-place
 # Flow through global placement with its checks, as CI runs it
 ci-flow: global-place
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(call floorplan_cases,$(SPARE_CASES),$(BUILD)/global_place.odb)
 
 clean-flow:
 	rm -rf $(BUILD)

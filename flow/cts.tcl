@@ -29,6 +29,17 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $gated_nets] clock gates of $gate_cells"
 
+# Free the spare flops while the trees are built
+# The trunk and the tree builder move every sink onto a new net and stop on an untouchable one, so
+# the spare flops are sinks like any register and are held again once they hang on their leaves.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # Centre of the core clock's sinks, counting each gate's registers in place of the gate
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set sink_count 0
@@ -143,6 +154,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load -repair_clock_nets
 report_cts
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "[llength $spare_flops] spare flops on the trees"
 
 # Stop on a tree net over the fanout limit
 foreach net [$block getNets] {

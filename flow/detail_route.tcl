@@ -18,6 +18,7 @@ while {[check_antennas] && $round < $antenna_rounds} {
   puts "antenna repair round $round"
   remove_fillers
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  refix_spares
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_options

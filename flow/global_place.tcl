@@ -1,7 +1,7 @@
 # Global placement
 
 source flow/load.tcl
-load_stage pdn
+load_stage spares
 
 # Routing layers for the placer's congestion estimate
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top

@@ -135,6 +135,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_buf
 
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+refix_spares
 check_placement -verbose
 global_connect
 

@@ -91,13 +91,41 @@ proc write_timing_report {name {with_clocks 0}} {
   report_design_area
 }
 
-# Save a stage, from the power grid on only once every supply pin is on its net
+# Save a stage, from the power grid on only once every supply pin is on its net, and never with
+# a spare that is loose
 proc save_stage {name} {
   if {[llength [[ord::get_db_block] getGlobalConnects]]} {
     check_supplies
   }
+  check_spares_fixed
   write_db $::build_dir/$name.odb
   puts "wrote $::build_dir/$name.odb"
+}
+
+# Fix the spares again after antenna repair
+# repair_antennas holds the cells on each repaired net in place while it legalizes its diodes and
+# leaves them all PLACED afterwards, fixed cells too. A spare flop on a long clock net met this.
+proc refix_spares {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::spare_prefix* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      puts "fixed [$inst getName] again after antenna repair"
+    }
+  }
+}
+
+# Stop on a spare that is not fixed or not do-not-touch
+proc check_spares_fixed {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::spare_prefix* [$inst getName]] \
+        && ([$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch])} {
+      lappend loose [$inst getName]
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] spare cells are loose: [lrange $loose 0 9]"
+  }
 }
 
 # Units
@@ -118,6 +146,41 @@ proc find_macros {pattern} {
     }
   }
   return [lsort -stride 2 -index 0 $found]
+}
+
+# Clock root of a pin, walking back through buffers, inverters and clock gates
+set clock_inputs {sg13g2_buf_ A sg13g2_inv_ A sg13g2_slgcp_ CLK sg13g2_lgcp_ CLK}
+
+proc clock_root {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input ""
+    dict for {prefix pin} $::clock_inputs {
+      if {[string match $prefix* [[$inst getMaster] getName]]} {
+        set input $pin
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set iterm [$inst findITerm $input]
+  }
 }
 
 # Stop on an endpoint without a constraint

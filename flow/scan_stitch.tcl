@@ -2,41 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Clock root of a pin, walking back through buffers, inverters and clock gates
-set clock_inputs {sg13g2_buf_ A sg13g2_inv_ A sg13g2_slgcp_ CLK sg13g2_lgcp_ CLK}
-
-proc clock_root {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input ""
-    dict for {prefix pin} $::clock_inputs {
-      if {[string match $prefix* [[$inst getMaster] getName]]} {
-        set input $pin
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set iterm [$inst findITerm $input]
-  }
-}
-
 # Whether a flop's clock passes a clock gate
 proc behind_gate {inst} {
   set iterm [$inst findITerm CLK]
@@ -105,10 +70,12 @@ proc port_centre {name} {
 }
 
 # Collect the scan flops by clock root
+# Spare flops stay off the chains: they are held in reset until a fix uses them.
 set flops_by_root [dict create]
 set first_stages {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] \
+      || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

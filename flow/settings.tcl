@@ -30,6 +30,41 @@ set pin_layers_horizontal {Metal3 Metal5}
 set lane_chain_count 4
 set core_chain_count 8
 
+# Spare cell groups for metal-only fixes
+# Every spare cell and net carries the prefix, so that later stages and a fix find them by name.
+# A group holds the gates that this logic's fixes use most, one scan flop with reset like the
+# design's own, and tie cells for every input at no more than the fanout limit of 8 each.
+set spare_prefix spare_
+set spare_gates {
+  inv inv_2 2
+  nand2 nand2_1 2
+  nor2 nor2_1 2
+  a21oi a21oi_1 1
+  o21ai o21ai_1 1
+  mux2 mux2_1 1
+  xor2 xor2_1 1
+  xnor2 xnor2_1 1
+}
+set spare_flop sdfrbpq_1
+set spare_tie tielo
+set spare_tie_fanout 8
+# Groups per tile of the trial placement: one where a domain has registers, two in core tiles at
+# 1.5 times the median register count
+set spare_pitch 200.0
+set spare_core_registers 5
+set spare_lane_registers 8
+set spare_dense_factor 1.5
+# Keep-outs: SRAM pin access beyond the halo, the core edges with the ports, the core_clk trunk,
+# and the TopMetal1 straps, whose via stacks reach down to Metal1
+set spare_pin_clearance 30.0
+set spare_edge_clearance 20.0
+set spare_trunk_clearance 20.0
+set spare_strap_clearance 1.0
+set spare_group_spacing 20.0
+set spare_search_radius 300.0
+# Largest distance from a register to the nearest group of its clock domain
+set spare_distance_bound 350.0
+
 # Placement
 set place_density 0.60
 set timing_driven_placement 1

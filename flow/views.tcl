@@ -134,3 +134,30 @@ proc pin_order {block edge pattern file} {
 set block [ord::get_db_block]
 pin_order $block west {^lane_(data|clk)[0-3]} $view_dir/pin_order_phy.txt
 pin_order $block east {^out_t} $view_dir/pin_order_matched_filter.txt
+
+# Spare cells for a metal-only fix: name, cell, place, orientation and clock domain
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  set domain -
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    set domain [clock_root $clock]
+  }
+  lassign [$inst getLocation] x y
+  lappend spares [list [$inst getName] [[$inst getMaster] getName] [to_microns $x] [to_microns $y] \
+    [$inst getOrient] $domain]
+}
+if {![llength $spares]} {
+  error "no spare cells in the final database"
+}
+set handle [open $view_dir/daisy_rxfe_spares.txt w]
+puts $handle "# Spare cells: name, cell, x and y of the lower left corner in um, orientation, clock domain"
+puts $handle "# Written by flow/views.tcl from the routed block."
+foreach spare [lsort -dictionary -index 0 $spares] {
+  puts $handle [format "%-22s %-18s %9.3f %9.3f %-3s %s" {*}$spare]
+}
+close $handle
+puts "wrote $view_dir/daisy_rxfe_spares.txt: [llength $spares] cells"

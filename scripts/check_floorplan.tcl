@@ -1,6 +1,6 @@
 # Floorplan and scan check
 
-source flow/settings.tcl
+source flow/load.tcl
 set database build/flow/detail_place.odb
 if {[info exists ::env(CHECK_DATABASE)]} {
   set database $::env(CHECK_DATABASE)
@@ -46,6 +46,23 @@ proc overlaps {a b} {
 proc inside_x {x box} {
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 - 1e-6 && $x <= $x1 + 1e-6}]
+}
+
+# Print the verdict and leave
+proc finish {} {
+  global failures
+  if {$failures} {
+    puts "floorplan check: $failures FAILED"
+    exit 1
+  }
+  puts "floorplan check: all PASSED"
+  exit 0
+}
+
+# The routed database is held to the spare plan alone
+if {[info exists ::env(CHECK_SPARES_ONLY)]} {
+  source scripts/check_spares.tcl
+  finish
 }
 
 # Outline and margins
@@ -134,15 +151,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The spare stage records the spares' area, which counts from then on.
 set utilization_name "starting utilization 52% to 53.25%"
+set spare_property [odb::dbDoubleProperty_find $block spare_cell_area]
+set recorded_spares [expr {$spare_property eq "NULL" ? 0.0 : [$spare_property getValue]}]
 if {$property eq "NULL"} {
   item $utilization_name 0 "no synthesized cell area recorded in the database"
 } else {
-  set starting [expr {100.0 * ([$property getValue] + $macro_area) / $core_area}]
+  set starting [expr {100.0 * ([$property getValue] + $recorded_spares + $macro_area) / $core_area}]
   item $utilization_name \
     [expr {$starting <= $utilization_ceiling + 1e-9 && $starting >= $utilization_floor - 1e-9}] \
-    [format "%.2f%% of the core (%.0f um2 of cells), placed %.2f%%" $starting [$property getValue] \
-      [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    [format "%.2f%% of the core (%.0f um2 of cells and %.0f um2 of spares), placed %.2f%%" $starting \
+      [$property getValue] $recorded_spares [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
 # Macros by instance pattern
@@ -427,36 +447,6 @@ item "tracks on the rows' grid" [expr {$tracks_ok && $track_pitch_x == 0.48 && $
 # Scan chains
 # Trace each chain from its scan input port through scan data pins, buffers and inverters to
 # a scan output port.
-proc clock_root {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      return ""
-    }
-  }
-}
-
 # Scan data pins and output ports that a net reaches through buffers and inverters, each with
 # the number of inversions on the way
 proc chain_next {net {inversions 0} {depth 0}} {
@@ -492,6 +482,9 @@ set scan_flops [dict create]
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^sg13g2_sdf} $master]} {
     dict set scan_flops [$inst getName] 0
     foreach pattern $synchronizer_first_stages {
@@ -579,9 +572,8 @@ item "twelve scan chains" [expr {$chain_ok && $unchained == 0 && $spread <= 2}] 
 item "no chain ends on a first stage" [expr {[dict size $first_stages] > 0}] \
   "[dict size $first_stages] synchronizer first stages by the settings' patterns, each followed by its second stage"
 
+# Spare groups
+source scripts/check_spares.tcl
+
 # Verdict
-if {$failures} {
-  puts "floorplan check: $failures FAILED"
-  exit 1
-}
-puts "floorplan check: all PASSED"
+finish

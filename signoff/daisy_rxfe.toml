@@ -74,6 +74,10 @@ committed = "views/daisy_rxfe_*_*.sdc"
 built = "$flow/views/daisy_rxfe_*_*.sdc"
 
 [[rebuilt]]
+committed = "views/daisy_rxfe_spares.txt"
+built = "$flow/views/daisy_rxfe_spares.txt"
+
+[[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "$flow/power_sources.toml"
 
