@@ -414,3 +414,97 @@ two words.
      - Not fixed in release 1.2.
      - lanes unit run ``core_reset`` (reset away from a marker)
      - open
+
+Spare cell review
+-----------------
+
+Release 1.3 adds spare cells to the floorplan, so its plan (the spare cells section of the
+floorplan chapter) had the same review. A reviewer with no part in it had only the requirements,
+the plan and the kit's cell library (Liberty and LEF). The cases were worked by reading and
+arithmetic: LP-7 and LP-11 as fixes, a fix in a lane clock domain at the west edge, a fix next to
+an SRAM's pins, a spare flop's clock and scan in functional and shift mode, and the four-state
+check after reset. The reviewer also recomputed the group's area, its ties against the fanout
+limit of 8, the share of the logic's area, the leakage and clock power and the dense-tile
+threshold, and found them as the plan gives them. Cases worked without a fault were the LP-7
+gates and their polarity, the LP-11 pointer gates, the timing of the LP-11 reload path, the lane
+fix at the west edge, a spare flop in each mode (held at 0, chains unchanged) with what a fix that
+scans it must connect, and the four-state check, in which no spare makes or passes an unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - result
+   * - SP-1
+     - The LP-11 example reloads 128 words behind the writer and keeps that distance through the
+       restart, so after a core reset the aligned latency is about 137 cycles and the latest
+       lane's occupancy 131.
+     - serious
+     - The example adds a second flop per reader and adds the 128 words back to the restart
+       address while the reader is backed off, two groups per reader.
+     - plan; a later fix reruns the lanes unit runs ``core_reset`` and a reset within a marker
+       span
+     - plan fixed
+   * - SP-2
+     - After a release of all resets at power-up, or a core reset shortly after a lane's release,
+       the LP-11 back-off reads words that the lane has not written since its reset, finds false
+       tags and aligns on them.
+     - serious
+     - The example backs off only when the synchronized write pointer is at least 128, so the
+       words behind it were written since the lane's reset.
+     - plan; a later fix adds bench runs with both releases together and a core reset 50 cycles
+       after a lane's release, and the four-state run
+     - plan fixed
+   * - SP-3
+     - A fix at an SRAM output cannot use a spare: the path has a few tenths of a nanosecond for
+       the wire at the slow corner, and the nearest groups lie 40 um or more from the pin edge
+       and up to 317 um away.
+     - serious
+     - None in the floorplan, since the pin access strip must stay clear. The plan states that
+       such a fix keeps the existing output register and changes the logic after it.
+     - plan
+     - stated
+   * - SP-4
+     - With the LP-7 fix, a bit error in the words that follow a marked tag is lost when the
+       window closes without a restart, since those words are not read again.
+     - minor
+     - Stated in the example as a loss of at most 70 words of a failed window during
+       acquisition. Suppressing only the words read again needs an address comparator.
+     - plan; a later fix adds a ``lane_reset`` run with a bit error after a marker
+     - stated
+   * - SP-5
+     - The example gave readers 0 and 1 a third inverter from the same group.
+     - minor
+     - The example names the two groups of each reader, and both fixes of a reader fit in its two.
+     - plan
+     - plan fixed
+   * - SP-6
+     - The floorplan check would fail on the database of any metal-only fix, since a used spare
+       is off its tie or drives a load.
+     - minor
+     - The check takes the fix's list of used spares (``CHECK_SPARES_USED``), which leave the tie
+       and load rules, and used flops the distance rule. Place, cell and status stay checked.
+     - floorplan check cases: an unlisted spare taken off its tie fails, the same spare listed
+       passes
+     - pass
+   * - SP-7
+     - The spare flop's reset is tied low, so any fix that uses the flop must cut that tie, not
+       only one that needs a reset. The group has no tie to 1.
+     - minor
+     - The plan states that every use of the flop moves its reset pin to the domain's
+       synchronized reset.
+     - plan
+     - stated
+   * - SP-8
+     - The clock power estimate of 0.2 mW used 0.7 uW of leaf buffer per flop, while release
+       1.0 measured 1.4 uW per sink and 4.5 uW for an idle flop's clock pin. The plan also called
+       a third of the leaves "most".
+     - minor
+     - The plan gives 0.2 to 0.45 mW and a third of the leaves.
+     - sign-off power run of the release
+     - see ``runs/13_release_1_3.rst``

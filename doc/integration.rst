@@ -308,6 +308,38 @@ obstructs all of them over the whole block outside the pins. You can route over 
 TopMetal2 only. Signal pins lie on Metal3 on the west and east edges and on Metal2 and Metal4 on
 the north and south edges.
 
+Metal-only fixes
+----------------
+
+From release 1.3 the block carries 72 groups of spare cells (see the spare cells section of
+:doc:`specification`), so that a functional fix can be made without new base layers. Such a fix
+may change Metal1 to Metal5 and the vias between them (Via1 to Via4) and nothing else. Every cell
+keeps its master, place and orientation, the fill stays, and TopVia1, TopMetal1 and the pins are
+not touched, so the block's LEF, pin orders and feed points stay as they are.
+
+``views/daisy_rxfe_spares.txt`` lists every spare cell with its master, lower left corner,
+orientation and clock domain. Each group holds two ``inv_2``, two ``nand2_1``, two ``nor2_1``, an
+``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, an ``xor2_1``, an ``xnor2_1``, a ``sdfrbpq_1`` and four
+``tielo``. Every input is on a tie net ``spare_<group>_low_<tie>`` and every output is open. A spare
+flop's clock pin already hangs on a leaf of its domain's tree, its reset is tied low and it is off
+the scan chains.
+
+To use spares:
+
+#. Take the groups of the right clock domain nearest the logic to change. Every register lies
+   within 350 um of a group of its own domain. A register that takes an SRAM output with no logic
+   between has no spare within reach, so keep it and change the logic after it.
+#. Cut each input that the fix uses from its tie and connect it. A spare flop's reset must always
+   move from its tie to the domain's synchronized reset, since a tied reset holds it at 0.
+#. Run the fix as a script on the routed database of the release, as an ECO stage that rebuilds
+   from the release's commit, with sign-off's ``[frozen]`` table keeping ``placement`` and
+   ``base_layers`` and its own list of the nets that it reroutes.
+#. Name the spares that it connects in a list for the floorplan check (``CHECK_SPARES_USED``), and
+   run the check on the changed database.
+#. Run the full sign-off, the scan shift simulation (a spare flop that is to be scanned must be
+   stitched into a chain of its own domain in metal) and the four-state simulation on the
+   patched RTL and netlist.
+
 Pin orders
 ----------
 

@@ -921,6 +921,231 @@ each strap only at the north and south edges of the block (3.3 mV estimated on t
 straps, 0.339% measured in ``runs/05_eco_and_feed_points.rst``), so the grid is sized for the SRAM
 feeds and the via stacks rather than for the drop.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries groups of spare cells spread over its logic, so that a functional fix found
+after the base layers are fixed can be made in Metal1 to Metal5 and their vias alone. Every cell,
+its place and the fill stay as they are. The spares add no function, change no port and are held
+by the floorplan check (see `Checks of a spare group`_).
+
+A group holds the gates that this logic's fixes need most, one scan flop with reset like every
+register of the design, and tie cells. The gate mix follows the synthesized netlist, in which
+NAND2, inverters, NOR2, XNOR2, OAI21, AOI21 and XOR2 are the most common gates.
+
+==========================  =====  =========  ================================================
+cell                        count  um2 each   use in a fix
+==========================  =====  =========  ================================================
+``sg13g2_inv_2``            2      7.26       inversion, or a buffer from the pair on a long wire
+``sg13g2_nand2_1``          2      7.26       qualify or combine enables
+``sg13g2_nor2_1``           2      7.26       qualify or combine enables
+``sg13g2_a21oi_1``          1      9.07       an extra term in a next-state or flag equation
+``sg13g2_o21ai_1``          1      9.07       an extra term in a next-state or flag equation
+``sg13g2_mux2_1``           1      18.14      a new load or hold choice in front of a register
+``sg13g2_xor2_1``           1      14.52      counter and pointer bits, parity, comparators
+``sg13g2_xnor2_1``          1      14.52      counter and pointer bits, comparators
+``sg13g2_sdfrbpq_1``        1      63.50      a new state bit, with reset and a scan input
+``sg13g2_tielo``            4      7.26       ties for all 27 inputs, at most 8 on each
+==========================  =====  =========  ================================================
+
+A group is 201.4 um2. Its cells stand in two abutted rows of 28.80 um, the flop and the ties in
+the lower row and the gates in the upper one, so a fix finds them together.
+
+Places
+^^^^^^
+
+The groups follow the registers of each clock domain. The spare stage runs before global
+placement. It places the logic once on trial (global placement without timing, which leaves the
+netlist unchanged), finds each register's clock domain from its clock pin, and counts each
+domain's registers in tiles of 200 x 200 um from the core's south-west corner. It then drops the
+trial places, and global placement starts afresh around the fixed groups.
+
+==============================================  ===============================================
+tile                                            groups
+==============================================  ===============================================
+``core_clk``, 5 registers or more               one at the registers' centroid
+``core_clk``, 1.5 times the median or more      two, at the centroids of the western and the
+                                                eastern half of the registers
+``lane_clk<k>``, 8 registers or more            one at the registers' centroid, its flop on
+                                                ``lane_clk<k>``
+==============================================  ===============================================
+
+The median of the ``core_clk`` tiles is 87 registers, so a tile of 131 or more is dense. Each group
+goes to the legal place nearest its centroid, stepping by four sites and one row within 300 um. A
+place is legal where both rows exist over the group's width, outside every keep-out below, and at
+least 20 um from any other group.
+
+============================================  ===================================================
+keep-out                                      reason
+============================================  ===================================================
+macro halos (10 um)                           no rows there
+SRAM pin access: 30 um beyond the halo in     the SRAM pin nets, their buffers beside the halo and
+front of each macro's pin edge                the registers that take SRAM outputs with no logic
+                                              between. Both lane channels lie wholly inside it.
+the placement blockages of the stats gaps     the ring and clock entry
+20 um inside every core edge                  port buffers and capture registers
+20 um each side of the ``core_clk`` trunk     the trunk's buffers and its Metal4 and Metal5 route.
+                                              The path runs from the pin north to the registers'
+                                              centre and across to it, as the clock tree stage
+                                              draws it, from the trial's centre.
+1 um beside each TopMetal1 strap              the strap's via stack reaches down to Metal1
+============================================  ===================================================
+
+The stage reads the rows, the macros and their pin edges, the blockages, the straps and the
+trunk's pin from the database, so no coordinate is typed in. The figures below are from the
+spare stage and the floorplan check of the development build of the release 1.3 flow
+(``runs/13_release_1_3.rst``).
+
+==============  ======  ==================================================
+clock domain    groups  largest distance, register to nearest own group
+==============  ======  ==================================================
+``core_clk``    59      285 um
+``lane_clk0``   4       233 um
+``lane_clk1``   3       260 um
+``lane_clk2``   3       262 um
+``lane_clk3``   3       314 um
+==============  ======  ==================================================
+
+The bound is 350 um from any register to the nearest group of its own clock domain. A tile's
+centroid group lies within about one tile of its registers, and registers in the lane channels
+reach past the 30 um pin access strip to the groups west and east of the lane column. The largest
+distances fall on the lane channels (``core_clk`` 250 um, lanes up to 317 um at the clock tree
+stage), on the stats channels (274 um) and on the core's reset synchronizers beside the west edge
+(287 um). In the west strip the distances are at most 161 um.
+
+The 72 groups are 14,501 um2, 1.9% of release 1.2's 779,087 um2 of logic cells (2.1% of the
+704,386 um2 placed before the clock trees and repairs). The starting utilization with the spares
+is 52.86%, against 52.34% without.
+
+Clock, reset and scan of the spare flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each spare flop's clock pin hangs on a leaf of its domain's ungated tree. The tree builder takes it
+as a sink like any register, so a fix that uses the flop changes no clock net. A tied clock pin
+would save the flops' clock power, but a fix would then have to hang the flop on a leaf in metal,
+where a third of the leaves already drive the fanout limit of 8 (395 of 1,115 leaf nets at
+release 1.2), and the leaf's arrival and the tree's balance would move. The clocked flops cost
+0.2 to 0.45 mW (see `Power of the spares`_).
+
+The reset pin is tied low, so the flop is held in reset and its output is 0 from power-up on. The
+group has no tie to 1, so every fix that uses the flop, with or without a reset of its own, cuts
+this tie and takes the domain's synchronized reset net from the nearest register. The flops stay off the scan chains. Their scan enable and scan input are tied
+low, so in shift mode they hold 0 like in functional mode, and the chains keep their lengths of
+137 and 554 flops. The scan shift simulation therefore shows the same twelve chains as at
+release 1.2. A fix that uses a spare flop and wants it scanned must stitch it into a chain of its
+domain in metal and run the scan shift simulation again.
+
+Tie-offs and names
+^^^^^^^^^^^^^^^^^^
+
+Every spare input is tied to a ``sg13g2_tielo`` of its own group, at most eight inputs on one tie,
+so that the four-state simulation sees no unknown. Every spare output is left unconnected. A fix
+reconnects an input by cutting it from its tie net in metal.
+
+Every spare cell is named ``spare_<group>_<cell>``, for example ``spare_12_nand2_0``,
+``spare_12_flop`` and ``spare_12_tie_0``, and every tie net ``spare_<group>_low_<tie>``. The flow,
+sign-off's lists and a later fix find them by this prefix. Every spare is fixed and marked do-not-touch, so that
+placement, the clock tree, repair and the change stage work around them and never size, buffer,
+move or remove them. The flops alone are released while the tree builder hangs them on their
+leaves, because it stops on a sink that it may not touch.
+
+Power of the spares
+^^^^^^^^^^^^^^^^^^^
+
+A group leaks 2.4 nW at the typical corner, so the 72 groups leak 0.17 uW. The clocked flops cost
+their clock pins' internal power. Held in reset, a flop's clock pin takes about 0.02 pJ a cycle in
+the Liberty, 2.4 uW at 120 MHz. An idle flop of release 1.0 measured 4.5 uW, and its share of a
+leaf buffer 1.4 uW more (see `Clock gating and power`_). The 72 flops therefore cost between
+0.2 and 0.45 mW, well inside the 2.0 mW that remain under the power goal of 58.0 mW. The sign-off
+power run of the release gives the measured figure (``runs/13_release_1_3.rst``).
+
+Worked examples
+^^^^^^^^^^^^^^^
+
+The two open findings LP-7 and LP-11 of the lane pipeline review (see :doc:`design_review`) are
+worked through the plan as example fixes. Neither fix is made in this release. Both are in the
+core domain, in each of the four readers of ``deskew``, which the placer puts east of the lane
+column and in the lane channels. The distances and slacks are from the clock tree stage of the
+development build at the slow corner.
+
+LP-7 flags a PRBS error a second time when the words that the earliest reader passed in follow
+mode are read again aligned. Those words follow a recorded marker, so the fix drops the error
+event while a reader has marked its tag and is not yet stepping. ``prbs_error_event`` then takes
+``word_valid & read_status[1] & (~marked | stepping)``, from an inverter on ``marked``, an OAI21 of
+it and ``stepping`` with the present term, and an inverter on the OAI21's output. It touches
+``prbs_error_event`` and reads ``marked`` and ``stepping``. An error in those words is then lost
+when the window closes without a restart, since they are not read again. This costs at most the
+70 words of a failed window during acquisition (SP-4).
+
+LP-11 lets the lanes align a sequence late when the readers reload within a marker's span after a
+core reset. The fix reloads each reader 128 words behind its write pointer at the first reload
+after a core reset, so that the whole span of up to 64 words is read, and adds the 128 words back
+to the restart address, so that the aligned readers keep their latency (SP-1). A reader backs off
+only when its synchronized write pointer is at least 128, so the words behind it were written
+since the lane's reset. At power-up, after a core reset shortly after a lane's release and after
+a lane's own reset the pointer is lower and the reader reloads as now (SP-2). 128 words stay far
+inside the 252 at which overflow is flagged. The fix needs two flops and their logic:
+
+======================  ==============================================  =========================
+signal                  function                                        cells
+======================  ==============================================  =========================
+``reloaded`` (flop)     set at the first reload, cleared by core reset  NOR2 and inverter
+back off                ``~reloaded & (write_pointer[8:7] != 0)``        two NOR2
+``backed_off`` (flop)   set at a reload that backs off, cleared at the  NOR2 of ``restart`` and
+                        restart or a lane reset                         ``lane_reset``, three NAND2
+reload value, bits 8:7  write pointer less 128                          XOR2, XNOR2 and MUX2
+restart value, bits     restart address plus 128 while ``backed_off``   XNOR2 with an inverter,
+8:7                                                                     XOR2 and MUX2
+======================  ==============================================  =========================
+
+A reader's LP-11 fix takes two groups: two flops, four NOR2, three NAND2, two inverters, two XOR2,
+two XNOR2 and two MUX2. Its LP-7 fix fits in what is left of the same two groups (two inverters
+and an OAI21), so both fixes need eight groups near the four readers, two for each. It touches
+``read_pointer[8:7]`` and ``address_issued[8:7]`` through their reload and restart inputs, reads
+``reload``, ``restart``, ``lane_reset`` and the synchronized write pointer, and adds the two
+flops, which are sinks of ``core_clk`` already.
+
+==========  ======================  ==================================  =====================
+reader      slack of the registers  groups used, farthest register      longest new wire
+==========  ======================  ==================================  =====================
+0           1.44 to 5.39 ns         49 (113 um), 52 (172 um)            172 um
+1           1.46 to 4.97 ns         45 (150 um), 51 (181 um)            181 um
+2           1.31 to 5.45 ns         36 (127 um), 29 (185 um)            185 um
+3           1.20 to 5.54 ns         21 (103 um), 23 (117 um)            117 um
+==========  ======================  ==================================  =====================
+
+The slack column covers ``prbs_error_event``, ``marked`` and ``read_pointer[8:7]``. The least slack
+is 1.20 ns, on ``read_pointer[8]`` of reader 3. The restart value adds an XOR2 and a MUX2 on that
+path, and a wire out to the group and back of at most 185 um each way. At the slow corner each gate
+adds about 0.35 ns and the wire less than 0.15 ns, so the path keeps about 0.3 ns. A later fix
+times its own database and may take the restart's add into ``marker_next``, which has a cycle of
+its own. The PRBS error path keeps more than 4 ns.
+
+A fix in a lane domain at the west edge finds that lane's groups in the west strip within 161 um
+of every register there.
+
+An SRAM output must reach its register with no logic between. At the slow corner the 512x64's
+6.5 ns access leaves 1.58 ns of the period, and the derate, the clock skew and the flop's setup
+leave a few tenths of a nanosecond for the wire. No spare lies that close, because the pin access
+strip keeps the groups at least 40 um from the pin edge and the nearest lie up to 274 um away in
+the stats channels and 317 um in the lane channels. A fix at an SRAM output therefore keeps the
+existing output register and changes the logic after it (SP-3). Fixes on the SRAM inputs reach
+the groups beside the channels.
+
+Checks of a spare group
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The floorplan check holds the spares on every database that it reads, the placed one in CI and
+the final one in ``make``. It finds the groups by their prefix and checks that each holds the
+planned cells with every input on a tie of its own group and every output unloaded, that every
+clock domain has groups, that no register lies more than 350 um from the nearest group of its
+domain, and that every spare is fixed, do-not-touch and where the spare stage's list puts it,
+with the same cell. A metal-only fix names the spares that it connects in a list
+(``CHECK_SPARES_USED``), which takes them out of the tie and load rules, and a used flop out of the
+distance rule (SP-6). Three bad inputs must fail it: the placed design with lane 1's groups
+removed, one spare gate moved by a site, and one spare inverter taken off its tie without being
+listed.
+
 Scan
 ----
 
