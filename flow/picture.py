@@ -16,6 +16,7 @@ styles = [
     ("timing", 0xd62728, 0xd62728),
     ("ring", 0x8c6d31, 0x8c6d31),
     ("output", 0xe7ba52, 0xe7ba52),
+    ("spares", 0x000000, 0x000000),
     ("pin", 0x000000, 0x000000),
     ("die", 0xffffff, 0x000000),
 ]

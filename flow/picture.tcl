@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 
 # Unit of each cell along the data flow
 set units {
+  spares    {spare_*}
   lanes     {g_lane*}
   deskew    {u_deskew/*}
   buffers   {u_lane_buffer*}
