@@ -135,29 +135,34 @@ set block [ord::get_db_block]
 pin_order $block west {^lane_(data|clk)[0-3]} $view_dir/pin_order_phy.txt
 pin_order $block east {^out_t} $view_dir/pin_order_matched_filter.txt
 
-# Spare cells for a metal-only fix: name, cell, place, orientation and clock domain
+# Spare cells for a metal-only fix: name, cell, place, orientation, group and the clock domain of
+# the group's flop
+set group_domains [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_flop\$" [$inst getName] -> group]} {
+    dict set group_domains $group [clock_root [$inst findITerm CLK]]
+  }
+}
 set spares {}
 foreach inst [$block getInsts] {
-  if {![string match $spare_prefix* [$inst getName]]} {
+  if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} {
     continue
   }
-  set domain -
-  set clock [$inst findITerm CLK]
-  if {$clock ne "NULL"} {
-    set domain [clock_root $clock]
+  if {![dict exists $group_domains $group]} {
+    error "spare group $group has no flop"
   }
   lassign [$inst getLocation] x y
   lappend spares [list [$inst getName] [[$inst getMaster] getName] [to_microns $x] [to_microns $y] \
-    [$inst getOrient] $domain]
+    [$inst getOrient] $group [dict get $group_domains $group]]
 }
 if {![llength $spares]} {
   error "no spare cells in the final database"
 }
 set handle [open $view_dir/daisy_rxfe_spares.txt w]
-puts $handle "# Spare cells: name, cell, x and y of the lower left corner in um, orientation, clock domain"
+puts $handle "# Spare cells: name, cell, x and y of the lower left corner in um, orientation, group, clock domain"
 puts $handle "# Written by flow/views.tcl from the routed block."
 foreach spare [lsort -dictionary -index 0 $spares] {
-  puts $handle [format "%-22s %-18s %9.3f %9.3f %-3s %s" {*}$spare]
+  puts $handle [format "%-22s %-18s %9.3f %9.3f %-3s %3d %s" {*}$spare]
 }
 close $handle
 puts "wrote $view_dir/daisy_rxfe_spares.txt: [llength $spares] cells"
