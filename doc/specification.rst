@@ -993,25 +993,25 @@ the placement blockages of the stats gaps     the ring and clock entry
 
 The stage reads the rows, the macros and their pin edges, the blockages, the straps and the
 trunk's pin from the database, so no coordinate is typed in. The figures below are from the
-spare stage and the floorplan check of the development build of the release 1.3 flow
+spare stage and from the floorplan check of the routed database of the release 1.3 build
 (``runs/13_release_1_3.rst``).
 
 ==============  ======  ==================================================
 clock domain    groups  largest distance, register to nearest own group
 ==============  ======  ==================================================
-``core_clk``    59      285 um
-``lane_clk0``   4       233 um
-``lane_clk1``   3       260 um
-``lane_clk2``   3       262 um
-``lane_clk3``   3       314 um
+``core_clk``    59      286 um
+``lane_clk0``   4       234 um
+``lane_clk1``   3       258 um
+``lane_clk2``   3       260 um
+``lane_clk3``   3       317 um
 ==============  ======  ==================================================
 
 The bound is 350 um from any register to the nearest group of its own clock domain. A tile's
 centroid group lies within about one tile of its registers, and registers in the lane channels
 reach past the 30 um pin access strip to the groups west and east of the lane column. The largest
-distances fall on the lane channels (``core_clk`` 250 um, lanes up to 317 um at the clock tree
-stage), on the stats channels (274 um) and on the core's reset synchronizers beside the west edge
-(287 um). In the west strip the distances are at most 161 um.
+distances fall on the lane channels (``core_clk`` 250 um, lanes up to 317 um), on the stats
+channels (274 um) and on the core's reset synchronizers beside the west edge (287 um), as the
+clock tree stage places them. In the west strip the distances are at most 161 um.
 
 The 72 groups are 14,501 um2, 1.9% of release 1.2's 779,087 um2 of logic cells (2.1% of the
 704,386 um2 placed before the clock trees and repairs). The starting utilization with the spares
@@ -1066,7 +1066,7 @@ The two open findings LP-7 and LP-11 of the lane pipeline review (see :doc:`desi
 worked through the plan as example fixes. Neither fix is made in this release. Both are in the
 core domain, in each of the four readers of ``deskew``, which the placer puts east of the lane
 column and in the lane channels. The distances and slacks are from the clock tree stage of the
-development build at the slow corner.
+release 1.3 build at the slow corner.
 
 LP-7 flags a PRBS error a second time when the words that the earliest reader passed in follow
 mode are read again aligned. Those words follow a recorded marker, so the fix drops the error
@@ -1109,7 +1109,7 @@ flops, which are sinks of ``core_clk`` already.
 reader      slack of the registers  groups used, farthest register      longest new wire
 ==========  ======================  ==================================  =====================
 0           1.44 to 5.39 ns         49 (113 um), 52 (172 um)            172 um
-1           1.46 to 4.97 ns         45 (150 um), 51 (181 um)            181 um
+1           1.46 to 4.97 ns         45 (150 um), 51 (180 um)            180 um
 2           1.31 to 5.45 ns         36 (127 um), 29 (185 um)            185 um
 3           1.20 to 5.54 ns         21 (103 um), 23 (117 um)            117 um
 ==========  ======================  ==================================  =====================
