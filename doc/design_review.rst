@@ -506,5 +506,6 @@ scans it must connect, and the four-state check, in which no spare makes or pass
        a third of the leaves "most".
      - minor
      - The plan gives 0.2 to 0.45 mW and a third of the leaves.
-     - sign-off power run of the release
-     - see ``runs/13_release_1_3.rst``
+     - sign-off power run of the release: 0.361 mW for the spare flops, 0.072 mW more in the
+       clock trees
+     - pass

@@ -1056,8 +1056,10 @@ A group leaks 2.4 nW at the typical corner, so the 72 groups leak 0.17 uW. The c
 their clock pins' internal power. Held in reset, a flop's clock pin takes about 0.02 pJ a cycle in
 the Liberty, 2.4 uW at 120 MHz. An idle flop of release 1.0 measured 4.5 uW, and its share of a
 leaf buffer 1.4 uW more (see `Clock gating and power`_). The 72 flops therefore cost between
-0.2 and 0.45 mW, well inside the 2.0 mW that remain under the power goal of 58.0 mW. The sign-off
-power run of the release gives the measured figure (``runs/13_release_1_3.rst``).
+0.2 and 0.45 mW, well inside the 2.0 mW that remain under the power goal of 58.0 mW. The
+sign-off power run of the release measured 0.361 mW for the 72 spare flops, 5.0 uW each, and
+0.1 uW for the other spares, with 0.072 mW more in the clock trees than at release 1.2
+(``runs/13_release_1_3.rst``).
 
 Worked examples
 ^^^^^^^^^^^^^^^

@@ -169,3 +169,23 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (all 862 rules in the record run)
      - 45,691
      - 779,087 (placed)
+   * - :doc:`13_release_1_3` (development build)
+     - working folder before fd0f5d5
+     - global route, then global placement again for the tie net names
+     - -0.052 (global route)
+     - -0.351
+     - +0.063
+     - 0 (global route)
+     - not run
+     - 45,691 and 1,152 spares
+     - not recorded
+   * - :doc:`13_release_1_3`
+     - 291e863 (build of fd0f5d5, views of 89401f1)
+     - clean ``make``, release bars, PASS, then record run
+     - +0.266
+     - 0.000
+     - +0.036
+     - 0 (global route)
+     - RECORD_DRC
+     - 45,691 and 1,152 spares
+     - 794,020 (placed, spares included)
