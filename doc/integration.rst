@@ -8,11 +8,12 @@ scan ports sit in the middle of its south edge. Signals use Metal1 to Metal5, th
 grid ends on TopMetal1, and TopMetal2 is left to the chip. The block itself is described in
 :doc:`specification` and its ports and registers in :doc:`interface`.
 
-This is release 1.2. Unless a figure names another run, the figures below come from its build, a
-clean ``make`` of commit a7845bd, with the release run of ``make signoff`` and the record run of
-sign-off on that build (``runs/12_release_1_2.rst``). Release 1.2 takes two cycles out of the lane
-pipeline of release 1.1 and keeps its ports, pins, outline, LEF and feed points. Its Liberty
-models, standalone SDC, clock insertion delays and scan chain lengths differ from release 1.1's.
+This is release 1.3. Unless a figure names another run, the figures below come from its build, a
+clean ``make`` of commit fd0f5d5 with the views of commit 89401f1, with the release run of ``make
+signoff`` and the record run of sign-off on that build (``runs/13_release_1_3.rst``). Release 1.3
+adds spare cells for metal-only fixes to release 1.2 and keeps its function, ports, pins, outline,
+LEF, feed points and scan chains. Its Liberty models, standalone SDC and clock insertion delays
+differ from release 1.2's, and the spare list is new.
 
 Hand-off views
 --------------
@@ -110,45 +111,46 @@ or SRAM clock pin and skew the spread of arrivals, from the clock report without
      - skew slow
      - limit
    * - ``core_clk``
-     - 4,440 and 8 SRAMs, 1,242 of them behind 67 clock gates
-     - 2.166 ns
-     - 1.393 ns
-     - 0.964 ns
-     - 0.428 ns
+     - 4,432, 59 spare flops and 8 SRAMs, 1,242 of them behind 67 clock gates
+     - 2.230 ns
+     - 1.432 ns
+     - 0.988 ns
+     - 0.491 ns
      - 2.7 ns, 0.8 ns
    * - ``lane_clk0``
-     - 137 and its lane buffer, 8 of them behind one clock gate
-     - 0.894 ns
-     - 0.571 ns
-     - 0.389 ns
-     - 0.130 ns
+     - 137, 4 spare flops and its lane buffer, 8 of them behind one clock gate
+     - 0.874 ns
+     - 0.557 ns
+     - 0.379 ns
+     - 0.114 ns
      - 1.5 ns, 0.5 ns
    * - ``lane_clk1``
-     - 137 and its lane buffer, 8 of them behind one clock gate
-     - 0.771 ns
-     - 0.493 ns
-     - 0.335 ns
-     - 0.031 ns
+     - 137, 3 spare flops and its lane buffer, 8 of them behind one clock gate
+     - 0.861 ns
+     - 0.550 ns
+     - 0.371 ns
+     - 0.115 ns
      - 1.5 ns, 0.5 ns
    * - ``lane_clk2``
-     - 137 and its lane buffer, 8 of them behind one clock gate
-     - 0.771 ns
-     - 0.486 ns
-     - 0.329 ns
-     - 0.065 ns
+     - 137, 3 spare flops and its lane buffer, 8 of them behind one clock gate
+     - 0.748 ns
+     - 0.478 ns
+     - 0.327 ns
+     - 0.043 ns
      - 1.5 ns, 0.5 ns
    * - ``lane_clk3``
-     - 137 and its lane buffer, 8 of them behind one clock gate
-     - 0.946 ns
-     - 0.605 ns
-     - 0.410 ns
-     - 0.186 ns
+     - 137, 3 spare flops and its lane buffer, 8 of them behind one clock gate
+     - 0.911 ns
+     - 0.582 ns
+     - 0.392 ns
+     - 0.209 ns
      - 1.5 ns, 0.5 ns
 
-The figures are from the clock report at the slow, typical and fast corners of the release 1.2
+The figures are from the clock report at the slow, typical and fast corners of the release 1.3
 build, which times every register through its clock gate. Release 1.1 added 0.25 to 0.31 ns of
-insertion with the gates, and release 1.2's ``core_clk`` tree is 0.19 ns shorter at the slow
-corner than release 1.1's. The Liberty models give the insertion of the delivered layout in
+insertion with the gates, release 1.2's ``core_clk`` tree is 0.19 ns shorter at the slow corner
+than release 1.1's, and release 1.3's, with the spare flops on it, 0.06 ns longer than release
+1.2's. The Liberty models give the insertion of the delivered layout in
 their arcs at each corner.
 
 ``core_clk`` runs at 120 MHz from the chip PLL and must match the equalizer and carrier-recovery
@@ -249,8 +251,9 @@ Scan
 ----
 
 The block has twelve scan chains, each within one clock domain. The lengths are those of the
-stitched netlist of the release 1.2 build (``build/flow/reports/scan_chains.txt``). Every chain
-starts and ends on a register that no clock gate drives.
+stitched netlist of the release 1.3 build (``build/flow/reports/scan_chains.txt``), the same as
+at release 1.2, since the spare flops stay off the chains. Every chain starts and ends on a
+register that no clock gate drives.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +293,8 @@ The block assumes chip TopMetal2 straps that run west to east over the whole blo
 and one ``VSS`` strap every 75.6 um. The chip team must confirm this pitch or replace it. It
 gives 513 feed points on ``VDD`` and 504 on ``VSS``, which ``scripts/power_sources.tcl`` writes to
 ``signoff/power_sources.toml``. With the grid fed at these points, sign-off's static IR drop on
-the sustained workload (56.0 mW in release 1.2) is 0.094% on the worst rail, ``VSS`` (release run
-of the release 1.2 build). A sparser chip grid
+the sustained workload (56.4 mW in release 1.3) is 0.050% on the worst rail, ``VDD`` (release run
+of the release 1.3 build). A sparser chip grid
 is tolerated well. With each strap fed only at the block's north and south edges, the worst drop
 was 0.339% at release 1.0's power (``runs/05_eco_and_feed_points.rst``).
 

@@ -180,12 +180,13 @@ area is their synthesized area. A record of each run that decided something foll
      - 45,691 and 1,152 spares
      - not recorded
    * - :doc:`13_release_1_3`
-     - 291e863 (build of fd0f5d5, views of 89401f1)
-     - clean ``make``, release bars, PASS, then record run
+     - a372baf (build of fd0f5d5, views of 89401f1)
+     - clean ``make``, release bars, PASS (at 291e863 the scan simulation failed on the spare
+       flops), record run
      - +0.266
      - 0.000
      - +0.036
      - 0 (global route)
-     - RECORD_DRC
+     - 0 (all 862 rules in the record run)
      - 45,691 and 1,152 spares
-     - 794,020 (placed, spares included)
+     - 794,025 (placed, spares included)

@@ -15,8 +15,7 @@ flat level in IHP SG13G2 at 120 MHz with eight SRAM macros.
 Unless a row names another source, the figures come from the release run of release 1.3, the
 sign-off run with the release bars (`runs/13_release_1_3.rst`), on the database and GDS that
 `make` built from a clean checkout of commit fd0f5d5, with the views of commit 89401f1, signed
-off at commit 291e863. The slow
-corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. The SRAMs are
+off at commit a372baf. The slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. The SRAMs are
 timed by the kit's Liberty views at each corner. Each figure is the worst that its run measured,
 and the margin is its distance to the limit.
 
@@ -41,7 +40,7 @@ and the margin is its distance to the limit.
 | static IR drop per rail | <= 3% | 0.050% (`VDD`, at `u_deskew/u_reader2/address_read[5]`), fed at the chip's TopMetal2 crossings | 2.95 points | release run |
 | die area | <= 2,940,000 um2 | 2,938,740 um2, the outline of release 1.0 | 1,260 um2 (0.04%) | release run |
 | outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.86% with the spares (52.34% without) | a goal; the outline is frozen | floorplan check in the release build's `make` |
-| planned size | 32,000 cells, ceiling 64,000 | 45,691 logic cells, and 1,152 spare cells apart (72 groups, 14,501 um2, 1.8% of the 794,020 um2 of cells) | 43% over the plan, 18,309 cells under the ceiling | release run, floorplan check |
+| planned size | 32,000 cells, ceiling 64,000 | 45,691 logic cells, and 1,152 spare cells apart (72 groups, 14,501 um2, 1.8% of the 794,025 um2 of cells) | 43% over the plan, 18,309 cells under the ceiling | release run, floorplan check |
 | spare groups for metal-only fixes | every register within 350 um of a group of its clock domain | at most 286 um (`core_clk`), 234, 258, 260 and 317 um (lanes 0 to 3); all 1,152 spares fixed, untouched and tied after the change stage | 33 um | floorplan check on the final database in the release build's `make` |
 | slew, capacitance, fanout | kit and SDC limits | no miss; worst slew 0.329 ns of 0.595 (`u_stats_ram1/u_ram/A_DIN[13]`, slow), capacitance 271.1 fF of 300 (`u_regs/marker_position[0]`, whose output runs unbuffered to the lane controls, slow), fanout 8 of 8 | 0.266 ns, 28.9 fF, 0 | release run |
 | DRC, LVS, antennas, routing | no marker | 0 (the 590 main rules, and all 862 in the record run on the same GDS), clean, 0, 0 | none allowed | release run, record run |
@@ -55,11 +54,12 @@ and the margin is its distance to the limit.
 ## Release 1.3
 
 Release 1.3 is the commit whose message starts with "Release 1.3". Its figures come from `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit 291e863 on a clean checkout with
-the build of commit fd0f5d5 and the views of 89401f1, whose flow inputs 291e863 keeps
-unchanged (`runs/13_release_1_3.rst`). It gave SIGNOFF PASS with the release bars and the power
-goal, and every own check passed. A record run on the same build followed and renewed
-`runs/signoff.csv`.
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit a372baf on a clean checkout with the build
+of commit fd0f5d5 and the views of 89401f1, whose flow inputs a372baf keeps unchanged
+(`runs/13_release_1_3.rst`). It gave SIGNOFF PASS with the release bars and the power goal, and
+every own check passed. A first release run at commit 291e863 gave the same sign-off figures, but
+its scan shift simulation counted the 72 spare flops as scan flops off the chains and failed,
+which commit cb1653b corrected. A record run on the same build renewed `runs/signoff.csv`.
 
 What changed from release 1.2:
 
