@@ -948,8 +948,8 @@ cell                        count  um2 each   use in a fix
 ``sg13g2_tielo``            4      7.26       ties for all 27 inputs, at most 8 on each
 ==========================  =====  =========  ================================================
 
-A group is 201.4 um2. Its cells stand in two abutted rows of 28.80 um, the flop and the ties in
-the lower row and the gates in the upper one, so a fix finds them together.
+A group is 201.4 um2. Its cells stand in two abutted rows within 28.80 x 7.56 um, the flop and
+the ties in the lower row and the gates in the upper one, so a fix finds them together.
 
 Places
 ^^^^^^

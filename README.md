@@ -80,7 +80,8 @@ What changed from release 1.2:
   the spare stage put it. A placement without lane 1's groups, a moved spare and a spare taken
   off its tie each fail it.
 - Antenna repair leaves the cells of each repaired net unfixed, which met one spare flop. The
-  flow fixes the spares again after it, and every stage stops on a loose spare.
+  flow fixes the spares again after it, and every stage stops on a loose spare. The scan shift
+  simulation counts the spare flops apart from the scan flops that must be on a chain.
 - The views add the spare list `views/daisy_rxfe_spares.txt`. The Liberty models and the
   standalone SDC change, the LEF, the pin orders and the feed points do not. The integration
   notes say how a metal-only fix uses the spares.
@@ -164,7 +165,7 @@ make and a C++ compiler come from packages, and `.ci/run` installs them where th
 
 | command | what it does |
 |---|---|
-| `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check with the spare plan and its three bad inputs |
 | `.ci/run` | what CI runs: installs Verilator, Icarus Verilog, numpy and other packaged tools where missing, stops with a plain message where a tool of the machine's image is missing (OpenROAD, the flow scripts, Yosys with `read_slang`, `signoff`, the kit), then `make ci` |
 | `make unit` | the unit benches of lanes (with the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, and two synchronizers |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
