@@ -53,10 +53,10 @@ and the margin is its distance to the limit.
 
 ## Release 1.3
 
-Release 1.3 is the commit whose message starts with "Release 1.3". Its figures come from `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit a372baf on a clean checkout with the build
-of commit fd0f5d5 and the views of 89401f1, whose flow inputs a372baf keeps unchanged
-(`runs/13_release_1_3.rst`). It gave SIGNOFF PASS with the release bars and the power goal, and
+Release 1.3 is commit 459f1d5, the first whose message starts with "Release 1.3" (8187ea9 adds
+notes to the documents). Its figures come from `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` at commit a372baf on a clean checkout with the build of commit fd0f5d5
+and the views of 89401f1, whose flow inputs a372baf keeps unchanged (`runs/13_release_1_3.rst`). It gave SIGNOFF PASS with the release bars and the power goal, and
 every own check passed. A first release run at commit 291e863 gave the same sign-off figures, but
 its scan shift simulation counted the 72 spare flops as scan flops off the chains and failed,
 which commit cb1653b corrected. A record run on the same build renewed `runs/signoff.csv`.
