@@ -45,6 +45,12 @@ module deskew (
   logic       follow_reload;
   logic       clear_marker;
   logic       drop;
+  logic       rewind;
+  logic       rewound;
+  logic       pointer_forward;
+  logic       pointer_shift;
+  logic       restart_forward;
+  logic [3:0] rewind_ready_n;
 
   lane_reader u_reader0 (
     .clk                (clk),
@@ -56,6 +62,11 @@ module deskew (
     .restart            (restart),
     .follow_reload      (follow_reload),
     .clear_marker       (clear_marker),
+    .rewind             (rewind),
+    .rewound            (rewound),
+    .pointer_forward    (pointer_forward),
+    .pointer_shift      (pointer_shift),
+    .restart_forward    (restart_forward),
     .read_enable        (read_enable[0]),
     .read_address       (read_address[0]),
     .read_status        (read_status[0]),
@@ -63,6 +74,7 @@ module deskew (
     .tag                (tag[0]),
     .marked             (marked[0]),
     .tag_seen           (lane_tagged[0]),
+    .rewind_ready_n     (rewind_ready_n[0]),
     .offset             (lane_offset[0]),
     .occupancy          (occupancy[0]),
     .overflow_event     (overflow_event[0]),
@@ -80,6 +92,11 @@ module deskew (
     .restart            (restart),
     .follow_reload      (follow_reload),
     .clear_marker       (clear_marker),
+    .rewind             (rewind),
+    .rewound            (rewound),
+    .pointer_forward    (pointer_forward),
+    .pointer_shift      (pointer_shift),
+    .restart_forward    (restart_forward),
     .read_enable        (read_enable[1]),
     .read_address       (read_address[1]),
     .read_status        (read_status[1]),
@@ -87,6 +104,7 @@ module deskew (
     .tag                (tag[1]),
     .marked             (marked[1]),
     .tag_seen           (lane_tagged[1]),
+    .rewind_ready_n     (rewind_ready_n[1]),
     .offset             (lane_offset[1]),
     .occupancy          (occupancy[1]),
     .overflow_event     (overflow_event[1]),
@@ -104,6 +122,11 @@ module deskew (
     .restart            (restart),
     .follow_reload      (follow_reload),
     .clear_marker       (clear_marker),
+    .rewind             (rewind),
+    .rewound            (rewound),
+    .pointer_forward    (pointer_forward),
+    .pointer_shift      (pointer_shift),
+    .restart_forward    (restart_forward),
     .read_enable        (read_enable[2]),
     .read_address       (read_address[2]),
     .read_status        (read_status[2]),
@@ -111,6 +134,7 @@ module deskew (
     .tag                (tag[2]),
     .marked             (marked[2]),
     .tag_seen           (lane_tagged[2]),
+    .rewind_ready_n     (rewind_ready_n[2]),
     .offset             (lane_offset[2]),
     .occupancy          (occupancy[2]),
     .overflow_event     (overflow_event[2]),
@@ -128,6 +152,11 @@ module deskew (
     .restart            (restart),
     .follow_reload      (follow_reload),
     .clear_marker       (clear_marker),
+    .rewind             (rewind),
+    .rewound            (rewound),
+    .pointer_forward    (pointer_forward),
+    .pointer_shift      (pointer_shift),
+    .restart_forward    (restart_forward),
     .read_enable        (read_enable[3]),
     .read_address       (read_address[3]),
     .read_status        (read_status[3]),
@@ -135,6 +164,7 @@ module deskew (
     .tag                (tag[3]),
     .marked             (marked[3]),
     .tag_seen           (lane_tagged[3]),
+    .rewind_ready_n     (rewind_ready_n[3]),
     .offset             (lane_offset[3]),
     .occupancy          (occupancy[3]),
     .overflow_event     (overflow_event[3]),
@@ -165,6 +195,41 @@ module deskew (
     end else if (|tag) begin
       window_open <= 1'b1;
       window_count <= 7'd1;
+    end
+  end
+
+  // Rewind every reader 128 words when the first window after a core reset closes without a
+  // restart, so that a marker sequence that the readers reloaded into is read again whole. It
+  // needs all four lanes live and every read pointer at 128 or above, since older words may be
+  // from before a lane's reset. The fourth tag can come in the window's last cycle, and its
+  // restart then wins.
+  logic rewind_done;
+  logic rewind_allowed;
+
+  assign rewind_allowed = ~(|rewind_ready_n) & ~restart;
+  assign rewind = clear_marker & ~rewind_done & ~drop & rewind_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_done <= 1'b0;
+    end else begin
+      rewind_done <= rewind_done | clear_marker | restart;
+    end
+  end
+
+  // Return the 128 words at the restart, or at once when the window closes again or a lane drops
+  logic rewind_return;
+
+  assign rewind_return = restart | clear_marker | drop;
+  assign pointer_forward = rewound & rewind_return;
+  assign pointer_shift = rewind | pointer_forward;
+  assign restart_forward = rewound & restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewound <= 1'b0;
+    end else begin
+      rewound <= rewound ? ~rewind_return : rewind;
     end
   end
 

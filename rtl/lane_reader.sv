@@ -10,6 +10,11 @@ module lane_reader (
   input  logic        restart,
   input  logic        follow_reload,
   input  logic        clear_marker,
+  input  logic        rewind,
+  input  logic        rewound,
+  input  logic        pointer_forward,
+  input  logic        pointer_shift,
+  input  logic        restart_forward,
   output logic        read_enable,
   output logic [7:0]  read_address,
   input  logic [5:0]  read_status,
@@ -17,6 +22,7 @@ module lane_reader (
   output logic        tag,
   output logic        marked,
   output logic        tag_seen,
+  output logic        rewind_ready_n,
   output logic [3:0]  offset,
   output logic [7:0]  occupancy,
   output logic        overflow_event,
@@ -47,6 +53,7 @@ module lane_reader (
       write_pointer[bit_index] = ^(pointer_gray >> bit_index);
     end
   end
+
 
   // Reload a fixed time after the lane or the core leaves reset
   logic [1:0] reload_count;
@@ -97,6 +104,35 @@ module lane_reader (
   assign issue = live & ~follow_reload & (restart | stepping | readable);
   assign read_address = address_issued[7:0];
 
+  // Next pointer and issued address before a rewind or its return
+  logic [8:0] read_pointer_next;
+  logic [8:0] address_issued_next;
+
+  always_comb begin
+    read_pointer_next = read_pointer;
+    address_issued_next = address_issued;
+    if (issue) begin
+      address_issued_next = issue_pointer;
+      read_pointer_next = issue_pointer + 9'd1;
+    end else if (reload | (follow_reload & live)) begin
+      read_pointer_next = write_pointer;
+    end
+  end
+
+  // A move back could reach words from before the lane's reset while the read pointer is below
+  // 128, unless a tag came since that reset: a lane tags only once locked, 32,767 words or more
+  // after its reset.
+  assign rewind_ready_n = ~(read_pointer[8] | read_pointer[7] | tag_seen);
+
+  // Move the pointer 128 words back at a rewind and forward at its return, and the restart
+  // address forward at a restart after a rewind. Bit 8 takes the carry of bit 7 going forward
+  // and its borrow going back.
+  logic pointer_carry;
+  logic address_carry;
+
+  assign pointer_carry = read_pointer_next[7] ? pointer_forward : rewind;
+  assign address_carry = restart_forward & address_issued_next[7];
+
   // Issue a read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,12 +141,12 @@ module lane_reader (
       read_pointer <= 9'd0;
     end else begin
       read_enable <= issue;
-      if (issue) begin
-        address_issued <= issue_pointer;
-        read_pointer <= issue_pointer + 9'd1;
-      end else if (reload | (follow_reload & live)) begin
-        read_pointer <= write_pointer;
-      end
+      address_issued[6:0] <= address_issued_next[6:0];
+      address_issued[7] <= address_issued_next[7] ^ restart_forward;
+      address_issued[8] <= address_issued_next[8] ^ address_carry;
+      read_pointer[6:0] <= read_pointer_next[6:0];
+      read_pointer[7] <= read_pointer_next[7] ^ pointer_shift;
+      read_pointer[8] <= read_pointer_next[8] ^ pointer_carry;
     end
   end
 
@@ -192,6 +228,12 @@ module lane_reader (
     end
   end
 
+  // Hold back PRBS errors in the words after the tag until the restart, since they are read again
+  // aligned. After a rewind the restart skips them, so they are shown while rewound.
+  logic error_shown;
+
+  assign error_shown = ~marked | rewound;
+
   // Word flags and lane status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,7 +241,7 @@ module lane_reader (
       tag_seen <= 1'b0;
       offset <= 4'd0;
     end else begin
-      prbs_error_event <= word_valid & read_status[1];
+      prbs_error_event <= word_valid & read_status[1] & (error_shown | stepping);
       if (lane_reset) begin
         tag_seen <= 1'b0;
       end else if (tag) begin
