@@ -23,22 +23,39 @@ endif
 # Inputs every physical stage reads
 STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
 
+# The base layers are built from the RTL without the change in eco/, in a copy under build/
+ECO_PATCH := eco/lp7_lp11.patch
+BASE_RTL_DIR := build/base_rtl
+BASE_RTL := $(patsubst rtl/%,$(BASE_RTL_DIR)/rtl/%,$(RTL))
+
+# Take the change out of a copy of rtl/, stopping if it no longer applies exactly
+$(BASE_RTL_DIR)/stamp: $(RTL) $(ECO_PATCH)
+	@rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)/rtl
+	cp rtl/*.sv $(BASE_RTL_DIR)/rtl/
+	cd $(BASE_RTL_DIR) && patch --reverse --strip=1 --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet \
+	  < $(abspath $(ECO_PATCH)) || (echo "$(ECO_PATCH) does not come out of rtl/ exactly"; exit 1)
+	@touch $@
+
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL_DIR)/stamp
+
 .PHONY: all synth floorplan spares global-place place cts global-route detail-route eco final views power-sources picture \
   picture-placed check-floorplan check-floorplan-case check-spares-final clock-report clock-report-case clock-report-gate-case \
   flow-guards-case ci-flow \
   clean-flow
 
-all: final views handoff-sdc power-sources picture check-floorplan check-spares-final clock-report
+all: metal-eco eco-synth views handoff-sdc power-sources picture check-floorplan check-base-case check-spares-final \
+  clock-report
 
 # Synthesis in OpenROAD-flow-scripts
 # The recipe calls make by name, since 'make -n' runs every recipe line that names $(MAKE),
 # and this one starts by removing the flow's work folder.
-synth:
-	@$(STAGE) synth $(BUILD)/synth.odb design.json $(RTL) flow/config.mk constraints/func.sdc \
+synth: $(BASE_RTL_DIR)/stamp
+	@$(STAGE) synth $(BUILD)/synth.odb design.json $(BASE_RTL) flow/config.mk constraints/func.sdc \
 	  flow/cells_by_module.tcl -- \
 	  "rm -rf $(ORFS_WORK) && \
 	   TMPDIR=/tmp make --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	     WORK_HOME=$(ORFS_WORK) VERILOG_FILES='$(abspath $(RTL))' synth && \
+	     WORK_HOME=$(ORFS_WORK) VERILOG_FILES='$(abspath $(BASE_RTL))' synth && \
 	   cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb && \
 	   cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v && \
 	   mkdir -p $(BUILD)/reports && \
@@ -117,6 +134,58 @@ final: eco
 	     -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	     -r $(FLOW_HOME)/util/def2stream.py"
 
+# Metal-only change on the base: the rebuilt base is first held to the fingerprint of release
+# 1.3's, then the fix in eco/ connects spare cells and reroutes the nets it touches, in a folder of
+# its own. The released design is the changed one.
+ECO_BUILD := build/eco
+ECO_LIST := eco/lp7_lp11_spares.txt
+ECO_FINGERPRINT := eco/base_fingerprint.txt
+ECO_ORFS_WORK := $(abspath $(ECO_BUILD)/orfs)
+RELEASE := $(ECO_BUILD)
+
+.PHONY: check-base check-base-case eco-synth metal-eco
+
+check-base: final
+	python3 scripts/fingerprint.py $(BUILD)/final.def --compare $(ECO_FINGERPRINT)
+
+# The comparison with one spare of the base moved by a site, which must fail on that alone
+check-base-case: final
+	@mkdir -p build/checks
+	sed -f tests/cases/base_fingerprint/spare_moved.sed $(BUILD)/final.def > build/checks/base_moved.def
+	@if python3 scripts/fingerprint.py build/checks/base_moved.def --compare $(ECO_FINGERPRINT) \
+	  > build/checks/base_moved.log; then \
+	  cat build/checks/base_moved.log; echo "check-base passed a moved spare"; exit 1; \
+	fi
+	@if grep -q '^FINGERPRINT FAIL: 4 lines differ, in COMPONENTS$$' build/checks/base_moved.log; then \
+	  echo "check-base failed the moved spare, as it must"; \
+	else \
+	  cat build/checks/base_moved.log; echo "check-base failed the moved spare for another reason"; exit 1; \
+	fi
+	@rm -f build/checks/base_moved.def
+
+# The fixed RTL, synthesized for the equivalence check of the changed netlist
+eco-synth:
+	@$(STAGE) eco_synth $(ECO_BUILD)/synth.v design.json $(RTL) flow/config.mk constraints/func.sdc -- \
+	  "rm -rf $(ECO_ORFS_WORK) && \
+	   TMPDIR=/tmp make --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	     WORK_HOME=$(ECO_ORFS_WORK) VERILOG_FILES='$(abspath $(RTL))' synth && \
+	   mkdir -p $(ECO_BUILD) && \
+	   cp $(ECO_ORFS_WORK)/results/ihp-sg13g2/daisy_rxfe/base/1_2_yosys.v $(ECO_BUILD)/synth.v"
+
+# The change, its database, DEF, parasitics and GDS
+metal-eco: check-base
+	@$(STAGE) metal_eco $(ECO_BUILD)/final.gds $(BUILD)/final.odb flow/metal_eco.tcl $(ECO_LIST) \
+	  $(STAGE_COMMON) -- \
+	  "FLOW_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/metal_eco.tcl && \
+	   python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	     --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(ECO_BUILD)/klayout.lyt \
+	     --lef-files $(STREAM_LEF) --reference-dir $(ECO_BUILD) --map-files $(LAYER_MAP) && \
+	   GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' \
+	   klayout -zz -rd design_name=daisy_rxfe -rd in_def=$(ECO_BUILD)/final.def \
+	     -rd in_files='$(STREAM_GDS)' -rd seal_file='' -rd out_file=$(ECO_BUILD)/final.gds \
+	     -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	     -r $(FLOW_HOME)/util/def2stream.py"
+
 # Layout pictures of the placed and the routed block
 picture-placed: place
 	@$(STAGE) picture runs/layout_placed.png $(BUILD)/detail_place.odb flow/picture.tcl \
@@ -125,40 +194,41 @@ picture-placed: place
 	   klayout -zz -rd shapes_file=$(BUILD)/picture_shapes.txt -rd image_file=runs/layout_placed.png \
 	     -r flow/picture.py"
 
-picture: final
-	@$(STAGE) picture_final runs/layout_final.png $(BUILD)/final.gds flow/picture_final.py -- \
+picture: metal-eco
+	@$(STAGE) picture_final runs/layout_final.png $(RELEASE)/final.gds flow/picture_final.py -- \
 	  "mkdir -p runs && \
-	   klayout -zz -rd gds_file=$(BUILD)/final.gds -rd image_file=runs/layout_final.png \
+	   klayout -zz -rd gds_file=$(RELEASE)/final.gds -rd image_file=runs/layout_final.png \
 	     -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture_final.py"
 
-# Hand-off views of the routed block: abstract, netlists, pin orders, parasitics and a timing
+# Hand-off views of the released block: abstract, netlists, pin orders, parasitics and a timing
 # model for each corner (each corner in a session of its own), constraints and GDS
 # A corner's session scales the final extraction into its SPEF and writes its model from that.
-VIEWS := $(BUILD)/views
-views: final
-	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(BUILD)/final.odb flow/views.tcl $(STAGE_COMMON) -- \
-	  $(OPENROAD) flow/views.tcl
+VIEWS := $(RELEASE)/views
+views: metal-eco
+	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(RELEASE)/final.odb $(RELEASE)/spares_used.txt flow/views.tcl \
+	  $(STAGE_COMMON) -- FLOW_BUILD_DIR=$(RELEASE) $(OPENROAD) flow/views.tcl
 	@for corner in slow fast typ; do \
-	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(BUILD)/final.spef $(BUILD)/final.odb \
-	    flow/views.tcl $(STAGE_COMMON) -- VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(RELEASE)/final.spef $(RELEASE)/final.odb \
+	    flow/views.tcl $(STAGE_COMMON) -- FLOW_BUILD_DIR=$(RELEASE) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	    || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(VIEWS)/daisy_rxfe.gds
+	cp $(RELEASE)/final.gds $(VIEWS)/daisy_rxfe.gds
 	@ls -l $(VIEWS)
 
 # Supply feed points at the chip's TopMetal2 crossings, for sign-off's IR drop
 # Sign-off compares them with the committed signoff/power_sources.toml.
-power-sources: final
-	@$(STAGE) power_sources $(BUILD)/power_sources.toml $(BUILD)/final.odb scripts/power_sources.tcl -- \
-	  POWER_DATABASE=$(BUILD)/final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \
+power-sources: metal-eco
+	@$(STAGE) power_sources $(RELEASE)/power_sources.toml $(RELEASE)/final.odb scripts/power_sources.tcl -- \
+	  POWER_DATABASE=$(RELEASE)/final.odb POWER_SOURCES=$(RELEASE)/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
 # Standalone SDC of each mode at each corner for the hand-off, each in a session of its own with
 # only that corner loaded, so that every budget reference is the register that sign-off picks there
 # Both modes of a corner run in parallel.
 .PHONY: handoff-sdc
-HANDOFF_SDC := HANDOFF_DATABASE=$(BUILD)/final.odb HANDOFF_DIR=$(VIEWS) $(OPENROAD) scripts/handoff_sdc.tcl
+HANDOFF_SDC := HANDOFF_DATABASE=$(RELEASE)/final.odb HANDOFF_DIR=$(VIEWS) $(OPENROAD) scripts/handoff_sdc.tcl
 handoff-sdc: views
-	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_shift_typ.sdc $(BUILD)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
+	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_shift_typ.sdc $(RELEASE)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
 	  $(VIEWS)/daisy_rxfe_fast.spef $(VIEWS)/daisy_rxfe_typ.spef scripts/handoff_sdc.tcl constraints/shift.sdc \
 	  $(STAGE_COMMON) -- \
 	  'rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/daisy_rxfe_func.sdc $(VIEWS)/daisy_rxfe_shift.sdc; \
@@ -202,28 +272,29 @@ endef
 check-floorplan-case: place
 	$(call floorplan_cases,$(FLOORPLAN_CASES),$(BUILD)/detail_place.odb)
 
-# The spare plan on the routed database, after the change stage
-check-spares-final: final
-	CHECK_DATABASE=$(BUILD)/final.odb CHECK_SPARES_ONLY=1 $(OPENROAD) scripts/check_floorplan.tcl
+# The spare plan on the released database, with the spares that the fix uses listed
+check-spares-final: metal-eco
+	CHECK_DATABASE=$(RELEASE)/final.odb CHECK_SPARE_REFERENCE=$(BUILD)/reports/spares_placed.txt \
+	  CHECK_SPARES_USED=$(RELEASE)/spares_used.txt CHECK_SPARES_ONLY=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # Insertion delay and skew of every clock at each corner
-clock-report: final
+clock-report: metal-eco
 	@status=0; for corner in slow fast typ; do \
-	  CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	  CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # The same report against a core skew limit below the tree's, which must fail
-clock-report-case: final
-	@if CLOCK_CORE_SKEW_LIMIT=0.05 CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl; then \
+clock-report-case: metal-eco
+	@if CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CORE_SKEW_LIMIT=0.05 CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl; then \
 	  echo "clock-report passed a 0.05 ns skew limit"; exit 1; \
 	else \
 	  echo "clock-report failed a 0.05 ns skew limit, as it must"; \
 	fi
 
 # The report with one clock gate's clock pin disabled, which must fail on the registers behind it
-clock-report-gate-case: final
+clock-report-gate-case: metal-eco
 	@mkdir -p build/checks
-	@CLOCK_CASE=tests/cases/clock_report/stopped_gate.tcl CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl \
+	@CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CASE=tests/cases/clock_report/stopped_gate.tcl CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl \
 	  > build/checks/clock_report_gate_case.log 2>&1; status=$$?; cat build/checks/clock_report_gate_case.log; \
 	  if [ $$status -eq 0 ]; then echo "clock-report passed a stopped clock gate"; exit 1; fi
 	@grep -q 'the timer reaches [0-9]* of the [0-9]* clock pins behind its clock gates' \
@@ -593,8 +664,8 @@ signoff: all
 	  || status=1; \
 	$(MAKE) --no-print-directory four-state four-state-gate-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-case clock-report-case clock-report-gate-case || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(BUILD)/final.odb || status=1; \
-	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(BUILD)/final.odb \
+	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(RELEASE)/final.odb || status=1; \
+	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(RELEASE)/final.odb \
 	  GRAY_SPEF_SLOW=build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef \
 	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc handoff-sdc-case || status=1; \

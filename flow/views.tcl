@@ -143,6 +143,15 @@ foreach inst [$block getInsts] {
     dict set group_domains $group [clock_root [$inst findITerm CLK]]
   }
 }
+# Spares that a metal-only change connected, as its stage listed them
+set used [dict create]
+if {[file exists $build_dir/spares_used.txt]} {
+  set handle [open $build_dir/spares_used.txt]
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set used $name 1
+  }
+  close $handle
+}
 set spares {}
 foreach inst [$block getInsts] {
   if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} {
@@ -153,16 +162,18 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lappend spares [list [$inst getName] [[$inst getMaster] getName] [to_microns $x] [to_microns $y] \
-    [$inst getOrient] $group [dict get $group_domains $group]]
+    [$inst getOrient] $group [dict get $group_domains $group] \
+    [expr {[dict exists $used [$inst getName]] ? "used" : "free"}]]
 }
 if {![llength $spares]} {
   error "no spare cells in the final database"
 }
 set handle [open $view_dir/daisy_rxfe_spares.txt w]
-puts $handle "# Spare cells: name, cell, x and y of the lower left corner in um, orientation, group, clock domain"
+puts $handle "# Spare cells: name, cell, x and y of the lower left corner in um, orientation, group, clock domain,"
+puts $handle "# and whether a metal-only change uses the cell"
 puts $handle "# Written by flow/views.tcl from the routed block."
 foreach spare [lsort -dictionary -index 0 $spares] {
-  puts $handle [format "%-22s %-18s %9.3f %9.3f %-3s %3d %s" {*}$spare]
+  puts $handle [format "%-22s %-18s %9.3f %9.3f %-3s %3d %-10s %s" {*}$spare]
 }
 close $handle
-puts "wrote $view_dir/daisy_rxfe_spares.txt: [llength $spares] cells"
+puts "wrote $view_dir/daisy_rxfe_spares.txt: [llength $spares] cells, [dict size $used] used""

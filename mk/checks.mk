@@ -30,7 +30,7 @@ gray-bus:
 # lane clock and the Gray pointer's flight to its first synchronizer stage
 lane-paths:
 	@mkdir -p build/checks
-	$(CHECK_OPENROAD) scripts/lane_paths.tcl > build/checks/lane_paths.txt 2>&1; status=$$?; \
+	LANE_DATABASE=$(RELEASE)/final.odb $(CHECK_OPENROAD) scripts/lane_paths.tcl > build/checks/lane_paths.txt 2>&1; status=$$?; \
 	  grep -E '^(==|lane|LANE PATHS FAIL)' build/checks/lane_paths.txt; \
 	  if [ $$status -ne 0 ] || grep -q 'LANE PATHS FAIL\|^Error' build/checks/lane_paths.txt \
 	    || [ $$(grep -c '^lane [0-3]: D = ' build/checks/lane_paths.txt) -ne 4 ]; then \
@@ -63,13 +63,16 @@ gray-bus-case:
 # Liberty model of each corner against the flat routed block
 .PHONY: check-liberty liberty-case
 
+LIBERTY_VIEWS := LIBERTY_DATABASE=$(RELEASE)/final.odb LIBERTY_SDC=$(RELEASE)/views/func_no_driver.sdc \
+  $(foreach corner,slow typ fast,LIBERTY_SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(RELEASE)/views/daisy_rxfe_$(corner).spef)
+
 check-liberty: views
-	CHECK_THREADS=$(CHECK_THREADS) scripts/check_liberty
+	$(LIBERTY_VIEWS) CHECK_THREADS=$(CHECK_THREADS) scripts/check_liberty
 
 # The check on a model whose clock-to-output table of one port is 100 ps late, which it must fail
 liberty-case: views
 	@mkdir -p build/checks
-	@CHECK_THREADS=$(CHECK_THREADS) LIBERTY_CORNERS=slow LIBERTY_CASE=tests/cases/liberty/shifted_arc.tcl \
+	@$(LIBERTY_VIEWS) CHECK_THREADS=$(CHECK_THREADS) LIBERTY_CORNERS=slow LIBERTY_CASE=tests/cases/liberty/shifted_arc.tcl \
 	  LIBERTY_SCRATCH=build/checks/liberty_case scripts/check_liberty > build/checks/liberty_case.log 2>&1; \
 	  status=$$?; cat build/checks/liberty_case.log; \
 	  if [ $$status -eq 0 ]; then echo "check-liberty passed a shifted arc"; exit 1; fi
@@ -82,8 +85,8 @@ liberty-case: views
 
 # Standalone hand-off SDC against the project's constraints, each mode at each corner with that
 # corner's file and the parasitics that sign-off extracted, two sessions at a time
-HANDOFF_DATABASE ?= build/flow/final.odb
-HANDOFF_DIR ?= build/flow/views
+HANDOFF_DATABASE ?= $(RELEASE)/final.odb
+HANDOFF_DIR ?= $(RELEASE)/views
 HANDOFF_SPEF_SLOW ?= build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_FAST ?= build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef
 HANDOFF_SPEF_TYP ?= build/signoff/daisy_rxfe/parasitics/typ_1p20V_25C.spef

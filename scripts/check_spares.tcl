@@ -53,6 +53,10 @@ dict for {group cells} $groups {
       }
       set net [$iterm getNet]
       set pin "[$inst getName]/[$mterm getName]"
+      if {[$mterm getName] eq "CLK"} {
+        dict set group_domains $group [clock_root $iterm]
+        continue
+      }
       if {[string match tie_* $role] || [dict exists $used_spares [$inst getName]]} {
         continue
       }
@@ -60,8 +64,6 @@ dict for {group cells} $groups {
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           lappend content_problems "$pin drives a load"
         }
-      } elseif {[$mterm getName] eq "CLK"} {
-        dict set group_domains $group [clock_root $iterm]
       } else {
         set tied 0
         if {$net ne "NULL"} {
@@ -135,6 +137,41 @@ set far_register [lindex [lsort -real -stride 2 -index 1 -decreasing $worst] 0]
 item "register to nearest spare group" $distance_ok \
   [format "largest distance by domain %s um (bound %.0f um), worst at %s" [join $distance_lines {, }] \
     $spare_distance_bound [expr {$far_register eq "" ? "none" : [dict get $worst_register $far_register]}]]
+
+# Groups that a fix left whole near each group that it uses, for the next fix
+if {[dict size $used_spares]} {
+  set group_places [dict create]
+  set group_used [dict create]
+  dict for {group cells} $groups {
+    lassign [[dict get $cells flop] getLocation] x y
+    dict set group_places $group [list [um $x] [um $y]]
+    dict set group_used $group 0
+    dict for {role inst} $cells {
+      if {[dict exists $used_spares [$inst getName]]} {
+        dict incr group_used $group
+      }
+    }
+  }
+  dict for {group count} $group_used {
+    if {$count == 0} {
+      continue
+    }
+    lassign [dict get $group_places $group] x y
+    set near {}
+    dict for {other place} $group_places {
+      if {[dict get $group_used $other] == 0 && [dict get $group_domains $other] eq [dict get $group_domains $group]} {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance <= $spare_distance_bound} {
+          lappend near [list $other $distance]
+        }
+      }
+    }
+    set near [lmap entry [lsort -real -index 1 $near] {format "%d at %.0f um" {*}$entry}]
+    puts [format "group %d uses %d of %d cells; whole groups of %s within %.0f um: %s" $group $count \
+      [dict size [dict get $groups $group]] [dict get $group_domains $group] $spare_distance_bound \
+      [expr {[llength $near] ? [join $near {, }] : "none"}]]
+  }
+}
 
 # Places, masters and status against the spare stage's list
 set untouched_problems {}

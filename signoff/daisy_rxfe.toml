@@ -4,11 +4,20 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+release = "build/eco"
 
+# The released design is the metal-only change on the base layers of release 1.3, and its
+# netlist is compared with the fixed RTL as synthesized
 [files]
-synth = "$flow/synth.v"
-odb = "$flow/final.odb"
-gds = "$flow/final.gds"
+synth = "$release/synth.v"
+odb = "$release/final.odb"
+gds = "$release/final.gds"
+
+[frozen]
+start = "$flow/final.odb"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "release 1.4 fixes LP-7 and LP-11 with spare cells of the base, connected in Metal1 to Metal5 and their vias"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -59,27 +68,27 @@ reason = "every reset enters each domain through reset_sync, asserted asynchrono
 # Committed views and feed points, each equal to the one that the Makefile builds
 [[rebuilt]]
 committed = "views/*.lef"
-built = "$flow/views/*.lef"
+built = "$release/views/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "$flow/views/*.lib"
+built = "$release/views/*.lib"
 
 [[rebuilt]]
 committed = "views/pin_order_*.txt"
-built = "$flow/views/pin_order_*.txt"
+built = "$release/views/pin_order_*.txt"
 
 [[rebuilt]]
 committed = "views/daisy_rxfe_*_*.sdc"
-built = "$flow/views/daisy_rxfe_*_*.sdc"
+built = "$release/views/daisy_rxfe_*_*.sdc"
 
 [[rebuilt]]
 committed = "views/daisy_rxfe_spares.txt"
-built = "$flow/views/daisy_rxfe_spares.txt"
+built = "$release/views/daisy_rxfe_spares.txt"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "$flow/power_sources.toml"
+built = "$release/power_sources.toml"
 
 # Release 1.1: sustained-workload power 12% below release 1.0's 65.8 mW
 [[goal]]
