@@ -4,8 +4,8 @@
 # spare SPARE PIN NET         takes a spare's pin off its tie, or an open output, onto NET
 #
 # A net that the base does not have is made. The names follow the RTL of the fix. An input that
-# the list leaves out stays on its tie: the OAI21 used as a NAND2, the AOI21 used as a NAND2 and
-# the MUX2 input A1 of each ready gate are held low so. No net takes more than 8 loads, so
+# the list leaves out stays on its tie: the OAI21 used as a NAND2, the AOI21 used as a NAND2 or
+# an inverter and the MUX2 input A1 of each ready gate are held low so. No net takes more than 8 loads, so
 # stepping, restart, the third marked flag and the flops' resets come from buffered copies or
 # reset nets with room.
 
@@ -91,22 +91,22 @@ spare spare_45_xnor2_0 A u_deskew/u_reader1/_059_
 spare spare_45_xnor2_0 B u_deskew/u_reader1/address_carry_n
 spare spare_45_xnor2_0 Y {u_deskew/u_reader1/address_issued_moved\[8\]}
 
-# Reader 2: groups 36 and 29, with its ready gate in 21 and its error gates in 37
+# Reader 2: groups 29 and 36, with its ready gate in 21 and its error gates in 37 and 29
 move  {u_deskew/u_reader2/read_pointer\[7\]$_DFFE_PN0P_} D u_deskew/u_reader2/_038_ {u_deskew/u_reader2/read_pointer_moved\[7\]}
 move  {u_deskew/u_reader2/read_pointer\[8\]$_DFFE_PN0P_} D u_deskew/u_reader2/_058_ {u_deskew/u_reader2/read_pointer_moved\[8\]}
 move  {u_deskew/u_reader2/address_issued\[7\]$_DFFE_PN0P_} D u_deskew/u_reader2/_046_ {u_deskew/u_reader2/address_issued_moved\[7\]}
 move  {u_deskew/u_reader2/address_issued\[8\]$_DFFE_PN0P_} D u_deskew/u_reader2/_059_ {u_deskew/u_reader2/address_issued_moved\[8\]}
 move  {u_deskew/u_reader2/prbs_error_event$_DFF_PN0_} D u_deskew/u_reader2/_020_ u_deskew/u_reader2/prbs_error_shown
-spare spare_36_xnor2_0 A u_deskew/u_reader2/_038_
-spare spare_36_xnor2_0 B u_deskew/pointer_shift_n
-spare spare_36_xnor2_0 Y {u_deskew/u_reader2/read_pointer_moved\[7\]}
-spare spare_36_mux2_0 A0 u_deskew/rewind
-spare spare_36_mux2_0 A1 u_deskew/pointer_forward
-spare spare_36_mux2_0 S u_deskew/u_reader2/_038_
-spare spare_36_mux2_0 X u_deskew/u_reader2/pointer_carry
-spare spare_36_xor2_0 A u_deskew/u_reader2/_058_
-spare spare_36_xor2_0 B u_deskew/u_reader2/pointer_carry
-spare spare_36_xor2_0 X {u_deskew/u_reader2/read_pointer_moved\[8\]}
+spare spare_29_xnor2_0 A u_deskew/u_reader2/_038_
+spare spare_29_xnor2_0 B u_deskew/pointer_shift_n
+spare spare_29_xnor2_0 Y {u_deskew/u_reader2/read_pointer_moved\[7\]}
+spare spare_29_mux2_0 A0 u_deskew/rewind
+spare spare_29_mux2_0 A1 u_deskew/pointer_forward
+spare spare_29_mux2_0 S u_deskew/u_reader2/_038_
+spare spare_29_mux2_0 X u_deskew/u_reader2/pointer_carry
+spare spare_29_xor2_0 A u_deskew/u_reader2/_058_
+spare spare_29_xor2_0 B u_deskew/u_reader2/pointer_carry
+spare spare_29_xor2_0 X {u_deskew/u_reader2/read_pointer_moved\[8\]}
 spare spare_21_nor2_1 A {u_deskew/u_reader2/read_pointer\[8\]}
 spare spare_21_nor2_1 B {u_deskew/u_reader2/read_pointer\[7\]}
 spare spare_21_nor2_1 Y u_deskew/u_reader2/pointer_low
@@ -120,17 +120,18 @@ spare spare_37_o21ai_0 A1 u_deskew/u_reader2/error_shown
 spare spare_37_o21ai_0 A2 u_deskew/stepping_buffered
 spare spare_37_o21ai_0 B1 u_deskew/u_reader2/_020_
 spare spare_37_o21ai_0 Y u_deskew/u_reader2/prbs_error_shown_n
-spare spare_37_inv_0 A u_deskew/u_reader2/prbs_error_shown_n
-spare spare_37_inv_0 Y u_deskew/u_reader2/prbs_error_shown
-spare spare_29_xor2_0 A u_deskew/u_reader2/_046_
-spare spare_29_xor2_0 B u_deskew/restart_forward_south
-spare spare_29_xor2_0 X {u_deskew/u_reader2/address_issued_moved\[7\]}
-spare spare_29_nand2_0 A u_deskew/restart_forward_south
-spare spare_29_nand2_0 B u_deskew/u_reader2/_046_
-spare spare_29_nand2_0 Y u_deskew/u_reader2/address_carry_n
-spare spare_29_xnor2_0 A u_deskew/u_reader2/_059_
-spare spare_29_xnor2_0 B u_deskew/u_reader2/address_carry_n
-spare spare_29_xnor2_0 Y {u_deskew/u_reader2/address_issued_moved\[8\]}
+spare spare_29_a21oi_0 A1 u_deskew/u_reader2/prbs_error_shown_n
+spare spare_29_a21oi_0 A2 u_deskew/u_reader2/prbs_error_shown_n
+spare spare_29_a21oi_0 Y u_deskew/u_reader2/prbs_error_shown
+spare spare_36_xor2_0 A u_deskew/u_reader2/_046_
+spare spare_36_xor2_0 B u_deskew/restart_forward_south
+spare spare_36_xor2_0 X {u_deskew/u_reader2/address_issued_moved\[7\]}
+spare spare_36_nand2_0 A u_deskew/restart_forward_south
+spare spare_36_nand2_0 B u_deskew/u_reader2/_046_
+spare spare_36_nand2_0 Y u_deskew/u_reader2/address_carry_n
+spare spare_36_xnor2_0 A u_deskew/u_reader2/_059_
+spare spare_36_xnor2_0 B u_deskew/u_reader2/address_carry_n
+spare spare_36_xnor2_0 Y {u_deskew/u_reader2/address_issued_moved\[8\]}
 
 # Reader 3: groups 21 and 23
 move  {u_deskew/u_reader3/read_pointer\[7\]$_DFFE_PN0P_} D u_deskew/u_reader3/_038_ {u_deskew/u_reader3/read_pointer_moved\[7\]}
@@ -181,9 +182,9 @@ spare spare_21_a21oi_0 A1 u_deskew/u_reader2/rewind_ready_n
 spare spare_21_a21oi_0 A2 u_deskew/u_reader2/rewind_ready_n
 spare spare_21_a21oi_0 B1 u_deskew/u_reader3/rewind_ready_n
 spare spare_21_a21oi_0 Y u_deskew/rewind_ready_high
-spare spare_36_nand2_0 A u_deskew/rewind_ready_low
-spare spare_36_nand2_0 B u_deskew/rewind_ready_high
-spare spare_36_nand2_0 Y u_deskew/rewind_ready_n
+spare spare_29_nand2_0 A u_deskew/rewind_ready_low
+spare spare_29_nand2_0 B u_deskew/rewind_ready_high
+spare spare_29_nand2_0 Y u_deskew/rewind_ready_n
 spare spare_29_nor2_1 A u_deskew/rewind_ready_n
 spare spare_29_nor2_1 B u_deskew/net10058
 spare spare_29_nor2_1 Y u_deskew/rewind_allowed
@@ -218,10 +219,10 @@ spare spare_29_nand2_1 B u_deskew/_075_
 spare spare_29_nand2_1 Y u_deskew/rewind_return
 spare spare_29_inv_1 A u_deskew/rewind_return
 spare spare_29_inv_1 Y u_deskew/rewind_return_n
-spare spare_29_mux2_0 A0 u_deskew/rewind
-spare spare_29_mux2_0 A1 u_deskew/rewind_return_n
-spare spare_29_mux2_0 S u_deskew/rewound
-spare spare_29_mux2_0 X u_deskew/rewound_next
+spare spare_36_mux2_0 A0 u_deskew/rewind
+spare spare_36_mux2_0 A1 u_deskew/rewind_return_n
+spare spare_36_mux2_0 S u_deskew/rewound
+spare spare_36_mux2_0 X u_deskew/rewound_next
 spare spare_29_flop D u_deskew/rewound_next
 spare spare_29_flop Q u_deskew/rewound
 spare spare_29_flop RESET_B net11235

@@ -167,7 +167,11 @@ foreach {name net} $touched {
 puts "rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_metal_eco.rpt
 detailed_route -output_drc $report_dir/metal_eco_drc.rpt -verbose 1
-check_antennas -report_file $report_dir/metal_eco_antennas.txt
+
+# Antenna repair would add diodes, which are base layers, so a violation stops the change here
+if {[check_antennas -report_file $report_dir/metal_eco_antennas.txt]} {
+  error "antenna violations after the change, see $report_dir/metal_eco_antennas.txt"
+}
 check_constraints
 
 # Write the used spares for the floorplan check

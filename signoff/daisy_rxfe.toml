@@ -13,10 +13,12 @@ synth = "$release/synth.v"
 odb = "$release/final.odb"
 gds = "$release/final.gds"
 
+# The frozen check holds the wires of the layers that it lists, so it lists the grid's TopVia1 and
+# TopMetal1; the base layers are held as cells, and Metal1 to Metal5 and Via1 to Via4 may change.
 [frozen]
 start = "$flow/final.odb"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "release 1.4 fixes LP-7 and LP-11 with spare cells of the base, connected in Metal1 to Metal5 and their vias"
 
 [[macro]]
