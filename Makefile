@@ -186,6 +186,30 @@ metal-eco: check-base
 	     -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	     -r $(FLOW_HOME)/util/def2stream.py"
 
+# LP-7 and LP-11 at the top level on the routed netlists in Verilator. The changed database must
+# pass both tests, and the base must miss each fix's own check and no other.
+GATE_FIXED_DATABASE ?= $(RELEASE)/final.odb
+GATE_BASE_DATABASE ?= $(BUILD)/final.odb
+
+.PHONY: gate-lanes-fix
+gate-lanes-fix:
+	@mkdir -p build/gate
+	@status=0; \
+	GATE_DATABASE=$(GATE_FIXED_DATABASE) GATE_LABEL=fixed scripts/gate_lanes_sim | tee build/gate/fixed.log; \
+	if grep -qx 'GATE LANES PASS: lp7' build/gate/fixed.log && grep -qx 'GATE LANES PASS: lp11' build/gate/fixed.log; then \
+	  echo "gate-lanes-fix: the changed netlist passed lp7 and lp11"; \
+	else \
+	  echo "gate-lanes-fix: the changed netlist did not pass lp7 and lp11"; status=1; \
+	fi; \
+	GATE_DATABASE=$(GATE_BASE_DATABASE) GATE_LABEL=base scripts/gate_lanes_sim | tee build/gate/base.log; \
+	if grep -qx 'GATE LANES FAIL: lp7 missed prbs_event_count' build/gate/base.log \
+	  && grep -qx 'GATE LANES FAIL: lp11 missed realign_same_sequence' build/gate/base.log; then \
+	  echo "gate-lanes-fix: the base netlist missed the PRBS event count of lp7 and the realignment of lp11, as it must"; \
+	else \
+	  echo "gate-lanes-fix: the base netlist passed a test or failed for another reason"; status=1; \
+	fi; \
+	exit $$status
+
 # Layout pictures of the placed and the routed block
 picture-placed: place
 	@$(STAGE) picture runs/layout_placed.png $(BUILD)/detail_place.odb flow/picture.tcl \
@@ -329,8 +353,8 @@ RING_RTL := $(CLOCK_GATE_RTL) rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
   unit-lanes-sweep-late-every unit-lanes-sweep-either unit-lanes-sweep-case unit-correction unit-timing-recovery \
   unit-timing-recovery-case unit-ring model-check bench signoff-early ci signoff
 
-unit: unit-lanes unit-lanes-late unit-lanes-sweep unit-lanes-sweep-case unit-lanes-window unit-lanes-window-case \
-  unit-correction unit-timing-recovery unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
+unit: unit-lanes unit-lanes-fix unit-lanes-late unit-lanes-sweep unit-lanes-sweep-case unit-lanes-window \
+  unit-lanes-window-case unit-correction unit-timing-recovery unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
   unit-reset-sync-case
 
 build/unit/lanes/lanes_tb: $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv
@@ -351,12 +375,86 @@ build/unit/lanes_late/lanes_tb: $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/la
 	  $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_late.log 2>&1 || (cat build/unit/lanes_late.log; exit 1)
 	@touch $@
 
-unit-lanes: build/unit/lanes/lanes_tb
-	@for test in align lane_reset core_reset wander_late; do \
-	  echo "== lanes $$test"; \
-	  build/unit/lanes/lanes_tb +test=$$test | tee build/unit/lanes/$$test.log | grep -E "PASS|FAIL" | tail -n 1; \
-	  tail -n 5 build/unit/lanes/$$test.log | grep -q '^PASS' || exit 1; \
-	done
+# Every run of the run list, and lp11_core_reset_span at each offset, in parallel
+LANES_RUNS := tests/cases/lanes_fix/unit_lanes.runs
+LANES_SPAN_OFFSETS ?= $(shell seq -6 2 34)
+
+unit-lanes: build/unit/lanes/lanes_tb $(LANES_RUNS)
+	@rm -f build/unit/lanes/*.log build/unit/lanes/runs.txt
+	@{ sed 's/#.*//' $(LANES_RUNS) | awk 'NF'; \
+	  for offset in $(LANES_SPAN_OFFSETS); do \
+	    echo "lp11_core_reset_span_$$offset +test=lp11_core_reset_span +span_offset=$$offset"; \
+	  done; } > build/unit/lanes/runs.txt
+	@echo "== lanes unit runs on rtl/, $$(wc -l < build/unit/lanes/runs.txt) runs"
+	@xargs -P $(NUM_CORES) -L 1 sh -c 'build/unit/lanes/lanes_tb "$$@" > build/unit/lanes/$$0.log 2>&1 || true' \
+	  < build/unit/lanes/runs.txt
+	@status=0; for name in $$(awk '{print $$1}' build/unit/lanes/runs.txt); do \
+	  log=build/unit/lanes/$$name.log; result=FAIL; \
+	  if grep -qx PASS $$log && ! grep -q 'FAIL' $$log; then result=PASS; fi; \
+	  printf '%-32s %s\n' $$name $$result; \
+	  if [ $$result = FAIL ]; then grep -m 5 -E 'FAIL|%Error' $$log | sed 's/^/    /'; status=1; fi; \
+	done; exit $$status
+
+# LP-7 and LP-11 on the RTL without the change, from make base-rtl, and on rtl/. On the base,
+# lp7_follow_error must fail on a doubled PRBS error count and lp11_core_reset_span on an
+# alignment one sequence late, and on no other check. Both must pass on rtl/.
+LANES_BASE_RTL := $(patsubst rtl/%,$(BASE_RTL_DIR)/rtl/%,$(LANES_RTL))
+LANES_FIX_OFFSETS ?= -6 0 20 34
+LANES_FIX_DIR := build/unit/lanes_fix
+
+build/unit/lanes_base/lanes_tb: $(BASE_RTL_DIR)/stamp $(SRAM_2P_MODEL) tests/unit/lanes_tb.sv
+	@mkdir -p build/unit
+	$(UNIT_VERILATOR) --top-module lanes_tb --Mdir build/unit/lanes_base -o lanes_tb \
+	  $(SRAM_2P_MODEL) $(LANES_BASE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_base.log 2>&1 \
+	  || (cat build/unit/lanes_base.log; exit 1)
+	@touch $@
+
+.PHONY: unit-lanes-fix
+unit-lanes-fix: build/unit/lanes_base/lanes_tb build/unit/lanes/lanes_tb
+	@mkdir -p $(LANES_FIX_DIR)
+	@rm -f $(LANES_FIX_DIR)/*.log
+	@status=0; \
+	for run in lp7_follow_error $(foreach offset,$(LANES_FIX_OFFSETS),lp11_core_reset_span,+span_offset=$(offset)); do \
+	  args=$$(echo $$run | tr , ' '); name=$$(echo $$run | tr -d '+' | tr ,= __); \
+	  echo "== lanes fix $$args"; \
+	  build/unit/lanes_base/lanes_tb +test=$$args > $(LANES_FIX_DIR)/$$name-base.log 2>&1 & \
+	  build/unit/lanes/lanes_tb +test=$$args > $(LANES_FIX_DIR)/$$name-fixed.log 2>&1; \
+	  wait; \
+	  for rtl in base fixed; do \
+	    log=$(LANES_FIX_DIR)/$$name-$$rtl.log; \
+	    verdict=$$(grep -x 'PASS\|FAIL' $$log | tail -n 1); \
+	    grep 'FAIL' $$log | grep -vx FAIL | sed "s/^ *[0-9.]* ns  /    $$rtl: /"; \
+	    if [ $$rtl = fixed ]; then \
+	      if [ "$$verdict" = PASS ] && ! grep -q 'FAIL' $$log; then echo "    fixed: PASS"; \
+	      else echo "    fixed: $${verdict:-no verdict}, it must pass"; status=1; fi; \
+	      continue; \
+	    fi; \
+	    case $$run in \
+	      lp7*) \
+	        expected=$$(awk '/FAIL lane [0-9] gave [0-9]+ PRBS error events for [0-9]+ flagged words$$/ \
+	          {n++; if ($$(NF-7) != 2 * $$(NF-2)) n = -9} END {print n == 3}' $$log); \
+	        other=$$(grep 'FAIL' $$log | grep -vx FAIL \
+	          | grep -v 'FAIL lane [0-9] gave [0-9]* PRBS error events for [0-9]* flagged words$$' \
+	          | grep -vc 'FAIL lane [0-9] gave [0-9]* PRBS error events before alignment$$'); \
+	        check="every flagged word counted twice on lanes 0, 1 and 3";; \
+	      *) \
+	        expected=$$(grep -c 'FAIL aligned on marker 98501, expected 65734$$' $$log); \
+	        other=$$(grep 'FAIL' $$log | grep -vx FAIL \
+	          | grep -v 'FAIL aligned on marker 98501, expected 65734$$' \
+	          | grep -v 'FAIL readers did not move back after the first window closed at cycle [0-9]*$$' \
+	          | grep -vc 'FAIL no alignment by cycle [0-9]*, window of 70 cycles closed without the markers\? of lanes\? [0-3, ]*$$'); \
+	        check="aligned one sequence late";; \
+	    esac; \
+	    if [ "$$verdict" = FAIL ] && [ "$$expected" = 1 ] && [ "$$other" = 0 ]; then \
+	      echo "    base: FAIL, $$check, as it must"; \
+	    else \
+	      echo "    base: $${verdict:-no verdict}, not on the expected check alone"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "lanes fix: every run failed on the base as expected and passed on rtl/"; \
+	else echo "LANES FIX FAIL"; fi; \
+	exit $$status
 
 # Resets with the late synchronizers, in both modes, after a run without a mode that must fail
 # The model prints its counts after the verdict, so the verdict is found by its own line.
@@ -670,4 +768,6 @@ signoff: all
 	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc handoff-sdc-case || status=1; \
 	$(MAKE) --no-print-directory check-liberty liberty-case || status=1; \
+	$(MAKE) --no-print-directory lane-paths || status=1; \
+	$(MAKE) --no-print-directory gate-lanes-fix || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status

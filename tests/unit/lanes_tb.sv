@@ -13,6 +13,9 @@ module lanes_tb;
   localparam int THIRD_MARKER = LEAD_WORDS + 2 * PERIOD_WORDS;
   localparam int FOURTH_MARKER = LEAD_WORDS + 3 * PERIOD_WORDS;
 
+  // Readers move back this many words after a core reset whose reload missed markers
+  localparam int REWIND_WORDS = 128;
+
   // First three words after the seed state, from model/lanes.py
   localparam logic [9:0] MODEL_WORD0 = 10'h000;
   localparam logic [9:0] MODEL_WORD1 = 10'h020;
@@ -39,6 +42,12 @@ module lanes_tb;
   int    suppress_index = -1;
   int    next_alignment;
   int    errors = 0;
+
+  // More bit errors, keyed by transmitted word index times four plus lane, giving the bit
+  int    bit_errors [int];
+
+  // Release the lanes and the core in the same instant
+  bit    release_together = 1'b0;
 
   // Take the acceptance window from the deskew under test, so that a copy with another window
   // is held to its own
@@ -219,6 +228,9 @@ module lanes_tb;
     if (lane == error_lane && index == error_index) begin
       word[error_bit] = ~word[error_bit];
     end
+    if (bit_errors.exists(4 * index + lane)) begin
+      word[bit_errors[4 * index + lane]] = ~word[bit_errors[4 * index + lane]];
+    end
     return word;
   endfunction
 
@@ -372,7 +384,9 @@ module lanes_tb;
       read_issued_previous = read_enable;
       if (aligned && !was_aligned) begin
         alignment_count++;
-        sample_index = next_alignment + 2;
+
+        // After a restart with the readers moved back, the first set is 128 words later
+        sample_index = next_alignment + 2 + (restart_back ? REWIND_WORDS : 0);
         window_gap = tag_spread(last_lane);
         marker = captured_marker();
         $display("%t  aligned at cycle %0d on marker %0d, first sample index %0d, markers seen over %0d cycles",
@@ -429,17 +443,65 @@ module lanes_tb;
   // Lane tags, checked against the transmitted marker words
   int lane_tags [4][$];
 
+  // Buffer contents: the word index at each address, the addresses written since the lane's
+  // reset, and the words written with their PRBS error flag
+  int  word_at_address [4][256];
+  bit  written [4][256];
+  int  last_written [4] = '{-1, -1, -1, -1};
+  int  flagged_words [4][$];
+
+  // Core cycle of each lane's latest reset, as seen on its own clock
+  longint lane_reset_cycle [4] = '{0, 0, 0, 0};
+  bit     lane_running [4] = '{0, 0, 0, 0};
+
+  // Words written since the lane's reset, modulo 512, and that count for the word at each address
+  int  write_count [4] = '{0, 0, 0, 0};
+  int  count_at_address [4][256];
+
   task automatic monitor_lane(input int lane);
     int aligned_raw;
     int index;
     forever begin
       @(negedge lane_clk[lane]);
-      if (buffer_write[lane] && buffer_data[lane][10]) begin
+
+      // Forget the words written before a lane reset
+      if (!lane_rst_n[lane]) begin
+        if (lane_running[lane]) begin
+          lane_reset_cycle[lane] = cycle;
+        end
+        lane_running[lane] = 1'b0;
+        write_count[lane] = 0;
+        for (int address = 0; address < 256; address++) begin
+          written[lane][address] = 1'b0;
+        end
+      end else begin
+        lane_running[lane] = 1'b1;
+      end
+
+      // Find the transmitted index of every word written
+      if (buffer_write[lane]) begin
         aligned_raw = rising_edge_index[lane] - 2;
         index = (10 * aligned_raw - delay_bits[lane]) / 10 - 2;
         while (completing_raw_word(lane, index) < aligned_raw) begin
           index++;
         end
+        word_at_address[lane][buffer_address[lane]] = index;
+        written[lane][buffer_address[lane]] = 1'b1;
+
+        // Count the word against the write pointer
+        if (int'(buffer_address[lane]) != write_count[lane] % 256) begin
+          fail($sformatf("lane %0d writes address %0d as its word %0d since its reset", lane, buffer_address[lane],
+                         write_count[lane]));
+        end
+        count_at_address[lane][buffer_address[lane]] = write_count[lane];
+        write_count[lane] = (write_count[lane] + 1) % 512;
+        last_written[lane] = index;
+        if (buffer_data[lane][11]) begin
+          flagged_words[lane].push_back(index);
+          $display("%t  lane %0d writes word %0d with its PRBS error flag", $realtime, lane, index);
+        end
+      end
+      if (buffer_write[lane] && buffer_data[lane][10]) begin
         if ((index + PERIOD_WORDS - LEAD_WORDS) % PERIOD_WORDS != 0) begin
           fail($sformatf("lane %0d tagged word index %0d, which is no marker", lane, index));
         end
@@ -450,7 +512,9 @@ module lanes_tb;
           fail($sformatf("lane %0d slip %0d with %0d bits of delay", lane, buffer_data[lane][15:12], delay_bits[lane]));
         end
         lane_tags[lane].push_back(index);
-        $display("%t  lane %0d tags marker word %0d, slip %0d", $realtime, lane, index, buffer_data[lane][15:12]);
+        tag_write_cycle[lane] = cycle;
+        $display("%t  lane %0d tags marker word %0d, slip %0d, address %0d", $realtime, lane, index, buffer_data[lane][15:12],
+                 buffer_address[lane]);
       end
     end
   endtask
@@ -477,6 +541,364 @@ module lanes_tb;
     end
   endtask
 
+  // Acquisition as the bench sees it: reader reloads, reads of words written since the lane's
+  // reset, tags read, the acceptance window and the readers moving back and forward
+  int         reload_word [4] = '{-1, -1, -1, -1};
+  bit         reload_pending [4] = '{1, 1, 1, 1};
+  longint     window_start = -1;
+  int         window_lane = -1;
+  logic [3:0] window_tags = 4'd0;
+  bit         window_complete = 1'b0;
+  int         windows_closed = 0;
+  int         closes_since_reset = 0;
+  int         restarts_since_reset = 0;
+  int         close_pointer [4] = '{-1, -1, -1, -1};
+  int         first_close_pointer [4] = '{-1, -1, -1, -1};
+  int         close_write_pointer [4] = '{-1, -1, -1, -1};
+  int         first_close_write_pointer [4] = '{-1, -1, -1, -1};
+  bit         first_close_tags [4] = '{0, 0, 0, 0};
+  int         read_pointer_model [4] = '{-1, -1, -1, -1};
+  int         last_issued_word [4] = '{-1, -1, -1, -1};
+  int         back_reach [4] = '{-1, -1, -1, -1};
+  bit         tag_read [4] = '{0, 0, 0, 0};
+  int         status_word [4] = '{-1, -1, -1, -1};
+  int         error_events [4][int];
+  bit         readers_back = 1'b0;
+  bit         restart_back = 1'b0;
+  int         rewind_count = 0;
+  int         return_count = 0;
+  longint     rewind_due = -1;
+  longint     return_due = -1;
+  int         prbs_error_aligned_count [4] = '{0, 0, 0, 0};
+  int         follow_flag_reads [4] = '{0, 0, 0, 0};
+  int         stale_reads = 0;
+  int         false_tags = 0;
+  int         restart_count = 0;
+  int         last_cycle_restarts = 0;
+  int         last_cycle_pointers [4] = '{-1, -1, -1, -1};
+
+  // Synchronized write pointer of a reader, in binary
+  function automatic int synchronized_pointer(input int lane);
+    logic [8:0] gray;
+    logic [8:0] binary;
+    case (lane)
+      0:       gray = u_deskew.u_reader0.u_pointer_sync.q;
+      1:       gray = u_deskew.u_reader1.u_pointer_sync.q;
+      2:       gray = u_deskew.u_reader2.u_pointer_sync.q;
+      default: gray = u_deskew.u_reader3.u_pointer_sync.q;
+    endcase
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      binary[bit_index] = ^(gray >> bit_index);
+    end
+    return int'(binary);
+  endfunction
+
+  // Read pointer of a reader, the next word it reads
+  function automatic int reader_pointer(input int lane);
+    case (lane)
+      0:       return int'(u_deskew.u_reader0.read_pointer);
+      1:       return int'(u_deskew.u_reader1.read_pointer);
+      2:       return int'(u_deskew.u_reader2.read_pointer);
+      default: return int'(u_deskew.u_reader3.read_pointer);
+    endcase
+  endfunction
+
+  // The first window since the last reset or alignment that closed without a restart, and how
+  // long after its opening each lane missing from it was first read, for the diagnosis of a
+  // missed alignment
+  longint     missed_window_start = -1;
+  logic [3:0] missed_window_tags = 4'd0;
+  int         missed_lane_gap [4] = '{-1, -1, -1, -1};
+
+  task automatic monitor_acquisition();
+    bit         issued_previous [4];
+    bit         issued_earlier [4];
+    int         word_previous [4];
+    int         word_earlier [4];
+    bit         fresh_previous [4];
+    bit         fresh_earlier [4];
+    int         occupancy_previous [4];
+    bit         tag_now;
+    bit         tag_read_now [4];
+    bit         checked;
+    bit         all_up;
+    bit         all_down;
+    bit         rewind_rule;
+    string      reason;
+    forever begin
+      @(negedge core_clk);
+
+      // A core reset clears the readers, the window and the rewind
+      if (!core_rst_n) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          issued_previous[lane] = 1'b0;
+          issued_earlier[lane] = 1'b0;
+          occupancy_previous[lane] = 0;
+          reload_pending[lane] = 1'b1;
+          last_issued_word[lane] = -1;
+        end
+        window_start = -1;
+        window_tags = 4'd0;
+        window_complete = 1'b0;
+        closes_since_reset = 0;
+        restarts_since_reset = 0;
+        missed_window_start = -1;
+
+        // The reload after the reset ends a rewind as well
+        if (readers_back) begin
+          return_count++;
+          $display("%t  core reset with the readers moved back", $realtime);
+        end
+        readers_back = 1'b0;
+        rewind_due = -1;
+        return_due = -1;
+        tag_read = '{0, 0, 0, 0};
+        status_word = '{-1, -1, -1, -1};
+        continue;
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        checked = cycle >= lane_reset_cycle[lane] + 6;
+
+        // Count each PRBS error event against the word whose status came in the cycle before
+        if (prbs_error_event[lane]) begin
+          if (status_word[lane] < 0) begin
+            fail($sformatf("lane %0d PRBS error event without a word read", lane));
+          end else if (error_events[lane].exists(status_word[lane])) begin
+            error_events[lane][status_word[lane]]++;
+          end else begin
+            error_events[lane][status_word[lane]] = 1;
+          end
+        end
+
+        // Status of the read issued two cycles ago
+        tag_now = issued_earlier[lane] && read_status[lane][0] && !lane_reset[lane];
+        tag_read_now[lane] = tag_now;
+        status_word[lane] = issued_earlier[lane] ? word_earlier[lane] : -1;
+        if (tag_now && checked && (!fresh_earlier[lane] || (word_earlier[lane] + PERIOD_WORDS - LEAD_WORDS) % PERIOD_WORDS != 0)) begin
+          false_tags++;
+          fail($sformatf("lane %0d tag read from word %0d%s, which is no marker", lane, word_earlier[lane],
+                         fresh_earlier[lane] ? "" : " written before the lane's reset"));
+        end
+        if (issued_earlier[lane] && read_status[lane][1] && !lane_reset[lane] && !aligned && window_tags[lane]) begin
+          follow_flag_reads[lane]++;
+        end
+
+        // Note when a lane missing from the closed window is read
+        if (tag_now && !aligned && missed_window_start >= 0 && !missed_window_tags[lane] && missed_lane_gap[lane] < 0) begin
+          missed_lane_gap[lane] = int'(cycle - missed_window_start);
+        end
+
+        // Tags before alignment open and fill the acceptance window
+        if (lane_reset[lane]) begin
+          window_tags[lane] = 1'b0;
+        end else if (tag_now && !aligned && !window_complete) begin
+          if (window_start < 0) begin
+            window_start = cycle;
+            window_lane = lane;
+            $display("%t  acceptance window opens at cycle %0d on lane %0d, word %0d", $realtime, cycle, lane, word_earlier[lane]);
+          end
+          window_tags[lane] = 1'b1;
+        end
+
+        // Follow the reads issued
+        issued_earlier[lane] = issued_previous[lane];
+        word_earlier[lane] = word_previous[lane];
+        fresh_earlier[lane] = fresh_previous[lane];
+        issued_previous[lane] = read_enable[lane];
+        if (read_enable[lane]) begin
+          word_previous[lane] = word_at_address[lane][read_address[lane]];
+          fresh_previous[lane] = written[lane][read_address[lane]];
+          read_pointer_model[lane] = (count_at_address[lane][read_address[lane]] + 1) % 512;
+
+          // Show the readers moving back 128 words and forward, and how far the first move back
+          // reaches. A restart moves back by at most the window.
+          if (!reload_pending[lane] && last_issued_word[lane] >= 0) begin
+            if (word_previous[lane] < last_issued_word[lane] - 100) begin
+              if (back_reach[lane] < 0) begin
+                back_reach[lane] = word_previous[lane];
+              end
+              $display("%t  lane %0d reader moves back from word %0d to word %0d", $realtime, lane, last_issued_word[lane],
+                       word_previous[lane]);
+            end else if (word_previous[lane] > last_issued_word[lane] + 64) begin
+              $display("%t  lane %0d reader moves forward from word %0d to word %0d", $realtime, lane, last_issued_word[lane],
+                       word_previous[lane]);
+            end
+          end
+          last_issued_word[lane] = word_previous[lane];
+          if (checked && !written[lane][read_address[lane]]) begin
+            stale_reads++;
+            fail($sformatf("lane %0d reads address %0d, not written since the lane's reset", lane, read_address[lane]));
+          end
+          if (reload_pending[lane]) begin
+            reload_pending[lane] = 1'b0;
+            reload_word[lane] = word_previous[lane];
+            $display("%t  lane %0d reader reloads at word %0d", $realtime, lane, reload_word[lane]);
+          end
+        end
+        if (lane_reset[lane]) begin
+          reload_pending[lane] = 1'b1;
+          last_issued_word[lane] = -1;
+        end
+
+        if (prbs_error_event[lane] && aligned) begin
+          prbs_error_aligned_count[lane]++;
+        end
+      end
+
+      // Close the window, or complete it with the fourth lane
+      if (aligned) begin
+        window_start = -1;
+        window_tags = 4'd0;
+        window_complete = 1'b0;
+        missed_window_start = -1;
+      end else if (|lane_reset) begin
+        window_complete = 1'b0;
+        missed_window_start = -1;
+      end
+      if (window_start >= 0 && window_tags == 4'b1111) begin
+        restarts_since_reset++;
+        restart_count++;
+
+        // Note a restart in the window's last accepted cycle, which wins over a rewind
+        if (cycle == window_start + window_last) begin
+          last_cycle_restarts++;
+          for (int lane = 0; lane < 4; lane++) begin
+            last_cycle_pointers[lane] = read_pointer_model[lane];
+          end
+          $display("%t  fourth tag read in the window's last accepted cycle, %0d after the first, read pointers %0d %0d %0d %0d, %0d windows closed since the core reset",
+                   $realtime, window_last, last_cycle_pointers[0], last_cycle_pointers[1], last_cycle_pointers[2],
+                   last_cycle_pointers[3], closes_since_reset);
+        end
+        window_complete = 1'b1;
+        window_start = -1;
+        window_tags = 4'd0;
+        restart_back = readers_back;
+        if (readers_back) begin
+          return_due = cycle + 4;
+        end
+        if (readers_back) begin
+          $display("%t  fourth tag read at cycle %0d, with the readers moved back", $realtime, cycle);
+        end else begin
+          $display("%t  fourth tag read at cycle %0d", $realtime, cycle);
+        end
+      end else if (window_start >= 0 && cycle == window_start + window_last) begin
+        windows_closed++;
+        closes_since_reset++;
+        rewind_rule = closes_since_reset == 1 && restarts_since_reset == 0 && !readers_back;
+        reason = "";
+        if (missed_window_start < 0) begin
+          missed_window_start = window_start;
+          missed_window_tags = window_tags;
+          missed_lane_gap = '{-1, -1, -1, -1};
+        end
+
+        // Rewind only with every reader ready, by its read pointer as the bench counts the words
+        // read, or by a tag
+        for (int lane = 0; lane < 4; lane++) begin
+          close_pointer[lane] = read_pointer_model[lane];
+          close_write_pointer[lane] = synchronized_pointer(lane);
+          if (closes_since_reset == 1) begin
+            first_close_pointer[lane] = close_pointer[lane];
+            first_close_write_pointer[lane] = close_write_pointer[lane];
+            first_close_tags[lane] = tag_read[lane];
+          end
+          if (lane_reset[lane] || reload_pending[lane]) begin
+            rewind_rule = 1'b0;
+            reason = {reason, $sformatf(", lane %0d not live", lane)};
+          end else begin
+            if (reader_pointer(lane) != close_pointer[lane]) begin
+              fail($sformatf("lane %0d read pointer %0d at the window's close, the words read give %0d", lane,
+                             reader_pointer(lane), close_pointer[lane]));
+            end
+            if (lane_tagged[lane] !== tag_read[lane]) begin
+              fail($sformatf("lane %0d lane_tagged %b at the window's close, the tags read give %b", lane,
+                             lane_tagged[lane], tag_read[lane]));
+            end
+
+            // A lane that tagged since its reset has written every word of its buffer since then
+            if (close_pointer[lane] < REWIND_WORDS && !tag_read[lane]) begin
+              rewind_rule = 1'b0;
+              reason = {reason, $sformatf(", lane %0d read pointer below %0d and no tag", lane, REWIND_WORDS)};
+            end
+          end
+        end
+        if (closes_since_reset > 1 || restarts_since_reset > 0) begin
+          reason = {reason, ", not the first window after the core reset"};
+        end
+        if (readers_back) begin
+          reason = {"readers go forward", reason};
+        end else if (rewind_rule) begin
+          reason = {"readers go back", reason};
+        end else begin
+          reason = {"no rewind", reason};
+        end
+        $display("%t  acceptance window closes at cycle %0d with tags from lanes %b, read pointers %0d %0d %0d %0d, synchronized write pointers %0d %0d %0d %0d, %s",
+                 $realtime, cycle, window_tags, close_pointer[0], close_pointer[1], close_pointer[2], close_pointer[3],
+                 close_write_pointer[0], close_write_pointer[1], close_write_pointer[2], close_write_pointer[3], reason);
+        if (readers_back) begin
+          return_due = cycle + 4;
+        end else if (rewind_rule) begin
+          rewind_due = cycle + 4;
+        end
+        window_start = -1;
+        window_tags = 4'd0;
+      end
+      if (readers_back && |lane_reset && return_due < 0) begin
+        return_due = cycle + 4;
+      end
+
+      // Tags read since each lane's reset, as the readers will see them in the next cycle
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_reset[lane]) begin
+          tag_read[lane] = 1'b0;
+        end else if (tag_read_now[lane]) begin
+          tag_read[lane] = 1'b1;
+        end
+      end
+
+      // Every reader moves 128 words back or forward at once, seen in its occupancy
+      all_up = 1'b1;
+      all_down = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (int'(occupancy[lane]) < occupancy_previous[lane] + 100) begin
+          all_up = 1'b0;
+        end
+        if (int'(occupancy[lane]) >= 100) begin
+          all_down = 1'b0;
+        end
+      end
+      if (!readers_back && all_up) begin
+        readers_back = 1'b1;
+        rewind_count++;
+        $display("%t  readers move back, occupancy %0d %0d %0d %0d", $realtime, occupancy[0], occupancy[1], occupancy[2], occupancy[3]);
+        if (rewind_due < 0) begin
+          fail("readers moved back without a first window closing after the core reset");
+        end
+        rewind_due = -1;
+      end else if (readers_back && all_down) begin
+        readers_back = 1'b0;
+        return_count++;
+        $display("%t  readers move forward, occupancy %0d %0d %0d %0d", $realtime, occupancy[0], occupancy[1], occupancy[2], occupancy[3]);
+        if (return_due < 0) begin
+          fail("readers moved forward without a restart, a closing window or a lane reset");
+        end
+        return_due = -1;
+      end
+      if (rewind_due >= 0 && cycle > rewind_due) begin
+        fail($sformatf("readers did not move back after the first window closed at cycle %0d", rewind_due - 4));
+        rewind_due = -1;
+      end
+      if (return_due >= 0 && cycle > return_due) begin
+        fail($sformatf("readers did not move forward by cycle %0d", return_due));
+        return_due = -1;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        occupancy_previous[lane] = int'(occupancy[lane]);
+      end
+    end
+  endtask
+
   // Wait for core cycles
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge core_clk);
@@ -497,6 +919,9 @@ module lanes_tb;
     int spread;
     int last_lane;
     int missing_lane;
+    int late_lane;
+    int missing_count;
+    string missing_lanes;
     while (!aligned && cycle < longint'(limit_index)) begin
       @(negedge core_clk);
     end
@@ -504,19 +929,43 @@ module lanes_tb;
       return;
     end
 
-    // Name a window that closed before the last lane's marker was read
+    // Name the lane that the first window closed without, read late or not at all. A rewind reads
+    // the other lanes' markers again, so the latest tag reads alone do not show it.
     spread = tag_spread(last_lane);
     missing_lane = -1;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (last_tag_cycle[lane] == 0) begin
-        missing_lane = lane;
+    missing_count = 0;
+    missing_lanes = "";
+    late_lane = -1;
+    if (missed_window_start >= 0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!missed_window_tags[lane] && missed_lane_gap[lane] < 0) begin
+          missing_lane = lane;
+          missing_count++;
+          missing_lanes = missing_count == 1 ? $sformatf("%0d", lane) : $sformatf("%s, %0d", missing_lanes, lane);
+        end else if (!missed_window_tags[lane] && (late_lane < 0 || missed_lane_gap[lane] > missed_lane_gap[late_lane])) begin
+          late_lane = lane;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (last_tag_cycle[lane] == 0) begin
+          missing_lane = lane;
+        end
       end
     end
-    if (missing_lane >= 0) begin
+    if (missing_lane >= 0 && missed_window_start >= 0) begin
+      if (missing_count > 1) begin
+        missing_lanes = {"markers of lanes ", missing_lanes};
+      end else begin
+        missing_lanes = {"marker of lane ", missing_lanes};
+      end
+      fail($sformatf("no alignment by cycle %0d, window of %0d cycles closed without the %s", limit_index, window_last,
+                     missing_lanes));
+    end else if (missing_lane >= 0) begin
       fail($sformatf("no alignment by cycle %0d, no marker read on lane %0d", limit_index, missing_lane));
-    end else if (spread > window_last) begin
+    end else if (late_lane >= 0) begin
       fail($sformatf("no alignment by cycle %0d, window of %0d cycles closed before the marker of lane %0d, read %0d cycles after the first",
-                     limit_index, window_last, last_lane, spread));
+                     limit_index, window_last, late_lane, missed_lane_gap[late_lane]));
     end else begin
       fail($sformatf("no alignment by cycle %0d, markers read over %0d cycles", limit_index, spread));
     end
@@ -558,6 +1007,7 @@ module lanes_tb;
       run_lane_clock(2);
       run_lane_clock(3);
       monitor_core();
+      monitor_acquisition();
       monitor_control();
       monitor_lane(0);
       monitor_lane(1);
@@ -565,8 +1015,11 @@ module lanes_tb;
       monitor_lane(3);
     join_none
     #(97.3);
+
     lane_rst_pin_n = 4'b1111;
-    #(11.1);
+    if (!release_together) begin
+      #(11.1);
+    end
     rst_n = 1'b1;
     wait_cycles(20);
     arm = 4'b1111;
@@ -615,6 +1068,8 @@ module lanes_tb;
              underflow_count[0], underflow_count[1], underflow_count[2], underflow_count[3],
              prbs_error_count[0], prbs_error_count[1], prbs_error_count[2], prbs_error_count[3],
              misalign_count);
+    $display("acquisition: %0d windows closed without a restart, readers moved back %0d and forward %0d times, %0d stale reads, %0d false tags",
+             windows_closed, rewind_count, return_count, stale_reads, false_tags);
   endtask
 
   // Lock, alignment under the largest skew, data mode, error flag, misalignment
@@ -822,6 +1277,670 @@ module lanes_tb;
     expect_final(1);
   endtask
 
+  // Check that every word written with its PRBS error flag gives exactly one event, read aligned
+  task automatic expect_error_events(input int lane, input int first_index, input int last_index);
+    int flagged;
+    flagged = 0;
+    foreach (flagged_words[lane][position]) begin
+      if (flagged_words[lane][position] >= first_index && flagged_words[lane][position] <= last_index) begin
+        flagged++;
+      end
+    end
+    if (flagged == 0) begin
+      fail($sformatf("lane %0d wrote no word with its PRBS error flag in words %0d to %0d", lane, first_index, last_index));
+    end
+    $display("lane %0d: %0d flagged words in words %0d to %0d, %0d PRBS error events, %0d while aligned, %0d flagged words read after its tag before the restart",
+             lane, flagged, first_index, last_index, prbs_error_count[lane], prbs_error_aligned_count[lane], follow_flag_reads[lane]);
+  endtask
+
+  // Bit errors in the words that the earlier lanes read after their markers, before the restart
+  task automatic test_lp7_follow_error();
+    int error_words [3][3];
+    int lanes [3];
+    delay_bits = '{23, 0, 649, 175};
+    phase_words = '{0.45, 0.02, 0.0, 0.7};
+    wander_words = '{0.6, -0.4, -1.0, 0.8};
+    wander_period = '{9000, 7000, 8000, 11000};
+    wander_start = SECOND_MARKER + 70;
+    latest_lane = 2;
+    tx_marker_position = 5;
+    next_alignment = SECOND_MARKER;
+
+    // Lane 1 reads its marker first and lane 2 last, 65 cycles later
+    lanes = '{1, 0, 3};
+    error_words = '{'{12, 31, 50}, '{20, 40, 52}, '{8, 25, 40}};
+    for (int entry = 0; entry < 3; entry++) begin
+      for (int word = 0; word < 3; word++) begin
+        bit_errors[4 * (SECOND_MARKER + error_words[entry][word]) + lanes[entry]] = (entry + 3 * word) % 10;
+      end
+    end
+    $display("bit errors on lanes 1, 0 and 3 in words %0d to %0d after marker %0d", 8, 52, SECOND_MARKER);
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+    while (sample_index < SECOND_MARKER + 400) begin
+      wait_cycles(1);
+    end
+
+    // Each flagged word once, when read aligned
+    for (int entry = 0; entry < 3; entry++) begin
+      expect_error_events(lanes[entry], SECOND_MARKER + 1, SECOND_MARKER + 60);
+      if (follow_flag_reads[lanes[entry]] != flagged_words[lanes[entry]].size()) begin
+        fail($sformatf("lane %0d read %0d of its %0d flagged words after its tag before the restart",
+                       lanes[entry], follow_flag_reads[lanes[entry]], flagged_words[lanes[entry]].size()));
+      end
+      if (prbs_error_count[lanes[entry]] != flagged_words[lanes[entry]].size()) begin
+        fail($sformatf("lane %0d gave %0d PRBS error events for %0d flagged words",
+                       lanes[entry], prbs_error_count[lanes[entry]], flagged_words[lanes[entry]].size()));
+      end
+      if (prbs_error_aligned_count[lanes[entry]] != prbs_error_count[lanes[entry]]) begin
+        fail($sformatf("lane %0d gave %0d PRBS error events before alignment",
+                       lanes[entry], prbs_error_count[lanes[entry]] - prbs_error_aligned_count[lanes[entry]]));
+      end
+    end
+    if (prbs_error_count[2] != 0 || flagged_words[2].size() != 0) begin
+      fail("PRBS error flag on lane 2");
+    end
+    expect_counts("overflow", overflow_count, '{0, 0, 0, 0});
+    expect_counts("underflow", underflow_count, '{0, 0, 0, 0});
+    if (misalign_count != 0) begin
+      fail("misalignment event");
+    end
+    expect_final(1);
+  endtask
+
+  // Core cycle at which each lane wrote its latest tagged word, and the first window's opening
+  longint tag_write_cycle [4] = '{0, 0, 0, 0};
+  longint first_window_cycle = -1;
+
+  // Reset the core alone once a lane has written a given word
+  task automatic core_reset_at(input int lane, input int index, input int length);
+    while (last_written[lane] < index) begin
+      @(negedge core_clk);
+    end
+    #(2.3);
+    rst_n = 1'b0;
+    $display("%t  core reset at cycle %0d, lane %0d has written word %0d", $realtime, cycle, lane, last_written[lane]);
+    wait_cycles(length);
+    rst_n = 1'b1;
+    while (!core_rst_n) begin
+      @(negedge core_clk);
+    end
+    $display("%t  core reset released", $realtime);
+    first_window_cycle = -1;
+    while (first_window_cycle < 0 && window_start < 0 && !aligned && cycle < longint'(index + 2000)) begin
+      @(negedge core_clk);
+    end
+    first_window_cycle = window_start;
+  endtask
+
+  // Name the lanes whose markers the reload after a core reset missed, and how early they were
+  // written against the first tag read, and return whether the reload fell inside the span
+  function automatic bit reload_in_span(input int marker);
+    int missed;
+    int read;
+    missed = 0;
+    read = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (reload_word[lane] > marker) begin
+        missed++;
+        $display("lane %0d reloads at word %0d, %0d after its marker, written %0d cycles before the first tag read",
+                 lane, reload_word[lane], reload_word[lane] - marker, first_window_cycle - tag_write_cycle[lane]);
+      end else begin
+        read++;
+        $display("lane %0d reloads at word %0d, %0d before its marker", lane, reload_word[lane], marker - reload_word[lane]);
+      end
+    end
+    return missed > 0 && read > 0;
+  endfunction
+
+  // Lanes spread over 41 words for the reset within the marker span
+  task automatic span_lanes();
+    delay_bits = '{0, 118, 251, 396};
+    phase_words = '{0.1, 0.55, 0.3, 0.8};
+    wander_words = '{0.3, -0.3, 0.4, -0.4};
+    wander_period = '{9000, 7000, 8000, 11000};
+    wander_start = SECOND_MARKER + 40;
+    tx_marker_position = 3;
+  endtask
+
+  // Core reset whose reload falls within the third marker's span, so that the readers go back
+  task automatic test_lp11_core_reset_span();
+    int span_offset;
+    if (!$value$plusargs("span_offset=%d", span_offset)) begin
+      span_offset = 20;
+    end
+    span_lanes();
+    next_alignment = SECOND_MARKER;
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+
+    // Reset once lane 0 has written the given word after its marker
+    next_alignment = THIRD_MARKER;
+    core_reset_at(0, THIRD_MARKER + span_offset, 4);
+    wait_aligned(THIRD_MARKER + 600);
+    if (!reload_in_span(THIRD_MARKER)) begin
+      fail($sformatf("the reload after the core reset fell outside the span of marker %0d", THIRD_MARKER));
+    end
+    while (sample_index < THIRD_MARKER + 700) begin
+      wait_cycles(1);
+    end
+    expect_counts("overflow", overflow_count, '{0, 0, 0, 0});
+    expect_counts("underflow", underflow_count, '{0, 0, 0, 0});
+    expect_counts("PRBS error", prbs_error_count, '{0, 0, 0, 0});
+    if (misalign_count != 0) begin
+      fail("misalignment event");
+    end
+    if (rewind_count != 1 || return_count != 1) begin
+      fail($sformatf("readers moved back %0d and forward %0d times, expected once each", rewind_count, return_count));
+    end
+    expect_final(2);
+  endtask
+
+  // Bit errors after a marker in a window that closes without a restart are never flagged
+  task automatic test_sp4_window_error();
+    logic [8:0] pointer;
+    int         window_flagged;
+    int         shown_flagged;
+    delay_bits = '{0, 37, 649, 412};
+    phase_words = '{0.3, 0.6, 0.25, 0.1};
+    wander_words = '{0.3, -0.3, -0.5, 0.2};
+    wander_period = '{9000, 7000, 8000, 11000};
+    wander_start = SECOND_MARKER + 70;
+    tx_marker_position = 5;
+    next_alignment = SECOND_MARKER;
+
+    // Errors on lane 0 before its third marker, within the window after it, and once aligned
+    bit_errors[4 * (THIRD_MARKER - 40) + 0] = 2;
+    bit_errors[4 * (THIRD_MARKER + 10) + 0] = 4;
+    bit_errors[4 * (THIRD_MARKER + 30) + 0] = 6;
+    bit_errors[4 * (THIRD_MARKER + 50) + 0] = 8;
+    bit_errors[4 * (FOURTH_MARKER + 300) + 0] = 1;
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+    wait_cycles(300);
+
+    // Reset lane 2 alone, so that the window of the third marker closes without it
+    do begin
+      @(posedge lane_clk[2]);
+      #(1.0);
+      pointer = 9'd0;
+      for (int bit_index = 8; bit_index >= 0; bit_index--) begin
+        pointer[bit_index] = ^(write_pointer_gray[2] >> bit_index);
+      end
+    end while (pointer != 9'd200);
+    #(3.7);
+    lane_rst_pin_n[2] = 1'b0;
+    next_alignment = FOURTH_MARKER;
+    $display("%t  lane 2 reset at write pointer 200", $realtime);
+    #(40 * PERIOD_NS + 1.3);
+    lane_rst_pin_n[2] = 1'b1;
+    $display("%t  lane 2 reset released", $realtime);
+    wait_aligned(FOURTH_MARKER + 200);
+    while (sample_index < FOURTH_MARKER + 400) begin
+      wait_cycles(1);
+    end
+
+    // Only the words outside the window are flagged, each once
+    window_flagged = 0;
+    shown_flagged = 0;
+    foreach (flagged_words[0][position]) begin
+      if (flagged_words[0][position] > THIRD_MARKER && flagged_words[0][position] <= THIRD_MARKER + 70) begin
+        window_flagged++;
+      end else begin
+        shown_flagged++;
+      end
+    end
+    $display("lane 0: %0d flagged words after marker %0d within the window, %0d outside it, %0d PRBS error events, %0d flagged words read after its tag",
+             window_flagged, THIRD_MARKER, shown_flagged, prbs_error_count[0], follow_flag_reads[0]);
+    if (window_flagged == 0 || follow_flag_reads[0] < window_flagged) begin
+      fail("the flagged words after the marker were not read within the window");
+    end
+    if (windows_closed != 1) begin
+      fail($sformatf("%0d windows closed without a restart, expected 1", windows_closed));
+    end
+    if (prbs_error_count[0] != shown_flagged) begin
+      fail($sformatf("lane 0 gave %0d PRBS error events for %0d flagged words outside the window",
+                     prbs_error_count[0], shown_flagged));
+    end
+    expect_counts("overflow", overflow_count, '{0, 0, 0, 0});
+    expect_counts("underflow", underflow_count, '{0, 0, 0, 0});
+    if (prbs_error_count[1] + prbs_error_count[2] + prbs_error_count[3] != 0) begin
+      fail("PRBS error flag on a lane without errors");
+    end
+    if (misalign_count != 0) begin
+      fail("misalignment event");
+    end
+    if (rewind_count != 0) begin
+      fail("readers moved back after a window that followed a restart");
+    end
+    expect_final(2);
+  endtask
+
+  // Whether every reader allowed a rewind at the first window's close after the core reset, by
+  // its read pointer or by a tag read in that window
+  function automatic bit first_close_ready();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (first_close_pointer[lane] < REWIND_WORDS && !first_close_tags[lane]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Check the end of a run that aligns at the expected marker after resets
+  task automatic expect_clean(input int rewinds, input int alignments);
+    expect_counts("overflow", overflow_count, '{0, 0, 0, 0});
+    expect_counts("underflow", underflow_count, '{0, 0, 0, 0});
+    expect_counts("PRBS error", prbs_error_count, '{0, 0, 0, 0});
+    if (misalign_count != 0) begin
+      fail($sformatf("%0d misalignment events", misalign_count));
+    end
+    if (rewind_count != rewinds || return_count != rewinds) begin
+      fail($sformatf("readers moved back %0d and forward %0d times, expected %0d each", rewind_count, return_count, rewinds));
+    end
+    expect_final(alignments);
+  endtask
+
+  // All resets released in the same instant, with lane 3's second marker left out
+  task automatic test_power_up();
+    span_lanes();
+    release_together = 1'b1;
+    suppress_lane = 3;
+    suppress_index = SECOND_MARKER;
+    next_alignment = FOURTH_MARKER;
+    start_up();
+    wait_aligned(FOURTH_MARKER + 600);
+    while (sample_index < FOURTH_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    if (windows_closed != 3) begin
+      fail($sformatf("%0d windows closed without a restart, expected 3", windows_closed));
+    end
+    expect_clean(1, 1);
+  endtask
+
+  // Core reset 50 cycles after lane 2's release, shortly before the third marker
+  task automatic test_sp2_lane_release();
+    logic [8:0] pointer;
+    int         release_before;
+    int         reset_length;
+    int         expected_rewinds;
+    int         case_pointer;
+    if (!$value$plusargs("release_before=%d", release_before)) begin
+      release_before = 40;
+    end
+    if (!$value$plusargs("core_reset_cycles=%d", reset_length)) begin
+      reset_length = 4;
+    end
+    span_lanes();
+    next_alignment = SECOND_MARKER;
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+    wait_cycles(300);
+
+    // Lane 2 held in reset until lane 0 has written the given word before its marker
+    #(2.9);
+    lane_rst_pin_n[2] = 1'b0;
+    next_alignment = FOURTH_MARKER;
+    $display("%t  lane 2 reset", $realtime);
+    while (last_written[0] < THIRD_MARKER - release_before) begin
+      @(negedge core_clk);
+    end
+    #(1.3);
+    lane_rst_pin_n[2] = 1'b1;
+    $display("%t  lane 2 reset released at cycle %0d, lane 0 has written word %0d", $realtime, cycle, last_written[0]);
+    wait_cycles(50);
+    core_reset_at(0, 0, reset_length);
+    wait_aligned(FOURTH_MARKER + 600);
+    while (sample_index < FOURTH_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    expected_rewinds = first_close_ready() ? 1 : 0;
+    $display("lane 2 at the first window's close: read pointer %0d, synchronized write pointer %0d, %0d rewind expected",
+             first_close_pointer[2], first_close_write_pointer[2], expected_rewinds);
+
+    // Hold a run at the edge to the read pointer that its case names
+    if ($value$plusargs("lane2_read_pointer=%d", case_pointer) && first_close_pointer[2] != case_pointer) begin
+      fail($sformatf("lane 2 read pointer %0d at the first window's close, the case needs %0d", first_close_pointer[2],
+                     case_pointer));
+    end
+    expect_clean(expected_rewinds, 2);
+  endtask
+
+  // Core reset 50 cycles after lane 2's release, with lane 2's marker from before its reset left
+  // at address 255 and lanes 0, 1 and 3 within ten words of each other. Released 46 words before
+  // lane 0's third marker, lane 2's synchronized write pointer is 128 when the first window closes
+  // and its read pointer two words less, so the readers must not move back. A guard on the write
+  // pointer would move them back to lane 2's stale marker.
+  task automatic test_sp2_stale_tag();
+    int release_before;
+    if (!$value$plusargs("release_before=%d", release_before)) begin
+      release_before = 46;
+    end
+    delay_bits = '{0, 60, 630, 100};
+    phase_words = '{0.1, 0.55, 0.3, 0.8};
+    wander_words = '{0.3, -0.3, 0.4, -0.4};
+    wander_period = '{9000, 7000, 8000, 11000};
+    wander_start = SECOND_MARKER + 40;
+    tx_marker_position = 3;
+    next_alignment = SECOND_MARKER;
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+
+    // Reset lane 2 100 words after its marker, so that the marker stays in its buffer
+    while (last_written[2] < SECOND_MARKER + 100) begin
+      @(negedge core_clk);
+    end
+    #(2.9);
+    lane_rst_pin_n[2] = 1'b0;
+    next_alignment = FOURTH_MARKER;
+    $display("%t  lane 2 reset after writing word %0d", $realtime, last_written[2]);
+    while (last_written[0] < THIRD_MARKER - release_before) begin
+      @(negedge core_clk);
+    end
+    #(1.3);
+    lane_rst_pin_n[2] = 1'b1;
+    $display("%t  lane 2 reset released at cycle %0d, lane 0 has written word %0d", $realtime, cycle, last_written[0]);
+    wait_cycles(50);
+    core_reset_at(0, 0, 3);
+    wait_aligned(FOURTH_MARKER + 600);
+    while (sample_index < FOURTH_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    $display("lane 2 at the first window's close: read pointer %0d, synchronized write pointer %0d",
+             first_close_pointer[2], first_close_write_pointer[2]);
+    if (first_close_write_pointer[2] < REWIND_WORDS || first_close_pointer[2] >= REWIND_WORDS) begin
+      fail($sformatf("lane 2's pointers at the first window's close do not straddle %0d", REWIND_WORDS));
+    end
+    expect_clean(0, 2);
+  endtask
+
+  // Check that the run reached the read pointers that its case names at the first window's close
+  // after the core reset. A low bound above the high one wraps through 511.
+  task automatic expect_close_pointers(input int low, input int high);
+    bit inside_range;
+    $display("read pointers at the first window's close %0d %0d %0d %0d, tags read %0d %0d %0d %0d, case %0d to %0d",
+             first_close_pointer[0], first_close_pointer[1], first_close_pointer[2], first_close_pointer[3],
+             first_close_tags[0], first_close_tags[1], first_close_tags[2], first_close_tags[3], low, high);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (low <= high) begin
+        inside_range = first_close_pointer[lane] >= low && first_close_pointer[lane] <= high;
+      end else begin
+        inside_range = first_close_pointer[lane] >= low || first_close_pointer[lane] <= high;
+      end
+      if (!inside_range) begin
+        fail($sformatf("lane %0d read pointer %0d at the first window's close, outside the case's %0d to %0d",
+                       lane, first_close_pointer[lane], low, high));
+      end
+    end
+  endtask
+
+  // Core reset within the second marker's span before the first alignment, with every lane's
+  // stream delayed by the same number of words, so that the read pointers at the first window's
+  // close lie near 128 or the 512 wrap. The readers move back only if every lane whose marker was
+  // missed has its read pointer at 128 or above, and otherwise align one sequence later, as
+  // without the fix. The lanes read in the window are ready by their tags.
+  task automatic test_lp11_pointer_edge();
+    int span_offset;
+    int delay_words;
+    int expect_rewind;
+    int low;
+    int high;
+    if (!$value$plusargs("delay_words=%d", delay_words) || !$value$plusargs("expect_rewind=%d", expect_rewind)
+        || !$value$plusargs("close_low=%d", low) || !$value$plusargs("close_high=%d", high)) begin
+      fail("lp11_pointer_edge needs +delay_words, +expect_rewind, +close_low and +close_high");
+      finish_run();
+    end
+    if (!$value$plusargs("span_offset=%d", span_offset)) begin
+      span_offset = 20;
+    end
+
+    // Lane 3's pointer trails the others' by one. With its marker first instead of last, lane 3
+    // is among the lanes whose markers the reload missed.
+    span_lanes();
+    if ($test$plusargs("lane3_first")) begin
+      delay_bits = '{118, 251, 396, 0};
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      delay_bits[lane] += 10 * delay_words;
+    end
+    if (expect_rewind) begin
+      $display("every lane delayed by %0d more words, a rewind expected", delay_words);
+    end else begin
+      $display("every lane delayed by %0d more words, no rewind expected", delay_words);
+    end
+    next_alignment = expect_rewind ? SECOND_MARKER : THIRD_MARKER;
+    start_up();
+    core_reset_at(0, SECOND_MARKER + span_offset, 4);
+    if (!reload_in_span(SECOND_MARKER)) begin
+      fail($sformatf("the reload after the core reset fell outside the span of marker %0d", SECOND_MARKER));
+    end
+    wait_aligned(next_alignment + delay_words + 600);
+    while (sample_index < next_alignment + 400) begin
+      wait_cycles(1);
+    end
+    expect_close_pointers(low, high);
+    if (first_close_ready() != expect_rewind) begin
+      fail("the read pointers at the first window's close do not give the case's outcome");
+    end
+    expect_clean(expect_rewind, 1);
+  endtask
+
+  // Lane 0's marker more than 55 words ahead of the other three, with a core reset just after it.
+  // The readers move back, do not reach lane 0's marker, move forward when the second window
+  // closes and align one sequence later.
+  task automatic test_lp11_far_marker();
+    int gap_bits;
+    int marker_lead;
+    int marker_gap;
+    int first_lane;
+    if (!$value$plusargs("gap_bits=%d", gap_bits)) begin
+      gap_bits = 625;
+    end
+    delay_bits = '{0, gap_bits, gap_bits + 10, gap_bits + 20};
+    phase_words = '{0.1, 0.55, 0.3, 0.8};
+    wander_words = '{0.3, -0.3, 0.4, -0.4};
+    wander_period = '{9000, 7000, 8000, 11000};
+    wander_start = SECOND_MARKER + 40;
+    tx_marker_position = 3;
+    next_alignment = THIRD_MARKER;
+    start_up();
+    core_reset_at(0, SECOND_MARKER + 3, 4);
+    if (!reload_in_span(SECOND_MARKER)) begin
+      fail($sformatf("the reload after the core reset fell outside the span of marker %0d", SECOND_MARKER));
+    end
+    marker_lead = int'(first_window_cycle - tag_write_cycle[0]);
+    first_lane = window_lane;
+    marker_gap = int'(tag_write_cycle[first_lane] - tag_write_cycle[0]);
+    wait_aligned(THIRD_MARKER + 600);
+    $display("lane 0's marker written %0d cycles before the first tag read and %0d before lane %0d's marker read first, the rewind reaches word %0d on lane 0",
+             marker_lead, marker_gap, first_lane, back_reach[0]);
+    if (back_reach[0] < 0 || back_reach[0] <= SECOND_MARKER) begin
+      fail($sformatf("the rewind reached word %0d on lane 0, not past its marker %0d", back_reach[0], SECOND_MARKER));
+    end
+    while (sample_index < THIRD_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    if (windows_closed != 2) begin
+      fail($sformatf("%0d windows closed without a restart, expected 2", windows_closed));
+    end
+    expect_clean(1, 1);
+  endtask
+
+  // Lane 2 reset while the readers are moved back after a core reset within the second marker's
+  // span. The readers move forward at once, and the lanes align once lane 2 has locked again.
+  task automatic test_lp11_lane_reset_rewound();
+    longint back_cycle;
+    span_lanes();
+    next_alignment = FOURTH_MARKER;
+    start_up();
+    core_reset_at(0, SECOND_MARKER + 20, 4);
+    while (!readers_back && cycle < longint'(SECOND_MARKER + 1000)) begin
+      @(negedge core_clk);
+    end
+    if (!readers_back) begin
+      fail("the readers did not move back");
+      finish_run();
+    end
+    back_cycle = cycle;
+    #(2.9);
+    lane_rst_pin_n[2] = 1'b0;
+    $display("%t  lane 2 reset with the readers moved back", $realtime);
+    while (readers_back && cycle < back_cycle + 20) begin
+      @(negedge core_clk);
+    end
+    if (readers_back) begin
+      fail("the readers did not move forward after lane 2's reset");
+    end
+    if (restart_count != 0) begin
+      fail("the readers restarted before lane 2's reset");
+    end
+    $display("%t  readers forward %0d cycles after they moved back", $realtime, cycle - back_cycle);
+    #(40 * PERIOD_NS + 1.3);
+    lane_rst_pin_n[2] = 1'b1;
+    $display("%t  lane 2 reset released", $realtime);
+    wait_aligned(FOURTH_MARKER + 600);
+    while (sample_index < FOURTH_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    if (lane_tags[2].size() != 2 || lane_tags[2][1] != FOURTH_MARKER) begin
+      fail("lane 2 did not lock again at the second marker after its reset");
+    end
+    expect_clean(1, 1);
+  endtask
+
+  // Core reset in the first cycle after a restart, at power-up or after a rewind. The readers
+  // reload past every marker of that sequence and align at the next one, without moving back.
+  task automatic test_core_reset_after_restart();
+    int after_restart;
+    bit after_rewind;
+    int alignments;
+    if (!$value$plusargs("after_restart=%d", after_restart)) begin
+      after_restart = 1;
+    end
+    after_rewind = $test$plusargs("after_rewind");
+    span_lanes();
+    next_alignment = SECOND_MARKER;
+    start_up();
+    if (after_rewind) begin
+      core_reset_at(0, SECOND_MARKER + 20, 4);
+    end
+    while (restart_count == 0 && cycle < longint'(SECOND_MARKER + 1000)) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(after_restart);
+    alignments = alignment_count + 1;
+    #(2.3);
+    rst_n = 1'b0;
+    next_alignment = THIRD_MARKER;
+    $display("%t  core reset %0d cycles after the restart, rewind before it %0d", $realtime, after_restart, after_rewind);
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_aligned(THIRD_MARKER + 600);
+    while (sample_index < THIRD_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    if (windows_closed != (after_rewind ? 1 : 0)) begin
+      fail($sformatf("%0d windows closed without a restart", windows_closed));
+    end
+    expect_clean(after_rewind ? 1 : 0, alignments);
+  endtask
+
+  // The fourth tag read in the window's last accepted cycle of the first window after power-up,
+  // with every read pointer at 128 or above, so that the restart must win over the rewind.
+  // BENCH ONLY: the bench reaches a spread of 70 cycles only with lane 2 behind lane 1 by more
+  // than the specification's 64 words and 9 bits of skew.
+  task automatic test_window_last_cycle();
+    int lane2_bits;
+    if (!$value$plusargs("bench_only_lane2_bits=%d", lane2_bits)) begin
+      lane2_bits = 699;
+    end
+    delay_bits = '{23, 0, lane2_bits, 175};
+    phase_words = '{0.45, 0.02, 0.0, 0.7};
+    wander_words = '{0.6, -0.4, -1.0, 0.8};
+    wander_period = '{9000, 7000, 8000, 11000};
+    wander_start = SECOND_MARKER + 70;
+    latest_lane = 2;
+    tx_marker_position = 5;
+    next_alignment = SECOND_MARKER;
+    $display("BENCH ONLY: lane 2 %0d bits behind lane 1, beyond the specification's 649 bits of skew", lane2_bits);
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+    while (sample_index < SECOND_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    if (last_cycle_restarts != 1) begin
+      fail($sformatf("lane 2's tag read %0d cycles after the first, not in the window's last accepted cycle", window_gap));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (last_cycle_pointers[lane] < REWIND_WORDS) begin
+        fail($sformatf("lane %0d read pointer %0d at the restart, which alone forbids a rewind", lane, last_cycle_pointers[lane]));
+      end
+    end
+    expect_clean(0, 1);
+  endtask
+
+  // PRBS errors around the markers with a rewind after a core reset within the third marker's
+  // span. Lanes 0 to 2 reload after their markers and lane 3 before its own. Each bit error
+  // flags two or three words, and each of those words must give the same number of events.
+  task automatic test_lp11_rewind_error();
+    int error_lane [8];
+    int error_word [8];
+    int expected [8];
+    int shown;
+    int events;
+    error_lane = '{3, 3, 0, 0, 0, 0, 1, 2};
+    error_word = '{-8, 20, 12, 30, 80, 150, 5, 300};
+    expected = '{2, 0, 1, 2, 1, 1, 1, 1};
+    span_lanes();
+    for (int entry = 0; entry < 8; entry++) begin
+      bit_errors[4 * (THIRD_MARKER + error_word[entry]) + error_lane[entry]] = entry % 10;
+    end
+    next_alignment = SECOND_MARKER;
+    start_up();
+    wait_aligned(SECOND_MARKER + 200);
+    next_alignment = THIRD_MARKER;
+    core_reset_at(0, THIRD_MARKER + 20, 4);
+    wait_aligned(THIRD_MARKER + 600);
+    while (sample_index < THIRD_MARKER + 400) begin
+      wait_cycles(1);
+    end
+
+    // Times each bit error was shown, from the events of the words it flagged
+    for (int entry = 0; entry < 8; entry++) begin
+      shown = -1;
+      foreach (flagged_words[error_lane[entry]][position]) begin
+        if (flagged_words[error_lane[entry]][position] >= THIRD_MARKER + error_word[entry]
+            && flagged_words[error_lane[entry]][position] <= THIRD_MARKER + error_word[entry] + 2) begin
+          events = 0;
+          if (error_events[error_lane[entry]].exists(flagged_words[error_lane[entry]][position])) begin
+            events = error_events[error_lane[entry]][flagged_words[error_lane[entry]][position]];
+          end
+          if (shown >= 0 && events != shown) begin
+            fail($sformatf("lane %0d: the words flagged by the error in word %0d after the marker gave different counts",
+                           error_lane[entry], error_word[entry]));
+          end
+          shown = events;
+        end
+      end
+      $display("lane %0d error in word %0d after the marker (reload at %0d after it): shown %0d times, %0d expected",
+               error_lane[entry], error_word[entry], reload_word[error_lane[entry]] - THIRD_MARKER, shown, expected[entry]);
+      if (shown != expected[entry]) begin
+        fail($sformatf("lane %0d error in word %0d after the marker shown %0d times, expected %0d", error_lane[entry],
+                       error_word[entry], shown, expected[entry]));
+      end
+    end
+    expect_counts("overflow", overflow_count, '{0, 0, 0, 0});
+    expect_counts("underflow", underflow_count, '{0, 0, 0, 0});
+    if (misalign_count != 0) begin
+      fail($sformatf("%0d misalignment events", misalign_count));
+    end
+    if (rewind_count != 1 || return_count != 1) begin
+      fail($sformatf("readers moved back %0d and forward %0d times, expected once each", rewind_count, return_count));
+    end
+    expect_final(2);
+  endtask
+
   // Run one test, with a watchdog
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -851,6 +1970,18 @@ module lanes_tb;
       "lane_reset":  test_lane_reset();
       "core_reset":  test_core_reset();
       "wander_late": test_wander_late();
+      "lp7_follow_error": test_lp7_follow_error();
+      "lp11_core_reset_span": test_lp11_core_reset_span();
+      "sp4_window_error": test_sp4_window_error();
+      "power_up": test_power_up();
+      "sp2_lane_release": test_sp2_lane_release();
+      "sp2_stale_tag": test_sp2_stale_tag();
+      "lp11_pointer_edge": test_lp11_pointer_edge();
+      "lp11_far_marker": test_lp11_far_marker();
+      "lp11_lane_reset_rewound": test_lp11_lane_reset_rewound();
+      "core_reset_after_restart": test_core_reset_after_restart();
+      "window_last_cycle": test_window_last_cycle();
+      "lp11_rewind_error": test_lp11_rewind_error();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
