@@ -138,7 +138,7 @@ index fde6b4d..abe669d 100644
    logic step_read;
    logic step_data;
 diff --git a/rtl/lane_reader.sv b/rtl/lane_reader.sv
-index f28ca58..3917e0e 100644
+index f28ca58..5cff71c 100644
 --- a/rtl/lane_reader.sv
 +++ b/rtl/lane_reader.sv
 @@ -10,6 +10,11 @@ module lane_reader (
@@ -224,12 +224,13 @@ index f28ca58..3917e0e 100644
      end
    end
  
-@@ -192,6 +228,12 @@ module lane_reader (
+@@ -192,6 +228,13 @@ module lane_reader (
      end
    end
  
 +  // Hold back PRBS errors in the words after the tag until the restart, since they are read again
-+  // aligned. After a rewind the restart skips them, so they are shown while rewound.
++  // aligned. After a rewind the restart skips them, so they are shown while rewound. The marker is
++  // cleared at the restart and never recorded while the readers step.
 +  logic error_shown;
 +
 +  assign error_shown = ~marked | rewound;
@@ -237,12 +238,12 @@ index f28ca58..3917e0e 100644
    // Word flags and lane status
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -199,7 +241,7 @@ module lane_reader (
+@@ -199,7 +242,7 @@ module lane_reader (
        tag_seen <= 1'b0;
        offset <= 4'd0;
      end else begin
 -      prbs_error_event <= word_valid & read_status[1];
-+      prbs_error_event <= word_valid & read_status[1] & (error_shown | stepping);
++      prbs_error_event <= word_valid & read_status[1] & error_shown;
        if (lane_reset) begin
          tag_seen <= 1'b0;
        end else if (tag) begin

@@ -229,7 +229,8 @@ module lane_reader (
   end
 
   // Hold back PRBS errors in the words after the tag until the restart, since they are read again
-  // aligned. After a rewind the restart skips them, so they are shown while rewound.
+  // aligned. After a rewind the restart skips them, so they are shown while rewound. The marker is
+  // cleared at the restart and never recorded while the readers step.
   logic error_shown;
 
   assign error_shown = ~marked | rewound;
@@ -241,7 +242,7 @@ module lane_reader (
       tag_seen <= 1'b0;
       offset <= 4'd0;
     end else begin
-      prbs_error_event <= word_valid & read_status[1] & (error_shown | stepping);
+      prbs_error_event <= word_valid & read_status[1] & error_shown;
       if (lane_reset) begin
         tag_seen <= 1'b0;
       end else if (tag) begin
