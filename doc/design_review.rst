@@ -378,9 +378,12 @@ two words.
        the restart is flagged again when those words are read aligned. This is older than
        release 1.2.
      - minor
-     - Not fixed in release 1.2.
-     - reading
-     - open
+     - Fixed in release 1.4: a reader holds back the flag while it has recorded its marker and
+       the readers are not stepping, and while they are rewound.
+     - lanes unit run ``lp7_follow_error`` (fails on the base RTL, passes on the fixed RTL,
+       ``make unit-lanes-fix``), top-level gate simulation ``lp7`` on the changed netlist
+       (``make gate-lanes-fix``)
+     - fixed
    * - LP-8
      - The overflow derivation counted the lead only to the read edge. Counted to the end of the
        read access, a late synchronizer lets the first overwritten read come in the cycle of the
@@ -411,9 +414,14 @@ two words.
        before that marker's tags are read. A reload within the marker span makes them align one
        sequence later. This is older than release 1.2.
      - minor
-     - Not fixed in release 1.2.
-     - lanes unit run ``core_reset`` (reset away from a marker)
-     - open
+     - Fixed in release 1.4 for skews up to about 55 words and read pointers of 128 or above: the
+       first window after a core reset that closes without a restart rewinds every reader 128
+       words, and the restart moves the restart address forward again. Otherwise the lanes align
+       one sequence later as before.
+     - lanes unit runs ``lp11_core_reset_span`` over the span (fails on the base RTL, passes on
+       the fixed RTL, ``make unit-lanes-fix``) and ``core_reset``, top-level gate simulation
+       ``lp11`` on the changed netlist (``make gate-lanes-fix``)
+     - fixed, with the limits above
 
 Spare cell review
 -----------------
@@ -509,3 +517,128 @@ scans it must connect, and the four-state check, in which no spare makes or pass
      - sign-off power run of the release: 0.361 mW for the spare flops, 0.072 mW more in the
        clock trees
      - pass
+
+Fix review
+----------
+
+Release 1.4 makes the LP-7 and LP-11 fixes in metal, so their plan (the subsection on the fix in
+the spare cells section, with the lanes chapter and the interface's reset and FLAGS text) had the
+same review. A reviewer with no part in it had only the requirements and those documents. The
+cases were worked by reading and arithmetic: LP-7 with an error in the follow-mode words and with
+a failed window, LP-11 with a core reset at each point of the marker span, at power-up, right after
+a lane's release and after a lane's own reset, the pointers near 128 and at their wrap, a used
+spare flop's clock, reset and scan in each mode, and the four-state check after reset. Two faults
+of the first RTL were found before the review by the lanes unit bench (EC-7, EC-8). Cases worked
+without a fault were the gate functions and counts, the 128 and 130 offsets at the pointer values
+127, 255, 383 and 511, the stale words after a lane's release (SP-2), a restart in the window's
+last cycle, a second window's close, a drop or a core reset while rewound, the latency and
+occupancy after a rewound restart (8 + phi, the latest lane 2 to 4 words behind), the two flops in
+each mode and the four-state check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - result
+   * - EC-1
+     - The signal table cleared ``rewound`` by a window's close, which is also what sets it. Read
+       that way, ``rewound`` never rises, the restart lands at marker plus two with every reader
+       131 words behind, and SP-1 returns.
+     - medium
+     - The table says that ``rewind`` sets the flop and only later events clear it, as the RTL
+       and the change do.
+     - lanes unit runs ``lp11_core_reset_span`` (first sample at marker plus 130, latency within
+       the limit)
+     - pass
+   * - EC-2
+     - After a rewound restart, errors in the words from the marker to the 129th after it were
+       held back twice and never read aligned, so they were lost on a successful alignment, and
+       the documents said the opposite.
+     - minor
+     - No error is held back while the readers are rewound. Errors between a reader's reload and
+       its marker are then flagged twice, and errors in words that no read reaches are lost, as
+       the specification, the lanes chapter and the interface now state.
+     - lanes unit run ``lp11_rewind_error`` (errors before and after the marker of a lane that
+       reloads after it), with the bench's count of every PRBS flag in each run
+     - pass
+   * - EC-3
+     - Statements left from before the fix: a failed window retries on the next sequence, a
+       buffer holds at most 69 words, the first aligned set is at marker plus two, and a PRBS
+       error is flagged when read aligned, which is false in follow mode.
+     - minor
+     - The text is corrected.
+     - reading
+     - fixed
+   * - EC-4
+     - The coverage was given for one lane. A rewind needs all four readers ready, which lanes
+       with independent pointers give 32% of the time. The row of LP-11 called it fixed.
+     - minor
+     - A reader is also ready when a tag was read from its lane since the lane's reset, since a
+       lane tags only once locked. Only a lane whose marker was passed then needs its pointer at
+       128 or above. The limits stand in the specification and in the row of LP-11.
+     - lanes unit runs ``lp11_pointer_edge`` (pointers 126 to 128 on the passed lanes, 127 on a
+       tagged lane, at the wrap)
+     - pass
+   * - EC-5
+     - Operands left open: the borrow and carry must come from bit 7 of the next value, not of the
+       register (a pointer going from 255 to 256 in the rewind cycle would land at 384), the
+       flops' reset named a register rather than a net, and the hold-back's first word was not
+       given.
+     - minor
+     - The specification states all three, and names the reset nets.
+     - lanes unit runs ``lp11_pointer_edge`` (read pointers 510 and 511 with the write pointers
+       wrapped), equivalence of the changed netlist with the fixed RTL
+     - pass
+   * - EC-6
+     - No timing was given for the paths that the fix lengthens. On the release 1.3 figures the
+       restart path to ``read_pointer[8]`` kept about 0.3 ns, and the fix adds gates behind the
+       restart.
+     - medium
+     - The specification gives the slack of every endpoint of the fix at the slow corner from the
+       changed database, and sign-off times it.
+     - change stage's timing and the release's sign-off timing
+     - pass
+   * - EC-7
+     - Found by the lanes unit bench: a fourth tag read in the window's last cycle gave a restart
+       and a rewind on the same edge. The readers then delivered words 128 older from the second
+       set on, 127 words repeated and no flag.
+     - serious
+     - A restart in that cycle blocks the rewind.
+     - lanes unit run ``window_last_cycle``, with lane 2 at 699 bits behind lane 1, beyond the
+       specified 649, since the bench's widest spread within the skew is 68 cycles
+     - pass
+   * - EC-8
+     - Found by the lanes unit bench: the guard on the write pointer was one word short. With the
+       pointer at 128 in the first lap after a lane's release, the move back reached address 255,
+       which held a marker from before the lane's reset, and the lanes aligned on it with lane 2
+       106 words off and no flag.
+     - serious
+     - Each reader's guard is its own read pointer, at 128 or above, or a tag since its lane's
+       reset.
+     - lanes unit run ``sp2_stale_tag``
+     - pass
+   * - EC-9
+     - The review left the reset net's fanout unchecked. The planned net of ``window_open``
+       already had 8 loads, the fanout limit, and so had ``stepping``, ``restart`` with the added
+       gates and reader 3's ``marked``.
+     - minor
+     - The flops take reset nets with 7 loads, and the gates take buffered copies. The change
+       stage stops on any touched net over 8 loads.
+     - change stage, sign-off's fanout check
+     - pass
+   * - EC-10
+     - Found by the lanes unit bench beyond the specified skew: a tag read 71 cycles or more after
+       the first is still in flight at the rewind and keeps its address from before it. If the
+       next window then completes, that lane restarts 128 words ahead, with wrong samples,
+       underflow flags and a misalignment flag. The base would retry at the next sequence.
+     - minor
+     - Not fixed. The specified skew gives at most 69.4 cycles of spread, and the bench's widest
+       is 68.
+     - reproduced once with lanes 709 and 60 bits behind in a copy of the bench outside the
+       repository; no test in the repository
+     - open

@@ -492,7 +492,13 @@ Addresses ``0x07`` and ``0x18`` to ``0xFF`` hold no register. The step and gain 
 explained with the estimator and the timing loop in :doc:`specification`. A status register marked live shows its source as it is in the cycle of the read.
 
 A FLAGS bit is set in the cycle after its event and stays set until you clear it. Writing 1 to a
-FLAGS bit clears it, and writing 0 leaves it. The estimator writes the OFFSET, GAIN and SKEW
+FLAGS bit clears it, and writing 0 leaves it. A PRBS error is flagged when its word is read. While
+the lanes acquire alignment, the words that a lane passes after its marker are read again after
+the restart, and an error in them is flagged only then, once. When acquisition fails on a marker
+sequence, errors in those words, at most the 70 of the acceptance window, are not flagged. After a
+rewind that follows a core reset (see Core reset alone), an error in a word that a lane read
+before the rewind, outside those held back, and again while rewound is flagged twice, and an error
+in a word held back and not read again is not flagged. The estimator writes the OFFSET, GAIN and SKEW
 registers itself while ``CONTROL.adapt_enable`` is set, and you can read its latest values there.
 A LANE_ARM write re-arms each lane whose bit is 1 once and starts that lane's control handshake.
 
@@ -581,6 +587,13 @@ and including the next word with ``tlast``, so it never takes the rest of a trun
 header. Because the ring master sends the null packet first, only the null packet is discarded.
 A packet offered in the first cycle after the release waits with ``ctrl_in_tready`` low and is
 then taken.
+
+The lanes keep running through a core reset, and ``STATUS.aligned`` rises again at the next marker
+sequence that all four lanes' readers find, normally the first after the release. When the reset
+released the readers within a sequence's markers, they read the last 128 words again to find the
+earlier lanes' markers, and the aligned samples then start with the 130th word after the marker
+instead of the second.
+:doc:`lanes` gives the limits of this.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~

@@ -313,6 +313,17 @@ missing, the recorded addresses are discarded and acquisition retries with the n
 No reader ever waits for a marker, so a missed marker or a lane held in reset cannot let a writer
 overrun its reader (DR-3).
 
+The first window after a core reset that closes without a restart rewinds the readers once. Every
+reader moves 128 words back on the window's last edge and reads those words again, so that a
+marker that it passed before its reload is read with the others of its sequence (LP-11). The
+rewind needs all four lanes live, and each reader's read pointer at 128 or above or a tag read
+from its lane since the lane's reset. While the readers are
+rewound, ``occupancy`` shows 128 words more. At the restart every reader's restart address moves
+128 words forward, so the latency is the one without a rewind and the first aligned word is the
+130th after the marker. If the next window also closes without a restart, or a lane drops, every
+reader moves forward again and acquisition goes on with the next sequence. A restart on the
+window's last cycle wins over the rewind.
+
 Once aligned, a tag must be read on all four lanes in the same cycle, or ``misalign_event`` is
 set. A lane reset drops the alignment on the next edge after ``lane_reset`` rises, and every
 reader of a lane that is not in reset then reloads from its write pointer, so that it follows
@@ -334,7 +345,9 @@ Flags and status
    * - ``underflow_event``
      - an aligned read of a word not yet shown written (distance zero, or the reader ahead)
    * - ``prbs_error_event``
-     - a word read with its PRBS error flag
+     - a word read with its PRBS error flag, except from the word after the reader's tag until the
+       restart, since those words are read again aligned (LP-7). While the readers are rewound,
+       every error is shown.
    * - ``misalign_event``
      - tags read on some but not all lanes in one aligned cycle
    * - ``lane_tagged``
@@ -556,7 +569,12 @@ lanes keep writing and keep their lock. ``aligned``, ``sample_valid`` and every 
 during the reset and in the first cycle after it. Every reader reloads from its synchronized
 write pointer three cycles after the release, once the pointer synchronizer holds real values,
 so no overflow is flagged (DR-5). ``lane_control`` resends the current fields on the third edge
-after the release. Because the lanes stay locked, the lanes align again at the next marker.
+after the release. Because the lanes stay locked, the lanes align again at the next marker. If
+the readers reloaded within that marker's span, the first window closes without the earlier
+lanes' markers and the rewind reads them again, so the lanes still align on that sequence, with
+the first aligned word 130 after the marker. The rewind reaches a marker up to about 55 words
+before the first tag read. With a longer skew between those lanes, or a read pointer below 128
+when the window closes, the lanes align one sequence later.
 
 Clock-domain crossings
 ----------------------
@@ -627,7 +645,8 @@ Figures for testbenches
 figure                                                         value
 =============================================================  ====================================
 sequence length                                                32,767 words
-first aligned sample set                                       words at the common marker plus two
+first aligned sample set                                       words at the common marker plus two,
+                                                               plus 130 after a rewind
 first tag of a lane after an arm or a lane reset               second complete marker
 acceptance window, last accepted tag after the first           70 cycles
 latest tag read to restart                                     1 cycle
@@ -651,7 +670,8 @@ Verification
 ``model/lanes.py`` is the reference for the pattern and the alignment. It generates the
 transmitted words from a generator state with the marker at position P, delays a lane by any
 number of bits, runs the checker, finds markers and their slip, models the lock rule and gives
-the sample sets that ``deskew`` delivers (``aligned_samples``, first set at marker plus two).
+the sample sets that ``deskew`` delivers (``aligned_samples``, first set at marker plus two). It
+leaves out the rewind after a core reset.
 Run by itself, it checks lock, slip, lock word and the recovered words for marker positions 0, 5
 and 9 and delays from 0 to 649 bits, and prints the words after the seed state. It fails when
 the slip rule is inverted.

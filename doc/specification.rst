@@ -229,7 +229,8 @@ four readers advance together every cycle. The restart at plus two keeps the lat
 reader two words behind its writer, because the two-port SRAM has no collision logic and the
 reader must never read the address being written. If the window closes with a lane missing, the
 recorded addresses are discarded, every reader keeps following its writer and acquisition
-retries on the next sequence (DR-3). No reader ever waits for a marker, so a missed marker or a
+retries on the next sequence (DR-3). The first such close after a core reset first rewinds the
+readers to read the sequence again (see `Fix of LP-7 and LP-11`_). No reader ever waits for a marker, so a missed marker or a
 lane held in reset never lets a writer overrun its reader.
 
 Once aligned, a later marker must appear on all four readers in the same cycle, or the
@@ -240,7 +241,7 @@ given in :doc:`lanes`.
 The buffers are deep enough for the largest skew with a wide margin. While aligned, the latest
 lane's reader trails its synchronized write pointer by three words, two to four with wander. The
 earliest lane's reader trails by up to 65 words more, so its buffer holds at most about 69 of its
-256 words. An overflow or underflow flag therefore means a fault, never a normal skew.
+256 words. While rewound, every reader trails by 128 words more, at most about 200. An overflow or underflow flag therefore means a fault, never a normal skew.
 
 Correction and estimator
 ------------------------
@@ -1061,67 +1062,122 @@ sign-off power run of the release measured 0.361 mW for the 72 spare flops, 5.0 
 0.1 uW for the other spares, with 0.072 mW more in the clock trees than at release 1.2
 (``runs/13_release_1_3.rst``).
 
-Worked examples
+Fix of LP-7 and LP-11
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 fixes the two open findings LP-7 and LP-11 of the lane pipeline review (see
+:doc:`design_review`) in metal on the base layers of release 1.3. Every cell keeps its master,
+place and orientation, and only Metal1 to Metal5 and Via1 to Via4 change. The RTL in ``rtl/``
+carries the same logic. The base is built from a copy of ``rtl/`` with the change in
+``eco/lp7_lp11.patch`` taken out, held to the fingerprint of release 1.3's routed base in
+``eco/base_fingerprint.txt``, and changed by the stage ``flow/metal_eco.tcl`` from the list of
+connections in ``eco/lp7_lp11_spares.txt``.
+
+LP-7 is fixed as release 1.3 planned it. A reader holds back ``prbs_error_event`` from the word
+after its tag until the restart, while it has recorded its marker and the readers are not yet
+stepping, because it reads those words again aligned. An error in such a word is flagged once,
+when the word is read aligned. The tag word itself is shown, so an error there is seen. When the
+acceptance window closes without a restart, an error in the words that a marked reader passed is
+not flagged at all, at most 70 words of a failed window during acquisition (SP-4). While the
+readers are rewound (see below) no error is held back, because the restart after a rewind skips
+the words after the marker.
+
+LP-11 is fixed differently from the release 1.3 example. That example reloaded every reader 128
+words behind its writer at the first reload after a core reset. A marker sequence that straddles
+the reload point is then read whole, but one that straddles the point 128 words earlier is split in
+the same way, so the lanes align one sequence late just as often, after a reset 128 to 192 words
+after a sequence begins instead of within it. Its choice by reader was also unsafe. With write
+pointers near 128, or one lane released shortly before the core reset, some readers back off and
+others do not. Their tags then come 128 cycles apart, no 70-cycle window holds all four, and the
+lanes never align until the next reset.
+
+The fix rewinds instead, once the failure is seen. When the first acceptance window after a core
+reset closes without a restart, every reader moves back 128 words together and reads them again,
+so that the markers that it passed before the reload are read. A restart on a tag read in the
+window's last cycle wins over the rewind. The rewind needs all four lanes live and every reader
+ready: its read pointer at 128 or above, or a tag read from its lane since the lane's last reset.
+Either way no reader reads a word written before its lane's reset (SP-2), since a lane tags only
+once it has locked, 32,767 words or more after its reset. At the restart each reader's restart
+address moves forward the same 128 words, so the aligned readers keep the latency of release 1.3
+(SP-1), and the first aligned word is then the 130th after the marker. A second window that
+closes, or any lane that drops, while the readers are rewound moves every reader forward again,
+and acquisition goes on as before the fix. A rewind happens at most once for each core reset, and
+never after a restart.
+
+======================  ===================================================================
+signal                  function
+======================  ===================================================================
+``rewind_ready_n``      in each reader, read pointer below 128 and no tag since the lane's reset
+``rewind_done`` (flop)  set when a window closes or the readers restart, cleared by core reset
+``rewind``              window closes, no restart, ``rewind_done`` low, all lanes live and ready
+``rewound`` (flop)      set by ``rewind``, then cleared by a restart, a window's close or a drop
+``pointer_forward``     ``rewound`` with a restart, a window's close or a drop
+``pointer_shift``       ``rewind`` or ``pointer_forward``: bit 7 of the read pointer flips
+``pointer_carry``       bit 8 of the read pointer flips: the borrow going back, the carry forward
+``restart_forward``     ``rewound`` with a restart: bits 8 and 7 of the issued address move
+======================  ===================================================================
+
+The flips act on the registers' next values, after the cycle's increment, reload or restart, and
+the borrow and carry come from bit 7 of that next value. The issued address moves forward in the
+same way from bit 7 of the restart address that it loads.
+
+The fix reaches a marker that lies up to about 55 words before the first tag read, since a window
+closes 70 cycles after that tag and the readers are then about 73 words past it. The lanes whose
+markers were read in the window are ready by their tags. A lane whose marker was passed is ready
+only with its read pointer at 128 or above, which holds for three quarters of the pointer's
+range. A longer skew between the lane whose marker was passed and the first lane read, or such a
+lane's read pointer below 128, leaves the old outcome, an alignment one sequence later. After a
+rewound restart the words from the marker to the 129th after it are never read aligned. An error
+in a word that a reader read before the rewind without holding it back, and again while rewound,
+is flagged twice, and an error in a word that it held back and never reached again is not flagged.
+
+Spares and connections
+""""""""""""""""""""""
+
+Each reader uses twelve spare gates: the read pointer's bits 7 and 8 take a NOR2, an XNOR2, a MUX2
+and an XOR2, the issued address's bits 7 and 8 an XOR2, a NAND2 and an XNOR2, the PRBS error a
+NAND2, an OAI21 and an inverter, and the ready test a NOR2 and a MUX2. The rewind decision and its
+return in the deskew control take 22 more gates and two spare flops, 72 cells of 9 groups in all.
+Each register's gates sit in one group, so the register's old next-state net reaches one group
+only.
+
+=========  ===============================================  ==================================
+reader     groups and gates                                 registers
+=========  ===============================================  ==================================
+0          49 (pointer, error, ready), 51 (address, ready)  ``read_pointer[8:7]``,
+1          42 (pointer, error), 45 (address, ready)         ``address_issued[8:7]``,
+2          36 (pointer), 29 (address, error), 37 (error,    ``prbs_error_event`` of each reader
+           ready)
+3          21 (pointer, ready), 23 (address, error, ready)
+deskew     36 (``rewind_done`` flop, window test), 29       ``spare_36_flop`` is ``rewind_done``,
+           (return, ``rewound`` flop), 45, 21 and 36        ``spare_29_flop`` is ``rewound``
+           (ready), 42 and 23 (``rewind`` and
+           ``restart_forward``), 37 (a copy of ``rewound``)
+=========  ===============================================  ==================================
+
+``rewind`` and ``restart_forward`` are made twice, in group 42 for readers 0 and 1 and in group
+23 for readers 2 and 3, so that no copy crosses the deskew, and each reader makes its own
+``pointer_shift``. The restart enters ``rewind`` at its last gate, since it is the latest signal. An AOI21 with both AND inputs on one net serves as
+a NOR2, and an OAI21 or an AOI21 with one input left on its tie as a NAND2 or an inverter, where a group's own
+NOR2 and NAND2 are taken. The MUX2 of each ready test keeps its input A1 on the tie, and so does
+the OAI21 of each PRBS error, since a reader's marker is never recorded while the readers step. No
+net takes more than the fanout limit of 8, so the gates take ``restart`` partly from its buffered
+copy and reader 3's ``marked`` from its buffered copy. The list names every pin, the net that it leaves and the net that it joins. The
+stage checks each pin's old net and each net's driver and load count, so a list written for
+another base stops it.
+
+The two flops take the core reset from the reset nets ``net11241`` and ``net11235`` of the deskew
+registers beside them, which carry 7 loads each in the base. Their clock pins stay on the leaves
+of the ungated core tree where the tree builder hung them, and they stay off the scan chains.
+Their scan enable and scan input stay tied low, so in shift mode they load their functional input,
+which the shifting registers drive. Nothing that they feed is captured in shift mode, because
+every register that they reach takes its scan input then. Stitching them into a chain in metal
+would lengthen one core chain by two flops and reroute its scan nets across the deskew for two
+flops of test coverage, so the chains keep their lengths of release 1.2 and 1.3, and the scan
+shift simulation counts the two used flops with the other spares off the chains.
+
+Fixes elsewhere
 ^^^^^^^^^^^^^^^
-
-The two open findings LP-7 and LP-11 of the lane pipeline review (see :doc:`design_review`) are
-worked through the plan as example fixes. Neither fix is made in this release. Both are in the
-core domain, in each of the four readers of ``deskew``, which the placer puts east of the lane
-column and in the lane channels. The distances and slacks are from the clock tree stage of the
-release 1.3 build at the slow corner.
-
-LP-7 flags a PRBS error a second time when the words that the earliest reader passed in follow
-mode are read again aligned. Those words follow a recorded marker, so the fix drops the error
-event while a reader has marked its tag and is not yet stepping. ``prbs_error_event`` then takes
-``word_valid & read_status[1] & (~marked | stepping)``, from an inverter on ``marked``, an OAI21 of
-it and ``stepping`` with the present term, and an inverter on the OAI21's output. It touches
-``prbs_error_event`` and reads ``marked`` and ``stepping``. An error in those words is then lost
-when the window closes without a restart, since they are not read again. This costs at most the
-70 words of a failed window during acquisition (SP-4).
-
-LP-11 lets the lanes align a sequence late when the readers reload within a marker's span after a
-core reset. The fix reloads each reader 128 words behind its write pointer at the first reload
-after a core reset, so that the whole span of up to 64 words is read, and adds the 128 words back
-to the restart address, so that the aligned readers keep their latency (SP-1). A reader backs off
-only when its synchronized write pointer is at least 128, so the words behind it were written
-since the lane's reset. At power-up, after a core reset shortly after a lane's release and after
-a lane's own reset the pointer is lower and the reader reloads as now (SP-2). 128 words stay far
-inside the 252 at which overflow is flagged. The fix needs two flops and their logic:
-
-======================  ==============================================  =========================
-signal                  function                                        cells
-======================  ==============================================  =========================
-``reloaded`` (flop)     set at the first reload, cleared by core reset  NOR2 and inverter
-back off                ``~reloaded & (write_pointer[8:7] != 0)``        two NOR2
-``backed_off`` (flop)   set at a reload that backs off, cleared at the  NOR2 of ``restart`` and
-                        restart or a lane reset                         ``lane_reset``, three NAND2
-reload value, bits 8:7  write pointer less 128                          XOR2, XNOR2 and MUX2
-restart value, bits     restart address plus 128 while ``backed_off``   XNOR2 with an inverter,
-8:7                                                                     XOR2 and MUX2
-======================  ==============================================  =========================
-
-A reader's LP-11 fix takes two groups: two flops, four NOR2, three NAND2, two inverters, two XOR2,
-two XNOR2 and two MUX2. Its LP-7 fix fits in what is left of the same two groups (two inverters
-and an OAI21), so both fixes need eight groups near the four readers, two for each. It touches
-``read_pointer[8:7]`` and ``address_issued[8:7]`` through their reload and restart inputs, reads
-``reload``, ``restart``, ``lane_reset`` and the synchronized write pointer, and adds the two
-flops, which are sinks of ``core_clk`` already.
-
-==========  ======================  ==================================  =====================
-reader      slack of the registers  groups used, farthest register      longest new wire
-==========  ======================  ==================================  =====================
-0           1.44 to 5.39 ns         49 (113 um), 52 (172 um)            172 um
-1           1.46 to 4.97 ns         45 (150 um), 51 (180 um)            180 um
-2           1.31 to 5.45 ns         36 (127 um), 29 (185 um)            185 um
-3           1.20 to 5.54 ns         21 (103 um), 23 (117 um)            117 um
-==========  ======================  ==================================  =====================
-
-The slack column covers ``prbs_error_event``, ``marked`` and ``read_pointer[8:7]``. The least slack
-is 1.20 ns, on ``read_pointer[8]`` of reader 3. The restart value adds an XOR2 and a MUX2 on that
-path, and a wire out to the group and back of at most 185 um each way. At the slow corner each gate
-adds about 0.35 ns and the wire less than 0.15 ns, so the path keeps about 0.3 ns. A later fix
-times its own database and may take the restart's add into ``marker_next``, which has a cycle of
-its own. The PRBS error path keeps more than 4 ns.
 
 A fix in a lane domain at the west edge finds that lane's groups in the west strip within 161 um
 of every register there.
