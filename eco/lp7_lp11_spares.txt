@@ -95,25 +95,25 @@ spare spare_45_xnor2_0 A u_deskew/u_reader1/_059_
 spare spare_45_xnor2_0 B u_deskew/u_reader1/address_carry_n
 spare spare_45_xnor2_0 Y {u_deskew/u_reader1/address_issued_moved\[8\]}
 
-# Reader 2: groups 29 and 36, with its ready gate in 21 and its error gates in 37 and 29
+# Reader 2: groups 36 and 29, with its ready and error gates in 37 and its last error gate in 29
 move  {u_deskew/u_reader2/read_pointer\[7\]$_DFFE_PN0P_} D u_deskew/u_reader2/_038_ {u_deskew/u_reader2/read_pointer_moved\[7\]}
 move  {u_deskew/u_reader2/read_pointer\[8\]$_DFFE_PN0P_} D u_deskew/u_reader2/_058_ {u_deskew/u_reader2/read_pointer_moved\[8\]}
 move  {u_deskew/u_reader2/address_issued\[7\]$_DFFE_PN0P_} D u_deskew/u_reader2/_046_ {u_deskew/u_reader2/address_issued_moved\[7\]}
 move  {u_deskew/u_reader2/address_issued\[8\]$_DFFE_PN0P_} D u_deskew/u_reader2/_059_ {u_deskew/u_reader2/address_issued_moved\[8\]}
 move  {u_deskew/u_reader2/prbs_error_event$_DFF_PN0_} D u_deskew/u_reader2/_020_ u_deskew/u_reader2/prbs_error_shown
-spare spare_29_xnor2_0 A u_deskew/u_reader2/_038_
-spare spare_29_xnor2_0 B u_deskew/u_reader2/pointer_shift_n
-spare spare_29_nor2_0 A u_deskew/rewind_south
-spare spare_29_nor2_0 B u_deskew/pointer_forward
-spare spare_29_nor2_0 Y u_deskew/u_reader2/pointer_shift_n
-spare spare_29_xnor2_0 Y {u_deskew/u_reader2/read_pointer_moved\[7\]}
-spare spare_29_mux2_0 A0 u_deskew/rewind_south
-spare spare_29_mux2_0 A1 u_deskew/pointer_forward
-spare spare_29_mux2_0 S u_deskew/u_reader2/_038_
-spare spare_29_mux2_0 X u_deskew/u_reader2/pointer_carry
-spare spare_29_xor2_0 A u_deskew/u_reader2/_058_
-spare spare_29_xor2_0 B u_deskew/u_reader2/pointer_carry
-spare spare_29_xor2_0 X {u_deskew/u_reader2/read_pointer_moved\[8\]}
+spare spare_36_xnor2_0 A u_deskew/u_reader2/_038_
+spare spare_36_xnor2_0 B u_deskew/u_reader2/pointer_shift_n
+spare spare_36_nor2_0 A u_deskew/rewind_south
+spare spare_36_nor2_0 B u_deskew/pointer_forward
+spare spare_36_nor2_0 Y u_deskew/u_reader2/pointer_shift_n
+spare spare_36_xnor2_0 Y {u_deskew/u_reader2/read_pointer_moved\[7\]}
+spare spare_36_mux2_0 A0 u_deskew/rewind_south
+spare spare_36_mux2_0 A1 u_deskew/pointer_forward
+spare spare_36_mux2_0 S u_deskew/u_reader2/_038_
+spare spare_36_mux2_0 X u_deskew/u_reader2/pointer_carry
+spare spare_36_xor2_0 A u_deskew/u_reader2/_058_
+spare spare_36_xor2_0 B u_deskew/u_reader2/pointer_carry
+spare spare_36_xor2_0 X {u_deskew/u_reader2/read_pointer_moved\[8\]}
 spare spare_37_nor2_0 A {u_deskew/u_reader2/read_pointer\[8\]}
 spare spare_37_nor2_0 B {u_deskew/u_reader2/read_pointer\[7\]}
 spare spare_37_nor2_0 Y u_deskew/u_reader2/pointer_low
@@ -129,15 +129,15 @@ spare spare_37_o21ai_0 Y u_deskew/u_reader2/prbs_error_shown_n
 spare spare_29_a21oi_0 A1 u_deskew/u_reader2/prbs_error_shown_n
 spare spare_29_a21oi_0 A2 u_deskew/u_reader2/prbs_error_shown_n
 spare spare_29_a21oi_0 Y u_deskew/u_reader2/prbs_error_shown
-spare spare_36_xor2_0 A u_deskew/u_reader2/_046_
-spare spare_36_xor2_0 B u_deskew/restart_forward_south
-spare spare_36_xor2_0 X {u_deskew/u_reader2/address_issued_moved\[7\]}
-spare spare_36_nand2_0 A u_deskew/restart_forward_south
-spare spare_36_nand2_0 B u_deskew/u_reader2/_046_
-spare spare_36_nand2_0 Y u_deskew/u_reader2/address_carry_n
-spare spare_36_xnor2_0 A u_deskew/u_reader2/_059_
-spare spare_36_xnor2_0 B u_deskew/u_reader2/address_carry_n
-spare spare_36_xnor2_0 Y {u_deskew/u_reader2/address_issued_moved\[8\]}
+spare spare_29_xor2_0 A u_deskew/u_reader2/_046_
+spare spare_29_xor2_0 B u_deskew/restart_forward_south
+spare spare_29_xor2_0 X {u_deskew/u_reader2/address_issued_moved\[7\]}
+spare spare_29_nand2_0 A u_deskew/restart_forward_south
+spare spare_29_nand2_0 B u_deskew/u_reader2/_046_
+spare spare_29_nand2_0 Y u_deskew/u_reader2/address_carry_n
+spare spare_29_xnor2_0 A u_deskew/u_reader2/_059_
+spare spare_29_xnor2_0 B u_deskew/u_reader2/address_carry_n
+spare spare_29_xnor2_0 Y {u_deskew/u_reader2/address_issued_moved\[8\]}
 
 # Reader 3: groups 21 and 23
 move  {u_deskew/u_reader3/read_pointer\[7\]$_DFFE_PN0P_} D u_deskew/u_reader3/_038_ {u_deskew/u_reader3/read_pointer_moved\[7\]}
@@ -191,9 +191,9 @@ spare spare_21_a21oi_0 A1 u_deskew/u_reader2/rewind_ready_n
 spare spare_21_a21oi_0 A2 u_deskew/u_reader2/rewind_ready_n
 spare spare_21_a21oi_0 B1 u_deskew/u_reader3/rewind_ready_n
 spare spare_21_a21oi_0 Y u_deskew/rewind_ready_high
-spare spare_29_nand2_0 A u_deskew/rewind_ready_low
-spare spare_29_nand2_0 B u_deskew/rewind_ready_high
-spare spare_29_nand2_0 Y u_deskew/rewind_ready_n
+spare spare_36_nand2_0 A u_deskew/rewind_ready_low
+spare spare_36_nand2_0 B u_deskew/rewind_ready_high
+spare spare_36_nand2_0 Y u_deskew/rewind_ready_n
 spare spare_29_nor2_1 A u_deskew/clear_marker
 spare spare_29_nor2_1 B u_deskew/net10058
 spare spare_29_nor2_1 Y u_deskew/window_kept
@@ -231,10 +231,10 @@ spare spare_29_nand2_1 B u_deskew/_075_
 spare spare_29_nand2_1 Y u_deskew/rewind_return
 spare spare_29_inv_1 A u_deskew/rewind_return
 spare spare_29_inv_1 Y u_deskew/rewind_return_n
-spare spare_36_mux2_0 A0 u_deskew/rewind_south
-spare spare_36_mux2_0 A1 u_deskew/rewind_return_n
-spare spare_36_mux2_0 S u_deskew/rewound
-spare spare_36_mux2_0 X u_deskew/rewound_next
+spare spare_29_mux2_0 A0 u_deskew/rewind_south
+spare spare_29_mux2_0 A1 u_deskew/rewind_return_n
+spare spare_29_mux2_0 S u_deskew/rewound
+spare spare_29_mux2_0 X u_deskew/rewound_next
 spare spare_29_flop D u_deskew/rewound_next
 spare spare_29_flop Q u_deskew/rewound
 spare spare_29_flop RESET_B net11235
@@ -250,6 +250,10 @@ spare spare_42_inv_1 A u_deskew/restart_forward_n
 spare spare_42_inv_1 Y u_deskew/restart_forward
 spare spare_37_inv_1 A u_deskew/rewound
 spare spare_37_inv_1 Y u_deskew/rewound_n
+
+# Gate area beside reader 3's error gate, whose long rewound_n wire broke the antenna rule on
+# Metal4; the NOR2's output stays open
+spare spare_23_nor2_1 A u_deskew/rewound_n
 spare spare_23_nand2_1 A u_deskew/rewound
 spare spare_23_nand2_1 B u_deskew/net10058
 spare spare_23_nand2_1 Y u_deskew/restart_forward_south_n
