@@ -176,4 +176,4 @@ foreach spare [lsort -dictionary -index 0 $spares] {
   puts $handle [format "%-22s %-18s %9.3f %9.3f %-3s %3d %-10s %s" {*}$spare]
 }
 close $handle
-puts "wrote $view_dir/daisy_rxfe_spares.txt: [llength $spares] cells, [dict size $used] used""
+puts "wrote $view_dir/daisy_rxfe_spares.txt: [llength $spares] cells, [dict size $used] used"
