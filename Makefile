@@ -187,28 +187,30 @@ metal-eco: check-base
 	     -r $(FLOW_HOME)/util/def2stream.py"
 
 # LP-7 and LP-11 at the top level on the routed netlists in Verilator. The changed database must
-# pass both tests, and the base must miss each fix's own check and no other.
+# pass both tests, and the base must miss each fix's own check and no other. The base's runs take
+# about 45 minutes more, so make signoff runs the changed netlist alone.
 GATE_FIXED_DATABASE ?= $(RELEASE)/final.odb
 GATE_BASE_DATABASE ?= $(BUILD)/final.odb
 
-.PHONY: gate-lanes-fix
+.PHONY: gate-lanes-fix gate-lanes-base
 gate-lanes-fix:
 	@mkdir -p build/gate
-	@status=0; \
-	GATE_DATABASE=$(GATE_FIXED_DATABASE) GATE_LABEL=fixed scripts/gate_lanes_sim | tee build/gate/fixed.log; \
+	@GATE_DATABASE=$(GATE_FIXED_DATABASE) GATE_LABEL=fixed scripts/gate_lanes_sim | tee build/gate/fixed.log; \
 	if grep -qx 'GATE LANES PASS: lp7' build/gate/fixed.log && grep -qx 'GATE LANES PASS: lp11' build/gate/fixed.log; then \
 	  echo "gate-lanes-fix: the changed netlist passed lp7 and lp11"; \
 	else \
-	  echo "gate-lanes-fix: the changed netlist did not pass lp7 and lp11"; status=1; \
-	fi; \
-	GATE_DATABASE=$(GATE_BASE_DATABASE) GATE_LABEL=base scripts/gate_lanes_sim | tee build/gate/base.log; \
+	  echo "gate-lanes-fix: the changed netlist did not pass lp7 and lp11"; exit 1; \
+	fi
+
+gate-lanes-base:
+	@mkdir -p build/gate
+	@GATE_DATABASE=$(GATE_BASE_DATABASE) GATE_LABEL=base scripts/gate_lanes_sim | tee build/gate/base.log; \
 	if grep -qx 'GATE LANES FAIL: lp7 missed prbs_event_count' build/gate/base.log \
 	  && grep -qx 'GATE LANES FAIL: lp11 missed realign_same_sequence' build/gate/base.log; then \
-	  echo "gate-lanes-fix: the base netlist missed the PRBS event count of lp7 and the realignment of lp11, as it must"; \
+	  echo "gate-lanes-base: the base netlist missed the PRBS event count of lp7 and the realignment of lp11, as it must"; \
 	else \
-	  echo "gate-lanes-fix: the base netlist passed a test or failed for another reason"; status=1; \
-	fi; \
-	exit $$status
+	  echo "gate-lanes-base: the base netlist passed a test or failed for another reason"; exit 1; \
+	fi
 
 # Layout pictures of the placed and the routed block
 picture-placed: place
