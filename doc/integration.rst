@@ -8,12 +8,15 @@ scan ports sit in the middle of its south edge. Signals use Metal1 to Metal5, th
 grid ends on TopMetal1, and TopMetal2 is left to the chip. The block itself is described in
 :doc:`specification` and its ports and registers in :doc:`interface`.
 
-This is release 1.3. Unless a figure names another run, the figures below come from its build, a
-clean ``make`` of commit fd0f5d5 with the views of commit 89401f1, with the release run of ``make
-signoff`` and the record run of sign-off on that build (``runs/13_release_1_3.rst``). Release 1.3
-adds spare cells for metal-only fixes to release 1.2 and keeps its function, ports, pins, outline,
-LEF, feed points and scan chains. Its Liberty models, standalone SDC and clock insertion delays
-differ from release 1.2's, and the spare list is new.
+This is release 1.4, the base layers of release 1.3 with the fixes of LP-7 and LP-11 made in
+Metal1 to Metal5 and Via1 to Via4 (``runs/14_release_1_4.rst``). Its ports, pins, outline, LEF,
+pin orders, feed points and scan chains are those of release 1.3. What changes at the ports and
+registers is the PRBS error flag, which a lane no longer raises twice for one word during
+acquisition, and the realignment after a core reset alone, which now also finds a marker sequence
+that the reset fell into (see Resets and the control ring). The Liberty models, the standalone SDC
+and the spare list, which now marks the spares that the fix uses, are rebuilt from the changed
+database. Unless a figure names another run, the figures below come from release 1.3's build
+(``runs/13_release_1_3.rst``).
 
 Hand-off views
 --------------
@@ -211,7 +214,9 @@ ring logic and every register, while the four lanes keep running, keep their loc
 writing their buffers. ``ctrl_in_tready``, ``ctrl_out_tvalid`` and ``out_tvalid`` fall at once,
 so a ring packet in flight is truncated. After the release the block aligns again at the first
 common marker, within one PRBS sequence, and you must configure it again, because every register
-is back at its reset value.
+is back at its reset value. From release 1.4 a release that falls within a marker sequence's span
+no longer costs a whole sequence in most cases: the readers read the last 128 words again, and the
+first aligned samples are then the 130th words after the marker instead of the second.
 
 A lane reset alone leaves the ring and every register unchanged. The block drops alignment, so
 ``STATUS.aligned`` falls and the output stream stops. After the release the lane locks again
@@ -315,7 +320,9 @@ Metal-only fixes
 ----------------
 
 From release 1.3 the block carries 72 groups of spare cells (see the spare cells section of
-:doc:`specification`), so that a functional fix can be made without new base layers. Such a fix
+:doc:`specification`), so that a functional fix can be made without new base layers. Release 1.4
+uses 73 of the 1,152 spare cells, in groups 21, 23, 29, 36, 37, 42, 45, 49 and 51, for the fixes of
+LP-7 and LP-11, and the spare list marks them ``used``. Such a fix
 may change Metal1 to Metal5 and the vias between them (Via1 to Via4) and nothing else. Every cell
 keeps its master, place and orientation, the fill stays, and TopVia1, TopMetal1 and the pins are
 not touched, so the block's LEF, pin orders and feed points stay as they are.

@@ -723,6 +723,15 @@ against the core clock.
      - marker position 9, lane 2 64.85 words late and drifting a word later after alignment
      - pass, no underflow, lane 2 occupancy 3 to 4, latency 8.20 to 9.20 cycles
 
+The runs of the LP-7 and LP-11 fix are listed in ``tests/cases/lanes_fix/unit_lanes.runs`` and
+in the test plan. ``lp7_follow_error`` counts the flags of errors in the follow-mode words of
+three lanes, and ``lp11_core_reset_span`` puts a core reset's reload at each point of the marker
+span, from offset -6 to 34 in steps of 2. ``make unit-lanes-fix`` runs both on the RTL without
+the fix, where each must fail on its own check (a doubled flag, an alignment one sequence late),
+and on ``rtl/``, where both pass. The other runs cover the read pointer at 126 to 128 and at the
+wrap, a marker out of the rewind's reach, a lane reset while rewound, a core reset after a
+restart, stale words after a lane's release and errors around a rewind.
+
 ``make unit-lanes-sweep`` runs ``align`` and ``wander_late`` with ``+phase_shift`` from 0.0 to
 0.9 in steps of 0.1, in four ways, and ``make unit`` (so CI) includes it. Every run must pass all
 checks of the testbench against its way's latency limit. The late synchronizer model

@@ -1137,7 +1137,9 @@ Spares and connections
 Each reader uses twelve spare gates: the read pointer's bits 7 and 8 take a NOR2, an XNOR2, a MUX2
 and an XOR2, the issued address's bits 7 and 8 an XOR2, a NAND2 and an XNOR2, the PRBS error a
 NAND2, an OAI21 and an inverter, and the ready test a NOR2 and a MUX2. The rewind decision and its
-return in the deskew control take 22 more gates and two spare flops, 72 cells of 9 groups in all.
+return in the deskew control take 22 more gates and two spare flops. One more NOR2 input beside
+reader 3's error gate only adds gate area to the long ``rewound_n`` wire, which broke the antenna
+rule on Metal4 without it. That makes 73 cells of 9 groups in all.
 Each register's gates sit in one group, so the register's old next-state net reaches one group
 only.
 
@@ -1165,6 +1167,40 @@ net takes more than the fanout limit of 8, so the gates take ``restart`` partly 
 copy and reader 3's ``marked`` from its buffered copy. The list names every pin, the net that it leaves and the net that it joins. The
 stage checks each pin's old net and each net's driver and load count, so a list written for
 another base stops it.
+
+The slacks below are from the stage's own extraction of the development build of the final list,
+at the slow corner for setup and the fast one for hold, with ``scripts/eco_paths.tcl``; the base
+column is the routed base of release 1.3 with its own extraction. The change takes 0.4 to 2.3 ns
+of setup from the pointers and addresses, most where a register's gates sit far from it (reader
+2's bit 8 in group 36, its address in group 29). The fix's endpoints keep at least 0.38 ns of
+setup and 0.24 ns of hold. The release run's sign-off timing is in the run record.
+
+======  ======================  ==============  ==============  ==============
+reader  register                base setup, ns  setup, ns       hold, ns
+======  ======================  ==============  ==============  ==============
+0       ``read_pointer[7]``     1.691           1.164           0.418
+0       ``read_pointer[8]``     1.587           0.957           0.363
+0       ``address_issued[7]``   2.987           2.371           0.367
+0       ``address_issued[8]``   3.297           2.258           0.314
+0       ``prbs_error_event``    5.530           5.087           0.350
+1       ``read_pointer[7]``     1.720           1.235           0.418
+1       ``read_pointer[8]``     1.603           0.963           0.398
+1       ``address_issued[7]``   2.402           0.981           0.553
+1       ``address_issued[8]``   2.813           1.114           0.458
+1       ``prbs_error_event``    5.060           4.629           0.328
+2       ``read_pointer[7]``     1.668           0.701           0.522
+2       ``read_pointer[8]``     1.550           0.382           0.452
+2       ``address_issued[7]``   2.555           0.533           0.624
+2       ``address_issued[8]``   2.879           0.613           0.487
+2       ``prbs_error_event``    5.760           4.035           0.585
+3       ``read_pointer[7]``     1.579           1.151           0.371
+3       ``read_pointer[8]``     1.492           0.948           0.345
+3       ``address_issued[7]``   2.953           1.025           0.567
+3       ``address_issued[8]``   3.057           1.256           0.454
+3       ``prbs_error_event``    5.615           5.165           0.367
+deskew  ``rewind_done`` flop    tied            3.231           0.236
+deskew  ``rewound`` flop        tied            2.750           0.461
+======  ======================  ==============  ==============  ==============
 
 The two flops take the core reset from the reset nets ``net11241`` and ``net11235`` of the deskew
 registers beside them, which carry 7 loads each in the base. Their clock pins stay on the leaves

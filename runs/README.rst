@@ -190,3 +190,23 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (all 862 rules in the record run)
      - 45,691 and 1,152 spares
      - 794,025 (placed, spares included)
+   * - :doc:`14_release_1_4` (development change)
+     - working folder, lists before a3f5840
+     - ten runs of the change stage on release 1.3's routed base
+     - -0.006 to +0.382 (the stage's extraction)
+     - 0.000 at the last
+     - +0.035
+     - none (incremental route)
+     - 0; antenna misses in three runs, the stage stops on them
+     - 45,691 and 1,152 spares, 70 to 74 of them used
+     - 794,025 (placed, spares included)
+   * - :doc:`14_release_1_4`
+     - e7ebe67 (clean clone of 141950e moved to it, base kept by its stamps)
+     - change stage, release bars with the frozen check, PASS, record run
+     - +0.044
+     - 0.000
+     - +0.035
+     - none (incremental route)
+     - 0
+     - 45,814 and 1,152 spares, 73 of them used
+     - 794,025 (placed, spares included)

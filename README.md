@@ -12,21 +12,21 @@ flat level in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
 ## Targets and results
 
-Unless a row names another source, the figures come from the release run of release 1.3, the
-sign-off run with the release bars (`runs/13_release_1_3.rst`), on the database and GDS that
-`make` built from a clean checkout of commit fd0f5d5, with the views of commit 89401f1, signed
-off at commit a372baf. The slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. The SRAMs are
+Unless a row names another source, the figures come from the release run of release 1.4, the
+sign-off run with the release bars (`runs/14_release_1_4.rst`), on the changed database and GDS
+that `make signoff` built from a clean checkout at commit e7ebe67, on the base that it rebuilt
+from release 1.3's commit and held to release 1.3's fingerprint. The slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. The SRAMs are
 timed by the kit's Liberty views at each corner. Each figure is the worst that its run measured,
 and the margin is its distance to the limit.
 
 | target | limit | measured (worst) | margin | source |
 |---|---|---|---|---|
-| setup slack, func and shift, every corner | >= 0 ns | +0.266 ns, func at slow, `u_estimator/state[3]` to `u_regs/g_correction[0].offset_value[12]` | 0.266 ns | release run |
-| hold slack, every mode and corner | >= 0 ns | +0.036 ns, shift and func at fast, port `scan_in11` to the scan input of `u_estimator/g_rail[1].u_window/accumulator_even_previous[18]` | 0.036 ns | release run |
+| setup slack, func and shift, every corner | >= 0 ns | +0.044 ns, func at slow, `u_deskew/u_lane_reset_sync/q[1]` through the restart and reader 2's rewind gates to `u_deskew/u_reader2/read_pointer[8]` | 0.044 ns | release run |
+| hold slack, every mode and corner | >= 0 ns | +0.035 ns, shift and func at fast, port `scan_in11` to the scan input of `u_estimator/g_rail[1].u_window/accumulator_even_previous[18]` | 0.035 ns | release run |
 | clock gating setup and hold, every corner | >= 0 ns | +2.737 ns setup at slow, +0.374 ns hold at fast, at the `GATE` pins of all 71 gates | 0.374 ns | timing tables of the release run |
 | new lane paths, slow | >= 0 ns | SRAM output to the aligned sample register +1.423 ns, lane registers to the SRAM's write port +3.852 ns | 1.423 ns | `make lane-paths` on the release build |
-| power on the sustained workload | <= 58.0 mW, the goal since release 1.1 | 56.417 mW: clock trees 9.796, flops 22.850 (the 72 spare flops 0.361), other logic 6.486, SRAMs 17.285 | 1.583 mW | release run |
-| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.230 ns, 0.491 ns, through the clock gates | 0.470 ns, 0.309 ns | clock report in the release build's `make` |
+| power on the sustained workload | <= 58.0 mW, the goal since release 1.1 | 56.426 mW: clock trees 9.803, flops 22.850, other logic 6.488, SRAMs 17.285 | 1.574 mW | release run |
+| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.235 ns, 0.496 ns, through the clock gates | 0.465 ns, 0.304 ns | clock report in the release build's `make` |
 | lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.911 ns (lane 3), 0.209 ns (lane 3) | 0.589 ns, 0.291 ns | clock report in the release build's `make` |
 | Gray-bus source to synchronizer | <= 4.0 ns | 0.902 ns (bus 0, slow) | 3.098 ns | Gray-bus report in the release `make signoff` |
 | Gray-bus arrival spread | <= 1.0 ns | 0.514 ns (bus 0, slow) | 0.486 ns | Gray-bus report in the release `make signoff` |
@@ -38,9 +38,10 @@ and the margin is its distance to the limit.
 | timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 6 cycles | `make unit-timing-recovery` in `make ci` on a clean clone of commit 7ffce45 |
 | symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | 0.007 Mbaud | bench run `workload`, release run |
 | static IR drop per rail | <= 3% | 0.050% (`VDD`, at `u_deskew/u_reader2/address_read[5]`), fed at the chip's TopMetal2 crossings | 2.95 points | release run |
+| metal-only change | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline, TopVia1 and TopMetal1 unchanged | 0, 0, 0, 0 cells; 339 nets rerouted (the 152 touched ones and wires of neighbours that the router moved); 73 spare cells of 9 groups used | none allowed | frozen check of the release run |
 | die area | <= 2,940,000 um2 | 2,938,740 um2, the outline of release 1.0 | 1,260 um2 (0.04%) | release run |
 | outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.86% with the spares (52.34% without) | a goal; the outline is frozen | floorplan check in the release build's `make` |
-| planned size | 32,000 cells, ceiling 64,000 | 45,691 logic cells, and 1,152 spare cells apart (72 groups, 14,501 um2, 1.8% of the 794,025 um2 of cells) | 43% over the plan, 18,309 cells under the ceiling | release run, floorplan check |
+| planned size | 32,000 cells, ceiling 64,000 | 45,814 logic cells as sign-off counts them (45,691 at release 1.3, before the fix connected spares), and the 1,152 spare cells placed apart (72 groups, 14,501 um2, 1.8% of the 794,025 um2 of cells) | 43% over the plan, 18,186 cells under the ceiling | release run, floorplan check |
 | spare groups for metal-only fixes | every register within 350 um of a group of its clock domain | at most 286 um (`core_clk`), 234, 258, 260 and 317 um (lanes 0 to 3); all 1,152 spares fixed, untouched and tied after the change stage | 33 um | floorplan check on the final database in the release build's `make` |
 | slew, capacitance, fanout | kit and SDC limits | no miss; worst slew 0.329 ns of 0.595 (`u_stats_ram1/u_ram/A_DIN[13]`, slow), capacitance 271.1 fF of 300 (`u_regs/marker_position[0]`, whose output runs unbuffered to the lane controls, slow), fanout 8 of 8 | 0.266 ns, 28.9 fF, 0 | release run |
 | DRC, LVS, antennas, routing | no marker | 0 (the 590 main rules, and all 862 in the record run on the same GDS), clean, 0, 0 | none allowed | release run, record run |
@@ -51,47 +52,40 @@ and the margin is its distance to the limit.
 | hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical, same reference registers, 0 unconstrained endpoints | 1 ps | `make check-handoff-sdc` in the release `make signoff` |
 | Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 1.0 ps | at least 4.0 ps | `make check-liberty` in the release `make signoff` |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 459f1d5, the first whose message starts with "Release 1.3" (8187ea9 adds
-notes to the documents). Its figures come from `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` at commit a372baf on a clean checkout with the build of commit fd0f5d5
-and the views of 89401f1, whose flow inputs a372baf keeps unchanged (`runs/13_release_1_3.rst`). It gave SIGNOFF PASS with the release bars and the power goal, and
-every own check passed. A first release run at commit 291e863 gave the same sign-off figures, but
-its scan shift simulation counted the 72 spare flops as scan flops off the chains and failed,
-which commit cb1653b corrected. A record run on the same build renewed `runs/signoff.csv`.
+Release 1.4 is the commit whose message starts with "Release 1.4". Its figures come from `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit e7ebe67 on a clean checkout of commit
+141950e moved to it, whose base stages kept their databases (`runs/14_release_1_4.rst`). It gave
+SIGNOFF PASS with the release bars, the frozen check and the power goal (32 checks), and every own
+check passed. A record run on the same build renewed `runs/signoff.csv`.
 
-What changed from release 1.2:
+What changed from release 1.3:
 
-- The base layers carry 72 groups of spare cells, so that a later functional fix can be made in
-  Metal1 to Metal5 and their vias alone. A group holds two inverters, two NAND2, two NOR2, an
-  AOI21, an OAI21, a MUX2, an XOR2, an XNOR2, a scan flop with reset and four tie cells. A new
-  flow stage places the groups before global placement, by the register density of each clock
-  domain in a trial placement, outside the SRAM pin access, the stats gaps, the core edges, the
-  `core_clk` trunk and the TopMetal1 straps, and fixes them and marks them do-not-touch. The
-  spare flops hang on their domain's clock tree, are held in reset and stay off the scan chains,
-  which keep 137 and 554 flops. The plan, with LP-7 and LP-11 worked as example fixes, is the
-  spare cells section of the specification, and its review is SP-1 to SP-8 in
-  `doc/design_review.rst`. No fix is made, and the RTL and the locked testbench are those of
-  release 1.2.
-- The floorplan check holds the spare plan on the placed database in CI and on the final one in
-  `make`: complete groups with every input tied and every output open, groups in every clock
-  domain, every register within 350 um of a group of its domain, and every spare fixed and where
-  the spare stage put it. A placement without lane 1's groups, a moved spare and a spare taken
-  off its tie each fail it.
-- Antenna repair leaves the cells of each repaired net unfixed, which met one spare flop. The
-  flow fixes the spares again after it, and every stage stops on a loose spare. The scan shift
-  simulation counts the spare flops apart from the scan flops that must be on a chain.
-- The views add the spare list `views/daisy_rxfe_spares.txt`. The Liberty models and the
-  standalone SDC change, the LEF, the pin orders and the feed points do not. The integration
-  notes say how a metal-only fix uses the spares.
+- LP-7 and LP-11 are fixed, in `rtl/` and in metal on the base layers of release 1.3. A reader no
+  longer flags a PRBS error a second time in the words that it passes after its marker before the
+  restart. When the first acceptance window after a core reset closes without a restart, every
+  reader reads the last 128 words again, so the lanes align on the marker sequence that the reset
+  fell into instead of one sequence later. The fix reaches markers up to about 55 words before the
+  first one read, and needs each lane's read pointer at 128 or above or a tag since its reset.
+  Beyond that the lanes align one sequence later, as before (the specification's spare cells
+  section, EC-1 to EC-10 in `doc/design_review.rst`).
+- Only Metal1 to Metal5 and Via1 to Via4 change. Every cell keeps its master, place and
+  orientation, and the fill, TopVia1, TopMetal1, the pins and the outline stay as they are. The
+  fix uses 73 spare cells of 9 groups, listed with every pin in `eco/lp7_lp11_spares.txt`. The
+  LEF, the pin orders and the feed points are those of release 1.3. The Liberty models and the
+  standalone SDC are rebuilt, and the spare list marks the used spares.
+- `make` builds the base from a copy of `rtl/` with `eco/lp7_lp11.patch` taken out, holds it to
+  release 1.3's fingerprint (`eco/base_fingerprint.txt`), and then runs the change stage
+  `flow/metal_eco.tcl` into `build/eco/`, which sign-off signs off with a frozen table on the base.
+- The lanes unit bench and a gate-level bench at the top level test both fixes on the base and on
+  the fix (`make unit-lanes-fix`, `make gate-lanes-fix`).
 
-Release 1.2 is commit af76175, release 1.1 commit 11e69aa and release 1.0 commit a43590a, each
-the commit whose message starts with its name (`runs/12_release_1_2.rst`,
-`runs/11_release_1_1.rst`, `runs/10_release_1_0.rst`). To rebuild release 1.2, check out commit
-1f5da1c (its release run; af76175 adds documents only), for release 1.1 commit 95ea18e, and for
-release 1.0 commit dcd356f, into an empty folder with an empty build folder, and run `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, as for release 1.3.
+To rebuild release 1.3, check out commit a372baf (its release run; 459f1d5 names it, and 8187ea9
+and 141950e add documents), release 1.2 commit 1f5da1c (named by af76175), release 1.1 commit
+95ea18e (named by 11e69aa) and release 1.0 commit dcd356f (named by a43590a), each into an empty
+folder with an empty build folder, and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
+The records are `runs/13_release_1_3.rst` to `runs/10_release_1_0.rst`.
 
 Each release contains:
 
@@ -107,14 +101,15 @@ Each release contains:
 
 ## Status
 
-The design is signed off and released as release 1.3. Its release run gave SIGNOFF PASS with the
-release bars, 31 checks passed and nothing open, in both modes at the slow, typical and fast
-corners, with the power goal met, and every own check of `make signoff` passed. A later RTL change
+The design is signed off and released as release 1.4. Its release run gave SIGNOFF PASS with the
+release bars, 32 checks passed and nothing open, in both modes at the slow, typical and fast
+corners, with the frozen check against release 1.3's base and the power goal met, and every own
+check of `make signoff` passed. A later RTL change
 needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Open and known weak at the release:
 
-- The block is 43% over the planned 32,000 cells (45,691 logic cells at `FARROW_ORDER` 1). The
+- The block is 43% over the planned 32,000 cells (45,814 logic cells at `FARROW_ORDER` 1). The
   specification gives the reason by unit. The ceiling of 64,000 cells holds.
 - A synchronizer that resolves late together with a word of lane clock wander either way is
   beyond the design (finding LP-2). By the latency table it can reach 12 cycles plus the
@@ -122,28 +117,38 @@ Open and known weak at the release:
   unit` gave 11.9999 cycles and no flag. The specification takes wander as one word peak to peak.
 - The unit bench has no pointer flight (D = 0). The layout's flight is 0.180 to 0.216 of a cycle
   (`make lane-paths`), which the figures above do not include.
-- The worst setup path, +0.266 ns at the slow corner (+0.393 ns at release 1.2), runs from the
-  estimator's state register to the correction offsets. It was not split into more pipeline
-  stages. Its carry chain passes beside spare groups 30 and 37, but that stretch is no slower
-  than at release 1.2. The loss lies in the repair of the quotient's fanout after it and in the
-  capture clock (`runs/13_release_1_3.rst`). The worst hold, +0.036 ns at the fast corner, is the
-  scan input port `scan_in11` into its first flop.
+- The worst setup path, +0.044 ns at the slow corner (+0.266 ns at release 1.3), is the fix's
+  own: the restart through reader 2's rewind gates in group 36 to `read_pointer[8]`. The stage's
+  own extraction read +0.382 ns on it, sign-off 0.34 ns less. The worst hold, +0.035 ns at the
+  fast corner, is the scan input port `scan_in11` into its first flop.
+- The fix of LP-11 is partial. It reaches a passed marker up to about 55 words before the first
+  one read, of the 64 words and 9 bits of skew allowed, and a lane whose marker was passed needs
+  its read pointer at 128 or above, which holds for three quarters of the pointer's range.
+  Otherwise the lanes align one sequence later, as before. Beyond the specified skew a tag still
+  in flight at the rewind can make a lane restart 128 words ahead (EC-10, open); it was seen once
+  in a copy of the bench and has no test in the repository. After a rewind some PRBS errors are
+  flagged twice or not at all (EC-2).
+- The change stage destroys and routes only the nets that it touches (152), but the detailed
+  router also moved wires of neighbouring nets, clock nets among them, so sign-off counts 339 nets
+  rerouted. The clock tree's cells, places and sinks are unchanged, and the clock figures moved by
+  at most 5 ps.
+- One spare NOR2 in group 23 takes part in no logic: its input adds gate area to the long
+  `rewound_n` wire, which otherwise broke the antenna rule on Metal4, since a diode would have
+  changed the base layers.
 - The spare groups follow a trial placement without timing, so about ten of them lie in areas
   that the final placement leaves nearly empty, and the largest distances fall on the lane
   channels, where the pin access strip keeps the groups out (317 um on lane 3 against the bound of
   350 um). A register that takes an SRAM output with no logic between has no spare within reach
-  (finding SP-3). The example fixes for LP-7 and LP-11 were worked in the plan only, and the
-  timing of LP-11's restart path (about 0.3 ns left by estimate) was not run.
-- The 72 spare flops take 0.361 mW of the power (the plan estimated 0.2 to 0.45 mW), since they are
-  clocked while held in reset.
-- Four mutants survive the sign-off check in every run of releases 1.1 to 1.3
+  (finding SP-3).
+- The 70 unused spare flops are clocked while held in reset (0.361 mW for the 72 at release 1.3).
+- Four mutants survive the sign-off check in every run of releases 1.1 to 1.4
   (`tb/test_plan.rst`). Two change no output under any input. The other two, an inverted
   test-mode bypass of a reset synchronizer and a clock gate held open, are not caught by the
   locked bench; each has a unit test in `tests/` that fails its fault, which the sign-off check
   does not run.
-- A bit error in the words that the earliest lane's reader passes before a restart is flagged
-  twice (LP-7), and after a core reset within a marker's span the lanes align a sequence later
-  (LP-11). Both are older than release 1.2.
+- The gate-level runs of the base netlist, where both tests must fail, take about 45 minutes and
+  run by `make gate-lanes-base` outside `make signoff`; they were run once on the development
+  build.
 - The chip's TopMetal2 pitch of 75.6 um behind the feed points is an assumption that the chip
   must confirm (`doc/integration.rst`).
 - The kit's extraction rules hold one RC corner. The SPEF of each corner is that extraction
@@ -167,18 +172,21 @@ make and a C++ compiler come from packages, and `.ci/run` installs them where th
 |---|---|
 | `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check with the spare plan and its three bad inputs |
 | `.ci/run` | what CI runs: installs Verilator, Icarus Verilog, numpy and other packaged tools where missing, stops with a plain message where a tool of the machine's image is missing (OpenROAD, the flow scripts, Yosys with `read_slang`, `signoff`, the kit), then `make ci` |
-| `make unit` | the unit benches of lanes (with the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, and two synchronizers |
+| `make unit` | the unit benches of lanes (with the runs of the LP-7 and LP-11 fix, the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, and two synchronizers |
+| `make unit-lanes-fix` | the LP-7 and LP-11 runs on the RTL without the fix (`make base-rtl`), where each must fail on its own check, and on `rtl/`, where both must pass |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid and placement |
-| `make` | the flow through routing, the ECO stage and the GDS, the hand-off views, the feed points, the layout picture, and the floorplan and clock checks |
-| `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
-| `make handoff-sdc` | the standalone SDC of both modes at each corner, from the final database |
+| `make` | the base from the RTL without the fix through routing, the timing ECO stage and the GDS in `build/flow/`, the base's fingerprint against release 1.3's, the metal-only change and its GDS in `build/eco/`, the resynthesis of the fixed RTL, the hand-off views, the feed points, the layout picture, and the floorplan and clock checks |
+| `make check-base`, `make metal-eco` | the rebuilt base against `eco/base_fingerprint.txt`, and the change of `eco/lp7_lp11_spares.txt` on it |
+| `make views` | the hand-off views of the released design in `build/eco/views` (`doc/integration.rst`) |
+| `make handoff-sdc` | the standalone SDC of both modes at each corner, from the released database |
 | `make check-handoff-sdc`, `make check-liberty` | the hand-off SDC against the project's constraints, and the Liberty models against flat timing |
-| `make signoff` | everything `make` builds, the full sign-off and the own checks (scan shift, four-state, Gray bus, hand-off SDC, Liberty, and the bad inputs that the last two must fail); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (sign-off refuses both in one run) |
+| `make gate-lanes-fix` | LP-7 and LP-11 at the top level in a gate-level simulation of the changed netlist |
+| `make signoff` | everything `make` builds, the full sign-off with the frozen check against the base, and the own checks (scan shift, four-state, Gray bus, hand-off SDC, Liberty, the bad inputs that these must fail, the lane paths and the gate-level runs of the fix); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (sign-off refuses both in one run) |
 | `make checks` | scan shift simulation, four-state reset simulation and Gray-bus report |
 
-Each flow stage writes its database under `build/flow/` and runs again only when the content of
-its inputs changes. `build` should be a link to a folder outside the checkout.
+Each flow stage writes its database under `build/flow/`, or `build/eco/` for the change, and runs
+again only when the content of its inputs changes. `build` should be a link to a folder outside the checkout.
 
 ## Documents
 
