@@ -1169,8 +1169,9 @@ stage checks each pin's old net and each net's driver and load count, so a list 
 another base stops it.
 
 The slacks below are from the stage's own extraction of the development build of the final list,
-at the slow corner for setup and the fast one for hold, with ``scripts/eco_paths.tcl``; the base
-column is the routed base of release 1.3 with its own extraction. The change takes 0.4 to 2.3 ns
+whose DEF equals the release build's, at the slow corner for setup and the fast one for hold, with
+``scripts/eco_paths.tcl``. The base column is the routed base of release 1.3 with its own
+extraction. The change takes 0.4 to 2.3 ns
 of setup from the pointers and addresses, most where a register's gates sit far from it (reader
 2's bit 8 in group 36, its address in group 29). The fix's endpoints keep at least 0.38 ns of
 setup and 0.24 ns of hold. The release run's sign-off timing is in the run record.

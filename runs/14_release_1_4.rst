@@ -54,9 +54,9 @@ setup, worst, slow                      +0.266 ns (estimator)   +0.044 ns (reade
 hold, worst, fast                       +0.036 ns               +0.035 ns
 worst fix endpoint, hold, fast          (base)                  +0.236 ns (stage's
                                                                 extraction)
-SRAM output to aligned sample, slow     +1.423 ns               LANEPATHS
-lane registers to SRAM write, slow      +3.852 ns               LANEPATHS2
-Gray bus, delay and spread              0.902, 0.514 ns         GRAY
+SRAM output to aligned sample, slow     +1.423 ns               +1.433 ns
+lane registers to SRAM write, slow      +3.852 ns               +3.852 ns
+Gray bus, delay and spread              0.902, 0.514 ns         0.902, 0.514 ns
 ``core_clk`` insertion and skew, slow   2.230, 0.491 ns         2.235, 0.496 ns
 lane clocks, insertion and skew, slow   at most 0.911, 0.209    0.911, 0.209 ns
 power, sustained workload               56.417 mW               56.426 mW

@@ -24,30 +24,31 @@ and the margin is its distance to the limit.
 | setup slack, func and shift, every corner | >= 0 ns | +0.044 ns, func at slow, `u_deskew/u_lane_reset_sync/q[1]` through the restart and reader 2's rewind gates to `u_deskew/u_reader2/read_pointer[8]` | 0.044 ns | release run |
 | hold slack, every mode and corner | >= 0 ns | +0.035 ns, shift and func at fast, port `scan_in11` to the scan input of `u_estimator/g_rail[1].u_window/accumulator_even_previous[18]` | 0.035 ns | release run |
 | clock gating setup and hold, every corner | >= 0 ns | +2.737 ns setup at slow, +0.374 ns hold at fast, at the `GATE` pins of all 71 gates | 0.374 ns | timing tables of the release run |
-| new lane paths, slow | >= 0 ns | SRAM output to the aligned sample register +1.423 ns, lane registers to the SRAM's write port +3.852 ns | 1.423 ns | `make lane-paths` on the release build |
+| new lane paths, slow | >= 0 ns | SRAM output to the aligned sample register +1.433 ns, lane registers to the SRAM's write port +3.852 ns | 1.433 ns | `make lane-paths` in the release `make signoff` |
 | power on the sustained workload | <= 58.0 mW, the goal since release 1.1 | 56.426 mW: clock trees 9.803, flops 22.850, other logic 6.488, SRAMs 17.285 | 1.574 mW | release run |
 | core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.235 ns, 0.496 ns, through the clock gates | 0.465 ns, 0.304 ns | clock report in the release build's `make` |
 | lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.911 ns (lane 3), 0.209 ns (lane 3) | 0.589 ns, 0.291 ns | clock report in the release build's `make` |
 | Gray-bus source to synchronizer | <= 4.0 ns | 0.902 ns (bus 0, slow) | 3.098 ns | Gray-bus report in the release `make signoff` |
 | Gray-bus arrival spread | <= 1.0 ns | 0.514 ns (bus 0, slow) | 0.486 ns | Gray-bus report in the release `make signoff` |
-| lane pins to aligned sample, ideal synchronizer, one word of wander | <= 11 core cycles (a cycle inside the limit of 12) | 9.9999 cycles, `align` at a lane clock shift of 0.7 and `wander_late` at 0.2 | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit 7ffce45 |
-| the same with a synchronizer that resolves a cycle late | <= 12 core cycles beyond skew | 10.9999 cycles, random per bit (seed 7) and on every change | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit 7ffce45 |
-| the same with one word of wander either way | <= 12 core cycles beyond skew | 10.9999 cycles | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit 7ffce45 |
+| lane pins to aligned sample, ideal synchronizer, one word of wander | <= 11 core cycles (a cycle inside the limit of 12) | 9.9999 cycles, `align` at a lane clock shift of 0.7 and `wander_late` at 0.2 | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit caabd28 |
+| the same with a synchronizer that resolves a cycle late | <= 12 core cycles beyond skew | 10.9999 cycles, random per bit (seed 7) and on every change | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit caabd28 |
+| the same with one word of wander either way | <= 12 core cycles beyond skew | 10.9999 cycles | 1.0001 cycles | `make unit-lanes-sweep` in `make ci` on a clean clone of commit caabd28 |
 | lane latency in the locked testbench | <= 12 core cycles beyond skew | 9.65 cycles (`FIGURE lane_latency_cycles`) | 2.35 cycles | bench check of the release run |
-| acceptance window, latest lane's synchronizer late | every run aligns | tags read over at most 68 cycles, window 70 | 2 cycles | `make unit-lanes-window` in `make ci` on a clean clone of commit 7ffce45 |
-| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 6 cycles | `make unit-timing-recovery` in `make ci` on a clean clone of commit 7ffce45 |
+| acceptance window, latest lane's synchronizer late | every run aligns | tags read over at most 68 cycles, window 70 | 2 cycles | `make unit-lanes-window` in `make ci` on a clean clone of commit caabd28 |
+| fixes of LP-7 and LP-11 | fail on the RTL without the fix, pass on `rtl/` and on the changed netlist | `lp7_follow_error` and `lp11_core_reset_span` fail on the base RTL on their own checks and pass on `rtl/`; the top-level gate runs `lp7` and `lp11` pass on the changed netlist and miss the same checks on the base netlist | none allowed | `make unit-lanes-fix` in `make ci`, `make gate-lanes-fix` in the release `make signoff`, `make gate-lanes-base` on the development build |
+| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 6 cycles | `make unit-timing-recovery` in `make ci` on a clean clone of commit caabd28 |
 | symbol rate, sustained workload | >= 100 Mbaud | 100.007 Mbaud | 0.007 Mbaud | bench run `workload`, release run |
 | static IR drop per rail | <= 3% | 0.050% (`VDD`, at `u_deskew/u_reader2/address_read[5]`), fed at the chip's TopMetal2 crossings | 2.95 points | release run |
 | metal-only change | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline, TopVia1 and TopMetal1 unchanged | 0, 0, 0, 0 cells; 339 nets rerouted (the 152 touched ones and wires of neighbours that the router moved); 73 spare cells of 9 groups used | none allowed | frozen check of the release run |
 | die area | <= 2,940,000 um2 | 2,938,740 um2, the outline of release 1.0 | 1,260 um2 (0.04%) | release run |
 | outline | 3:2, 53% starting utilization | 2,099.55 x 1,399.70 um, 52.86% with the spares (52.34% without) | a goal; the outline is frozen | floorplan check in the release build's `make` |
 | planned size | 32,000 cells, ceiling 64,000 | 45,814 logic cells as sign-off counts them (45,691 at release 1.3, before the fix connected spares), and the 1,152 spare cells placed apart (72 groups, 14,501 um2, 1.8% of the 794,025 um2 of cells) | 43% over the plan, 18,186 cells under the ceiling | release run, floorplan check |
-| spare groups for metal-only fixes | every register within 350 um of a group of its clock domain | at most 286 um (`core_clk`), 234, 258, 260 and 317 um (lanes 0 to 3); all 1,152 spares fixed, untouched and tied after the change stage | 33 um | floorplan check on the final database in the release build's `make` |
+| spare groups for metal-only fixes | every register within 350 um of a group of its clock domain | at most 286 um (`core_clk`), 234, 258, 260 and 317 um (lanes 0 to 3); all 1,152 spares fixed and untouched on the changed database, every unused one tied | 33 um | floorplan check on the changed database with the fix's list of used spares, in the release build's `make` |
 | slew, capacitance, fanout | kit and SDC limits | no miss; worst slew 0.329 ns of 0.595 (`u_stats_ram1/u_ram/A_DIN[13]`, slow), capacitance 271.1 fF of 300 (`u_regs/marker_position[0]`, whose output runs unbuffered to the lane controls, slow), fanout 8 of 8 | 0.266 ns, 28.9 fF, 0 | release run |
 | DRC, LVS, antennas, routing | no marker | 0 (the 590 main rules, and all 862 in the record run on the same GDS), clean, 0, 0 | none allowed | release run, record run |
 | coverage, lines and branches | >= 90% | 97.9%, 95.2% | 7.9 and 5.2 points | release run |
 | mutants caught, all and control | >= 85%, 70% | 93.3% (28 of 30), 90% (18 of 20) in the release run, with the four survivors of releases 1.1 and 1.2 | 8.3 and 20 points | release run |
-| scan shift through twelve chains | every chain | 256 bits through each of the 12 (137 and 554 flops), every clock gate open, the 72 spare flops off the chains | none allowed | scan shift simulation in the release `make signoff` |
+| scan shift through twelve chains | every chain | 256 bits through each of the 12 (137 and 554 flops), every clock gate open, the 72 spare flops off the chains, two of them used by the fix | none allowed | scan shift simulation in the release `make signoff` |
 | four-state control outputs and gated clocks after reset | none unknown | 18 of 18 outputs and 79 of 79 gated clocks known | none allowed | four-state simulation in the release `make signoff` |
 | hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical, same reference registers, 0 unconstrained endpoints | 1 ps | `make check-handoff-sdc` in the release `make signoff` |
 | Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, largest difference 1.0 ps | at least 4.0 ps | `make check-liberty` in the release `make signoff` |
