@@ -35,10 +35,25 @@ folder, in these steps:
 5. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` at commit e7ebe67 kept every stage and ran
    the release bars and the own checks. The last own check, the gate-level runs, took the script
    and bench of commit 62a44cd, which the clone received while the earlier checks ran. Sign-off
-   gave SIGNOFF PASS with 32 checks. OWNCHECKS
+   gave SIGNOFF PASS with 32 checks, ``frozen`` among them::
+
+       PASS  frozen       9 of 9 items passed, 538 s
+       SIGNOFF PASS daisy_rxfe: 32 passed; not applicable: levels, faults
+
+   Its figures are 0 cells added, removed, resized or moved and 339 nets rerouted. Every own check
+   passed: the four-state check (18 of 18 outputs and 79 of 79 gated clocks known) and its bad
+   input, the floorplan check's and the clock report's bad inputs, the scan shift simulation
+   (4,980 of 4,980 scan flops on twelve chains of 137 and 554, 72 spare flops off them, 256 bits
+   through each), the Gray-bus report, the hand-off SDC (0.00 ps) and the Liberty models (1.0 ps at
+   most) with their bad inputs, the lane paths, and the gate-level runs ``lp7`` (527 s) and ``lp11`` (1,234 s) on the changed netlist after a
+   compile of 460 s. ``make signoff`` ended without a failed check.
 6. ``signoff run signoff/daisy_rxfe.toml --record -j 8 --out build/signoff/record`` on the same
    build, from a second clone of commit e7ebe67 that links the same build folder, ran beside the
-   release run and renewed ``runs/signoff.csv``. RECORD
+   release run and renewed ``runs/signoff.csv``. It gave SIGNOFF PASS with 31 checks and all 862
+   DRC rules without a marker in 3,350 s::
+
+       PASS  drc          3 of 3 items passed, 3350 s
+       SIGNOFF PASS daisy_rxfe: 31 passed; not applicable: levels, faults, record
 
 Before and after
 ----------------

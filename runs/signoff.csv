@@ -9,8 +9,8 @@ daisy_rxfe,exceptions,26
 daisy_rxfe,hold_slack_ns,0.03518
 daisy_rxfe,max_delays_ns,4
 daisy_rxfe,period_ns,8.333
-daisy_rxfe,power_mw,56.4171
+daisy_rxfe,power_mw,56.4258
 daisy_rxfe,setup_slack_ns,0.043667
-daisy_rxfe,synth_cells,47966
-daisy_rxfe,timed_endpoints,25007
-daisy_rxfe,wire_length_um,2.19092e+06
+daisy_rxfe,synth_cells,48108
+daisy_rxfe,timed_endpoints,25013
+daisy_rxfe,wire_length_um,2.20335e+06
