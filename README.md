@@ -55,9 +55,10 @@ and the margin is its distance to the limit.
 
 ## Release 1.4
 
-Release 1.4 is the commit whose message starts with "Release 1.4". Its figures come from `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit e7ebe67 on a clean checkout of commit
-141950e moved to it, whose base stages kept their databases (`runs/14_release_1_4.rst`). It gave
+Release 1.4 is commit e53f67b, the first whose message starts with "Release 1.4". Its figures
+come from `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` at commit e7ebe67 on a clean
+checkout of commit 141950e moved to it, whose base stages kept their databases
+(`runs/14_release_1_4.rst`). It gave
 SIGNOFF PASS with the release bars, the frozen check and the power goal (32 checks), and every own
 check passed. A record run on the same build renewed `runs/signoff.csv`.
 
