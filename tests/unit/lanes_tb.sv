@@ -1129,9 +1129,21 @@ module lanes_tb;
     expect_final(1);
   endtask
 
+  // Wait for a lane's write pointer, read just after its clock edge
+  task automatic wait_write_pointer(input int lane, input int value);
+    logic [8:0] pointer;
+    do begin
+      @(posedge lane_clk[lane]);
+      #(1.0);
+      pointer = 9'd0;
+      for (int bit_index = 8; bit_index >= 0; bit_index--) begin
+        pointer[bit_index] = ^(write_pointer_gray[lane] >> bit_index);
+      end
+    end while (pointer != 9'(value));
+  endtask
+
   // Lane 2 reset alone at write pointer 200 while aligned
   task automatic test_lane_reset();
-    logic [8:0] pointer;
     longint     reset_cycle;
     delay_bits = '{0, 37, 649, 412};
     phase_words = '{0.3, 0.6, 0.25, 0.1};
@@ -1145,14 +1157,7 @@ module lanes_tb;
     wait_cycles(300);
 
     // Wait for write pointer 200 on lane 2
-    do begin
-      @(posedge lane_clk[2]);
-      #(1.0);
-      pointer = 9'd0;
-      for (int bit_index = 8; bit_index >= 0; bit_index--) begin
-        pointer[bit_index] = ^(write_pointer_gray[2] >> bit_index);
-      end
-    end while (pointer != 9'd200);
+    wait_write_pointer(2, 200);
     #(3.7);
     lane_rst_pin_n[2] = 1'b0;
     reset_cycle = cycle;
@@ -1438,7 +1443,6 @@ module lanes_tb;
 
   // Bit errors after a marker in a window that closes without a restart are never flagged
   task automatic test_sp4_window_error();
-    logic [8:0] pointer;
     int         window_flagged;
     int         shown_flagged;
     delay_bits = '{0, 37, 649, 412};
@@ -1460,14 +1464,7 @@ module lanes_tb;
     wait_cycles(300);
 
     // Reset lane 2 alone, so that the window of the third marker closes without it
-    do begin
-      @(posedge lane_clk[2]);
-      #(1.0);
-      pointer = 9'd0;
-      for (int bit_index = 8; bit_index >= 0; bit_index--) begin
-        pointer[bit_index] = ^(write_pointer_gray[2] >> bit_index);
-      end
-    end while (pointer != 9'd200);
+    wait_write_pointer(2, 200);
     #(3.7);
     lane_rst_pin_n[2] = 1'b0;
     next_alignment = FOURTH_MARKER;
