@@ -1,7 +1,19 @@
 # daisy-rxfe functional mode
 
 source /opt/signoff/sdc.tcl
-set period 8.333
+# Period of the speed grade: 8.333 ns at 120 MHz or 7.407 ns at 135 MHz. Sign-off's modes set
+# GRADE_PERIOD_NS as a variable, the flow and the own checks through the environment. Reading
+# the file without a grade stops, so that no grade is taken by default.
+if {[info exists ::GRADE_PERIOD_NS]} {
+  set period $::GRADE_PERIOD_NS
+} elseif {[info exists ::env(GRADE_PERIOD_NS)]} {
+  set period $::env(GRADE_PERIOD_NS)
+} else {
+  error "constraints/func.sdc: no speed grade, set GRADE_PERIOD_NS to 8.333 or 7.407"
+}
+if {$period ne "8.333" && $period ne "7.407"} {
+  error "constraints/func.sdc: GRADE_PERIOD_NS is $period, not a grade's period of 8.333 or 7.407 ns"
+}
 set lanes {0 1 2 3}
 
 # Clocks
@@ -66,6 +78,16 @@ set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
 set_input_delay {*}$core_outside -max $scan_share $core_scan_inputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_output_delay {*}$core_outside -max $scan_share $core_scan_outputs
+
+# Statistics SRAM read data, core clock
+set stats_rams [get_cells -hierarchical {u_stats_ram*/u_ram}]
+set stats_registers [get_cells -hierarchical {u_stats_ram*/g_slice*.slice_data*}]
+
+# Give the SRAM output two cycles into the register at its pins. The register loads on the
+# second edge after the SRAM's, and stats_ram asserts in every simulation that no read follows
+# another in the next cycle, so the output has not changed since the first edge.
+set_multicycle_path -setup 2 -from $stats_rams -to $stats_registers
+set_multicycle_path -hold 1 -from $stats_rams -to $stats_registers
 
 # Reset synchronizers
 set core_reset_sync [get_pins -hierarchical {u_core_reset/release_stage*/RESET_B}]

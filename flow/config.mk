@@ -34,7 +34,11 @@ export SYNTH_HIERARCHICAL = 1
 
 # The speed script times faster but grows the die past its goal (runs/08_abc_script.rst)
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+
+# The layout is closed at the 135 MHz grade (7.407 ns) and signed off at both grades; every flow
+# stage reads the functional constraints at this period
+export GRADE_PERIOD_NS = 7.407
 
 # Buffers from ABC are taken out again at the floorplan, where the area is counted
 export REMOVE_ABC_BUFFERS = 1
