@@ -64,17 +64,23 @@ def quotient(numerator, denominator):
 
 
 class StatsRam:
-    """512x64 single-port SRAM with its output register at the pins, random at power-up."""
+    """512x64 single-port SRAM with its output register at the pins, random at power-up.
+
+    The register takes the SRAM output two cycles after a read, so read data follows the read
+    by three cycles. The SRAM output changes only on a read, which lets the register load here
+    in every cycle from the output as it was a cycle earlier."""
 
     def __init__(self, seed=None):
         generator = random.Random(seed)
         self.memory = [generator.getrandbits(64) for _ in range(RING_ENTRIES)]
         self.sram_output = generator.getrandbits(64)
         self.read_data = generator.getrandbits(64)
+        self.output_held = self.sram_output
 
     def step(self, enable, write, address, write_data):
         result = self.read_data
-        self.read_data = self.sram_output
+        self.read_data = self.output_held
+        self.output_held = self.sram_output
         if enable and write:
             self.memory[address] = write_data
         elif enable:
@@ -115,7 +121,7 @@ class Estimator:
         self.window_count = 0
         self.read_old = 0
         self.window_done = 0
-        self.written = [0, 0, 0]
+        self.written = [0, 0]
         self.address = 0
         self.phase_active = 0
         self.phase = 0
@@ -142,7 +148,7 @@ class Estimator:
 
     def outputs(self, adapt_enable, offset, gain, skew_i, skew_q):
         clearing = self.state == CLEAR
-        read_new = self.written[2]
+        read_new = self.written[1]
         result = {
             "ram_enable": int(clearing or self.read_old or self.window_done or read_new),
             "ram_write": int(clearing or self.window_done),
@@ -263,7 +269,7 @@ class Estimator:
             self.phase = (self.phase + 1) & 7
 
         # ring address, read of the oldest entry, write, read back
-        read_new = self.written[2]
+        read_new = self.written[1]
         if clear_pending:
             address = 0
         elif self.state == CLEAR or read_new:
@@ -271,9 +277,9 @@ class Estimator:
         else:
             address = self.address
         self.address = address
-        self.written = [self.window_done] + self.written[:2]
+        self.written = [self.window_done] + self.written[:1]
         self.window_done = int(last)
-        self.read_old = int(counting and self.window_count == mask - 1)
+        self.read_old = int(counting and self.window_count == mask - 2)
 
         # window accumulators, restarted from half a field LSB
         restart = self.window_count == 0 or clear_pending

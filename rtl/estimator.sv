@@ -47,7 +47,7 @@ module estimator (
   logic [8:0] address;
   logic       read_old;
   logic       window_done;
-  logic [2:0] written;
+  logic [1:0] written;
 
   // Window length, limited to the legal range
   logic [3:0] window_log2_previous;
@@ -167,11 +167,13 @@ module estimator (
   end
 
   // Ring sequence: read the oldest entry before the window ends, write the new one in its
-  // place from the accumulators, and read it back three cycles later for the totals. The
+  // place from the accumulators, and read it back two cycles later for the totals. The
   // clear writes every entry once with the same address counter.
+  // Each read is issued one cycle earlier than the totals need it, because stats_ram takes
+  // the SRAM output two cycles after the read (its clock-to-output nearly fills a cycle).
   logic read_new;
 
-  assign read_new = written[2];
+  assign read_new = written[1];
 
   logic address_clk;
 
@@ -197,9 +199,9 @@ module estimator (
       window_done <= 1'b0;
       written <= '0;
     end else begin
-      read_old <= counting & (window_count == window_mask - 6'd1);
+      read_old <= counting & (window_count == window_mask - 6'd2);
       window_done <= window_last;
-      written <= {written[1:0], window_done};
+      written <= {written[0], window_done};
     end
   end
 

@@ -53,13 +53,27 @@ module estimator_step (
   assign division_position = division_cycle[3:0];
   assign division_active = stepping & (step_cycle >= 7'd13) & (step_cycle <= 7'd76);
   assign prepare_cycle = 6'(step_cycle - 7'd12);
-  assign prepare_operation = prepare_cycle[5:4];
   assign division_prepare = stepping & (step_cycle >= 7'd12) & (step_cycle <= 7'd60) & (prepare_cycle[3:0] == 4'd0);
   assign division_load = division_active & (division_position == 4'd0);
   assign division_iterate = division_active & (division_position != 4'd0) & (division_position != 4'd15);
   assign division_result = division_active & (division_position == 4'd15);
 
   assign division_finish = stepping & (step_cycle >= 7'd29) & (step_cycle <= 7'd77) & (division_position == 4'd0);
+
+  // Take the operand selection from a register, to keep the step count's decode off the
+  // operand path. The count rises by one in every cycle of a step, so the register holds the
+  // operation of the prepare cycle that follows.
+  logic [5:0] prepare_cycle_next;
+
+  assign prepare_cycle_next = 6'(step_cycle - 7'd11);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_operation <= '0;
+    end else begin
+      prepare_operation <= prepare_cycle_next[5:4];
+    end
+  end
 
   // Division operands: power balance for the odd gains, neighbour products for the skews.
   // They are loaded raw in the cycle before the division and made positive in its first.

@@ -34,15 +34,27 @@ module stats_ram (
     .A_BIST_BM   (64'd0)
   );
 
-  // Register the SRAM output at its pins in the cycle after a read
-  // The SRAM holds its output between reads, so the register loads only then.
-  logic read_pending;
+  // Register the SRAM output at its pins two cycles after a read
+  // The SRAM's clock-to-output nearly fills a cycle at 135 MHz, so the register takes the
+  // output on the second edge after the SRAM's, under a two-cycle path in the constraints. The
+  // SRAM holds its output through writes and idle cycles, so that path holds as long as no
+  // read follows another in the next cycle, which the assertion checks in every simulation.
+  logic       read;
+  logic [1:0] read_pending;
+
+  assign read = enable & ~write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
+      read_pending <= '0;
     end else begin
-      read_pending <= enable & ~write;
+      read_pending <= {read_pending[0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_pending[0] & read)) else $error("stats_ram: a read in the cycle after a read");
     end
   end
 
@@ -55,7 +67,7 @@ module stats_ram (
     clock_gate u_clock_gate_read (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (read_pending),
+      .enable      (read_pending[1]),
       .test_enable (scan_en),
       .gated_clk   (slice_clk)
     );
