@@ -15,25 +15,31 @@ STAGE := flow/run_stage.sh
 REMOVE_ABC_BUFFERS := $(shell sed -n 's/^export REMOVE_ABC_BUFFERS = //p' flow/config.mk)
 export REMOVE_ABC_BUFFERS
 
+# The grade that the flow closes at, from flow/config.mk; a check of the other grade sets its own
+FLOW_PERIOD_NS := $(shell sed -n 's/^export GRADE_PERIOD_NS = //p' flow/config.mk)
+GRADE_PERIOD_NS := $(FLOW_PERIOD_NS)
+export GRADE_PERIOD_NS
+
 # RTL as design.json lists it, unless given on the command line
 ifeq ($(origin RTL),undefined)
   RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || ls rtl/*.sv)
 endif
 
 # Inputs every physical stage reads
-STAGE_COMMON := flow/load.tcl flow/settings.tcl constraints/func.sdc
+STAGE_COMMON := flow/load.tcl flow/settings.tcl flow/config.mk constraints/func.sdc
 
-# The base layers are built from the RTL without the change in eco/, in a copy under build/
-ECO_PATCH := eco/lp7_lp11.patch
+# The RTL before the fix of LP-7 and LP-11, in a copy under build/, on which the lanes unit
+# bench's runs for the fix must fail
+LANES_FIX_PATCH := tests/cases/lanes_fix/lp7_lp11.patch
 BASE_RTL_DIR := build/base_rtl
 BASE_RTL := $(patsubst rtl/%,$(BASE_RTL_DIR)/rtl/%,$(RTL))
 
 # Take the change out of a copy of rtl/, stopping if it no longer applies exactly
-$(BASE_RTL_DIR)/stamp: $(RTL) $(ECO_PATCH)
+$(BASE_RTL_DIR)/stamp: $(RTL) $(LANES_FIX_PATCH)
 	@rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)/rtl
 	cp rtl/*.sv $(BASE_RTL_DIR)/rtl/
 	cd $(BASE_RTL_DIR) && patch --reverse --strip=1 --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet \
-	  < $(abspath $(ECO_PATCH)) || (echo "$(ECO_PATCH) does not come out of rtl/ exactly"; exit 1)
+	  < $(abspath $(LANES_FIX_PATCH)) || (echo "$(LANES_FIX_PATCH) does not come out of rtl/ exactly"; exit 1)
 	@touch $@
 
 .PHONY: base-rtl
@@ -44,18 +50,17 @@ base-rtl: $(BASE_RTL_DIR)/stamp
   flow-guards-case ci-flow \
   clean-flow
 
-all: metal-eco eco-synth views handoff-sdc power-sources picture check-floorplan check-base-case check-spares-final \
-  clock-report
+all: final views handoff-sdc power-sources picture check-floorplan check-spares-final clock-report
 
 # Synthesis in OpenROAD-flow-scripts
 # The recipe calls make by name, since 'make -n' runs every recipe line that names $(MAKE),
 # and this one starts by removing the flow's work folder.
-synth: $(BASE_RTL_DIR)/stamp
-	@$(STAGE) synth $(BUILD)/synth.odb design.json $(BASE_RTL) flow/config.mk constraints/func.sdc \
+synth:
+	@$(STAGE) synth $(BUILD)/synth.odb design.json $(RTL) flow/config.mk constraints/func.sdc \
 	  flow/cells_by_module.tcl -- \
 	  "rm -rf $(ORFS_WORK) && \
 	   TMPDIR=/tmp make --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	     WORK_HOME=$(ORFS_WORK) VERILOG_FILES='$(abspath $(BASE_RTL))' synth && \
+	     WORK_HOME=$(ORFS_WORK) VERILOG_FILES='$(abspath $(RTL))' synth && \
 	   cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb && \
 	   cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v && \
 	   mkdir -p $(BUILD)/reports && \
@@ -92,12 +97,12 @@ place: global-place
 
 # Clock trees, then setup and hold repair at both corners
 cts: place
-	@$(STAGE) cts $(BUILD)/cts.odb $(BUILD)/detail_place.odb flow/cts.tcl $(STAGE_COMMON) -- \
+	@$(STAGE) cts $(BUILD)/cts.odb $(BUILD)/detail_place.odb flow/cts.tcl flow/rebuffer.tcl $(STAGE_COMMON) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 # Global routing with repair, then detailed routing with antenna repair
 global-route: cts
-	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl \
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl flow/rebuffer.tcl \
 	  $(STAGE_COMMON) -- $(OPENROAD) flow/global_route.tcl
 
 detail-route: global-route
@@ -134,82 +139,20 @@ final: eco
 	     -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	     -r $(FLOW_HOME)/util/def2stream.py"
 
-# Metal-only change on the base: the rebuilt base is first held to the fingerprint of release
-# 1.3's, then the fix in eco/ connects spare cells and reroutes the nets it touches, in a folder of
-# its own. The released design is the changed one.
-ECO_BUILD := build/eco
-ECO_LIST := eco/lp7_lp11_spares.txt
-ECO_FINGERPRINT := eco/base_fingerprint.txt
-ECO_ORFS_WORK := $(abspath $(ECO_BUILD)/orfs)
-RELEASE := $(ECO_BUILD)
+# The released design is the final database of the flow
+RELEASE := $(BUILD)
 
-.PHONY: check-base check-base-case eco-synth metal-eco
-
-check-base: final
-	python3 scripts/fingerprint.py $(BUILD)/final.def --compare $(ECO_FINGERPRINT)
-
-# The comparison with one spare of the base moved by a site, which must fail on that alone
-check-base-case: final
-	@mkdir -p build/checks
-	sed -f tests/cases/base_fingerprint/spare_moved.sed $(BUILD)/final.def > build/checks/base_moved.def
-	@if python3 scripts/fingerprint.py build/checks/base_moved.def --compare $(ECO_FINGERPRINT) \
-	  > build/checks/base_moved.log; then \
-	  cat build/checks/base_moved.log; echo "check-base passed a moved spare"; exit 1; \
-	fi
-	@if grep -q '^FINGERPRINT FAIL: 4 lines differ, in COMPONENTS$$' build/checks/base_moved.log; then \
-	  echo "check-base failed the moved spare, as it must"; \
-	else \
-	  cat build/checks/base_moved.log; echo "check-base failed the moved spare for another reason"; exit 1; \
-	fi
-	@rm -f build/checks/base_moved.def
-
-# The fixed RTL, synthesized for the equivalence check of the changed netlist
-eco-synth:
-	@$(STAGE) eco_synth $(ECO_BUILD)/synth.v design.json $(RTL) flow/config.mk constraints/func.sdc -- \
-	  "rm -rf $(ECO_ORFS_WORK) && \
-	   TMPDIR=/tmp make --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	     WORK_HOME=$(ECO_ORFS_WORK) VERILOG_FILES='$(abspath $(RTL))' synth && \
-	   mkdir -p $(ECO_BUILD) && \
-	   cp $(ECO_ORFS_WORK)/results/ihp-sg13g2/daisy_rxfe/base/1_2_yosys.v $(ECO_BUILD)/synth.v"
-
-# The change, its database, DEF, parasitics and GDS
-metal-eco: check-base
-	@$(STAGE) metal_eco $(ECO_BUILD)/final.gds $(BUILD)/final.odb flow/metal_eco.tcl $(ECO_LIST) \
-	  $(STAGE_COMMON) -- \
-	  "FLOW_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/metal_eco.tcl && \
-	   python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	     --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output $(ECO_BUILD)/klayout.lyt \
-	     --lef-files $(STREAM_LEF) --reference-dir $(ECO_BUILD) --map-files $(LAYER_MAP) && \
-	   GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' \
-	   klayout -zz -rd design_name=daisy_rxfe -rd in_def=$(ECO_BUILD)/final.def \
-	     -rd in_files='$(STREAM_GDS)' -rd seal_file='' -rd out_file=$(ECO_BUILD)/final.gds \
-	     -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
-	     -r $(FLOW_HOME)/util/def2stream.py"
-
-# LP-7 and LP-11 at the top level on the routed netlists in Verilator. The changed database must
-# pass both tests, and the base must miss each fix's own check and no other. The base's runs take
-# about 45 minutes more, so make signoff runs the changed netlist alone.
+# LP-7 and LP-11 at the top level on the routed netlist in Verilator: it must pass both tests
 GATE_FIXED_DATABASE ?= $(RELEASE)/final.odb
-GATE_BASE_DATABASE ?= $(BUILD)/final.odb
 
-.PHONY: gate-lanes-fix gate-lanes-base
+.PHONY: gate-lanes-fix
 gate-lanes-fix:
 	@mkdir -p build/gate
 	@GATE_DATABASE=$(GATE_FIXED_DATABASE) GATE_LABEL=fixed scripts/gate_lanes_sim | tee build/gate/fixed.log; \
 	if grep -qx 'GATE LANES PASS: lp7' build/gate/fixed.log && grep -qx 'GATE LANES PASS: lp11' build/gate/fixed.log; then \
-	  echo "gate-lanes-fix: the changed netlist passed lp7 and lp11"; \
+	  echo "gate-lanes-fix: the routed netlist passed lp7 and lp11"; \
 	else \
-	  echo "gate-lanes-fix: the changed netlist did not pass lp7 and lp11"; exit 1; \
-	fi
-
-gate-lanes-base:
-	@mkdir -p build/gate
-	@GATE_DATABASE=$(GATE_BASE_DATABASE) GATE_LABEL=base scripts/gate_lanes_sim | tee build/gate/base.log; \
-	if grep -qx 'GATE LANES FAIL: lp7 missed prbs_event_count' build/gate/base.log \
-	  && grep -qx 'GATE LANES FAIL: lp11 missed realign_same_sequence' build/gate/base.log; then \
-	  echo "gate-lanes-base: the base netlist missed the PRBS event count of lp7 and the realignment of lp11, as it must"; \
-	else \
-	  echo "gate-lanes-base: the base netlist passed a test or failed for another reason"; exit 1; \
+	  echo "gate-lanes-fix: the routed netlist did not pass lp7 and lp11"; exit 1; \
 	fi
 
 # Layout pictures of the placed and the routed block
@@ -220,7 +163,7 @@ picture-placed: place
 	   klayout -zz -rd shapes_file=$(BUILD)/picture_shapes.txt -rd image_file=runs/layout_placed.png \
 	     -r flow/picture.py"
 
-picture: metal-eco
+picture: final
 	@$(STAGE) picture_final runs/layout_final.png $(RELEASE)/final.gds flow/picture_final.py -- \
 	  "mkdir -p runs && \
 	   klayout -zz -rd gds_file=$(RELEASE)/final.gds -rd image_file=runs/layout_final.png \
@@ -230,8 +173,8 @@ picture: metal-eco
 # model for each corner (each corner in a session of its own), constraints and GDS
 # A corner's session scales the final extraction into its SPEF and writes its model from that.
 VIEWS := $(RELEASE)/views
-views: metal-eco
-	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(RELEASE)/final.odb $(RELEASE)/spares_used.txt flow/views.tcl \
+views: final
+	@$(STAGE) views $(VIEWS)/daisy_rxfe.lef $(RELEASE)/final.odb flow/views.tcl \
 	  $(STAGE_COMMON) -- FLOW_BUILD_DIR=$(RELEASE) $(OPENROAD) flow/views.tcl
 	@for corner in slow fast typ; do \
 	  $(STAGE) views_$$corner $(VIEWS)/daisy_rxfe_$$corner.lib $(RELEASE)/final.spef $(RELEASE)/final.odb \
@@ -243,7 +186,7 @@ views: metal-eco
 
 # Supply feed points at the chip's TopMetal2 crossings, for sign-off's IR drop
 # Sign-off compares them with the committed signoff/power_sources.toml.
-power-sources: metal-eco
+power-sources: final
 	@$(STAGE) power_sources $(RELEASE)/power_sources.toml $(RELEASE)/final.odb scripts/power_sources.tcl -- \
 	  POWER_DATABASE=$(RELEASE)/final.odb POWER_SOURCES=$(RELEASE)/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
@@ -298,19 +241,19 @@ endef
 check-floorplan-case: place
 	$(call floorplan_cases,$(FLOORPLAN_CASES),$(BUILD)/detail_place.odb)
 
-# The spare plan on the released database, with the spares that the fix uses listed
-check-spares-final: metal-eco
+# The spare plan on the released database
+check-spares-final: final
 	CHECK_DATABASE=$(RELEASE)/final.odb CHECK_SPARE_REFERENCE=$(BUILD)/reports/spares_placed.txt \
-	  CHECK_SPARES_USED=$(RELEASE)/spares_used.txt CHECK_SPARES_ONLY=1 $(OPENROAD) scripts/check_floorplan.tcl
+	  CHECK_SPARES_ONLY=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # Insertion delay and skew of every clock at each corner
-clock-report: metal-eco
+clock-report: final
 	@status=0; for corner in slow fast typ; do \
 	  CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # The same report against a core skew limit below the tree's, which must fail
-clock-report-case: metal-eco
+clock-report-case: final
 	@if CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CORE_SKEW_LIMIT=0.05 CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl; then \
 	  echo "clock-report passed a 0.05 ns skew limit"; exit 1; \
 	else \
@@ -318,7 +261,7 @@ clock-report-case: metal-eco
 	fi
 
 # The report with one clock gate's clock pin disabled, which must fail on the registers behind it
-clock-report-gate-case: metal-eco
+clock-report-gate-case: final
 	@mkdir -p build/checks
 	@CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CASE=tests/cases/clock_report/stopped_gate.tcl CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl \
 	  > build/checks/clock_report_gate_case.log 2>&1; status=$$?; cat build/checks/clock_report_gate_case.log; \
@@ -356,7 +299,7 @@ RING_RTL := $(CLOCK_GATE_RTL) rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
   unit-timing-recovery-case unit-ring model-check bench signoff-early ci signoff
 
 unit: unit-lanes unit-lanes-fix unit-lanes-late unit-lanes-sweep unit-lanes-sweep-case unit-lanes-window \
-  unit-lanes-window-case unit-correction unit-timing-recovery unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
+  unit-lanes-window-case unit-lanes-sweep-120 unit-lanes-window-120 unit-correction unit-stats-ram unit-stats-ram-case unit-timing-recovery unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
   unit-reset-sync-case
 
 build/unit/lanes/lanes_tb: $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv
@@ -377,6 +320,11 @@ build/unit/lanes_late/lanes_tb: $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/la
 	  $(SRAM_2P_MODEL) $(LANES_LATE_RTL) tests/unit/lanes_tb.sv > build/unit/lanes_late.log 2>&1 || (cat build/unit/lanes_late.log; exit 1)
 	@touch $@
 
+# Clock period of the lanes bench's runs: the 135 MHz grade's, and the sweeps and the window
+# again at the 120 MHz grade's
+LANES_PERIOD_NS ?= 7.407
+LANES_PERIOD := +period_ns=$(LANES_PERIOD_NS)
+
 # Every run of the run list, and lp11_core_reset_span at each offset, in parallel
 LANES_RUNS := tests/cases/lanes_fix/unit_lanes.runs
 LANES_SPAN_OFFSETS ?= $(shell seq -6 2 34)
@@ -388,7 +336,7 @@ unit-lanes: build/unit/lanes/lanes_tb $(LANES_RUNS)
 	    echo "lp11_core_reset_span_$$offset +test=lp11_core_reset_span +span_offset=$$offset"; \
 	  done; } > build/unit/lanes/runs.txt
 	@echo "== lanes unit runs on rtl/, $$(wc -l < build/unit/lanes/runs.txt) runs"
-	@xargs -P $(NUM_CORES) -L 1 sh -c 'build/unit/lanes/lanes_tb "$$@" > build/unit/lanes/$$0.log 2>&1 || true' \
+	@xargs -P $(NUM_CORES) -L 1 sh -c 'build/unit/lanes/lanes_tb "$$@" $(LANES_PERIOD) > build/unit/lanes/$$0.log 2>&1 || true' \
 	  < build/unit/lanes/runs.txt
 	@status=0; for name in $$(awk '{print $$1}' build/unit/lanes/runs.txt); do \
 	  log=build/unit/lanes/$$name.log; result=FAIL; \
@@ -419,8 +367,8 @@ unit-lanes-fix: build/unit/lanes_base/lanes_tb build/unit/lanes/lanes_tb
 	for run in lp7_follow_error $(foreach offset,$(LANES_FIX_OFFSETS),lp11_core_reset_span,+span_offset=$(offset)); do \
 	  args=$$(echo $$run | tr , ' '); name=$$(echo $$run | tr -d '+' | tr ,= __); \
 	  echo "== lanes fix $$args"; \
-	  build/unit/lanes_base/lanes_tb +test=$$args > $(LANES_FIX_DIR)/$$name-base.log 2>&1 & \
-	  build/unit/lanes/lanes_tb +test=$$args > $(LANES_FIX_DIR)/$$name-fixed.log 2>&1; \
+	  build/unit/lanes_base/lanes_tb +test=$$args $(LANES_PERIOD) > $(LANES_FIX_DIR)/$$name-base.log 2>&1 & \
+	  build/unit/lanes/lanes_tb +test=$$args $(LANES_PERIOD) > $(LANES_FIX_DIR)/$$name-fixed.log 2>&1; \
 	  wait; \
 	  for rtl in base fixed; do \
 	    log=$(LANES_FIX_DIR)/$$name-$$rtl.log; \
@@ -476,7 +424,7 @@ unit-lanes-late: build/unit/lanes_late/lanes_tb
 	  for test in lane_reset core_reset; do \
 	    echo "== lanes late $$mode $$test"; \
 	    log=build/unit/lanes_late/$$test-$$mode.log; \
-	    build/unit/lanes_late/lanes_tb +test=$$test $$plusargs > $$log 2>&1; \
+	    build/unit/lanes_late/lanes_tb +test=$$test $$plusargs $(LANES_PERIOD) > $$log 2>&1; \
 	    grep -E '^(occupancy|largest occupancy|flag events)' $$log | sed 's/^/    /'; \
 	    grep -m 10 'FAIL' $$log | sed 's/^/    /'; \
 	    if grep -qx PASS $$log && ! grep -q 'FAIL' $$log; then echo PASS; else echo FAIL; exit 1; fi; \
@@ -505,7 +453,7 @@ define lanes_sweep
 	fi
 	@echo "== lanes sweep of the lane clock phase, $(1), $(if $(3),$(3),no extra plusargs)"
 	@for test in $(LANES_SWEEP_TESTS); do for phase in $(LANES_SWEEP_PHASES); do echo $$test $$phase; done; done \
-	  | xargs -P $(NUM_CORES) -L 1 sh -c '$(2) +test=$$0 +phase_shift=$$1 $(3) \
+	  | xargs -P $(NUM_CORES) -L 1 sh -c '$(2) +test=$$0 +phase_shift=$$1 $(3) $(LANES_PERIOD) \
 	    $(if $(LANES_SWEEP_CASE),$$(sed "s/#.*//" $(LANES_SWEEP_CASE)),+latency_limit=$(4)) \
 	    > $(LANES_SWEEP_DIR)/$(1)/$$0-$$1.log 2>&1 || true'
 	@printf '%-12s %6s %10s %10s %8s  %s\n' test shift min max limit result
@@ -587,6 +535,7 @@ unit-lanes-sweep-case: build/unit/lanes/lanes_tb build/unit/lanes_late/lanes_tb
 LANES_WINDOW_LATE ?= u_reader2.u_pointer_sync
 LANES_WINDOW_LANE ?= 2
 LANES_WINDOW_PLUSARGS := +sync_late=every +sync_late_only=$(LANES_WINDOW_LATE)
+LANES_WINDOW_DIR ?= build/unit/lanes_window/sweep
 LANES_WINDOW_CASE_DESKEW := build/unit/lanes_window_case/deskew.sv
 LANES_WINDOW_CASE_RTL := $(patsubst rtl/deskew.sv,$(LANES_WINDOW_CASE_DESKEW),$(LANES_LATE_RTL))
 
@@ -614,7 +563,7 @@ define lanes_window_sweep
 	@rm -f $(2)/*.log $(2)/table.txt
 	@echo "== lanes window sweep, $(1), $(LANES_WINDOW_PLUSARGS)"
 	@for test in $(LANES_SWEEP_TESTS); do for phase in $(LANES_SWEEP_PHASES); do echo $$test $$phase; done; done \
-	  | xargs -P $(NUM_CORES) -L 1 sh -c '$(1) +test=$$0 +phase_shift=$$1 $(LANES_WINDOW_PLUSARGS) > $(2)/$$0-$$1.log 2>&1 || true'
+	  | xargs -P $(NUM_CORES) -L 1 sh -c '$(1) +test=$$0 +phase_shift=$$1 $(LANES_WINDOW_PLUSARGS) $(LANES_PERIOD) > $(2)/$$0-$$1.log 2>&1 || true'
 	@printf '%-12s %6s %7s %7s %10s  %s\n' test shift window spread latency result
 	@for test in $(LANES_SWEEP_TESTS); do \
 	  for phase in $(LANES_SWEEP_PHASES); do \
@@ -652,10 +601,18 @@ unit-lanes-window: build/unit/lanes_late/lanes_tb
 	else \
 	  cat $$log; echo "the late synchronizer stopped on a selection that matches nothing for another reason"; exit 1; \
 	fi
-	$(call lanes_window_sweep,build/unit/lanes_late/lanes_tb,build/unit/lanes_window/sweep)
+	$(call lanes_window_sweep,build/unit/lanes_late/lanes_tb,$(LANES_WINDOW_DIR))
 	@awk '$$6 != "PASS" {failed++} END { \
 	  if (failed || NR == 0) {printf "LANES WINDOW FAIL: %d of %d runs failed\n", failed, NR; exit 1} \
-	  printf "lanes window: %d of %d runs passed\n", NR, NR}' build/unit/lanes_window/sweep/table.txt
+	  printf "lanes window: %d of %d runs passed\n", NR, NR}' $(LANES_WINDOW_DIR)/table.txt
+
+# The sweeps and the window at the 120 MHz grade's period, in folders of their own
+.PHONY: unit-lanes-sweep-120 unit-lanes-window-120
+unit-lanes-sweep-120:
+	@$(MAKE) --no-print-directory unit-lanes-sweep LANES_PERIOD_NS=8.333 LANES_SWEEP_DIR=build/unit/lanes_sweep_120
+
+unit-lanes-window-120:
+	@$(MAKE) --no-print-directory unit-lanes-window LANES_PERIOD_NS=8.333 LANES_WINDOW_DIR=build/unit/lanes_window_120
 
 # The same sweep on a deskew whose window closes after 67 cycles. It must fail, and every failed
 # run must fail only because the window closed before the latest lane's marker was read.
@@ -691,6 +648,36 @@ unit-correction:
 	  tail -n 5 build/unit/correction/$$test.log | grep -q 'PASS' || exit 1; \
 	done
 
+# Statistics SRAM read timing: data three cycles after a read, and the assertion on two reads in
+# consecutive cycles, which must stop the run
+STATS_RAM_RTL := $(CLOCK_GATE_RTL) rtl/stats_ram.sv
+
+build/unit/stats_ram/stats_ram_tb: $(SRAM_1P_MODEL) $(STATS_RAM_RTL) tests/unit/stats_ram_tb.sv
+	@mkdir -p build/unit
+	$(UNIT_VERILATOR) --top-module stats_ram_tb --Mdir build/unit/stats_ram -o stats_ram_tb \
+	  $(SRAM_1P_MODEL) $(STATS_RAM_RTL) tests/unit/stats_ram_tb.sv > build/unit/stats_ram.log 2>&1 \
+	  || (cat build/unit/stats_ram.log; exit 1)
+	@touch $@
+
+.PHONY: unit-stats-ram unit-stats-ram-case
+unit-stats-ram: build/unit/stats_ram/stats_ram_tb
+	@echo "== stats RAM read timing"
+	@build/unit/stats_ram/stats_ram_tb > build/unit/stats_ram/run.log 2>&1; cat build/unit/stats_ram/run.log | grep -v '^-'; \
+	grep -qx PASS build/unit/stats_ram/run.log && ! grep -q 'FAIL\|%Error' build/unit/stats_ram/run.log
+
+unit-stats-ram-case: build/unit/stats_ram/stats_ram_tb
+	@echo "== stats RAM with two reads in consecutive cycles, which must fail"
+	@if build/unit/stats_ram/stats_ram_tb +back_to_back > build/unit/stats_ram/case.log 2>&1 \
+	  && grep -qx PASS build/unit/stats_ram/case.log; then \
+	  cat build/unit/stats_ram/case.log; echo "stats_ram passed two reads in consecutive cycles"; exit 1; \
+	fi
+	@if grep -q 'Assertion failed in stats_ram_tb.u_stats_ram: stats_ram: a read in the cycle after a read' build/unit/stats_ram/case.log \
+	  && ! grep -q '^FAIL' build/unit/stats_ram/case.log; then \
+	  echo "stats_ram stopped on two reads in consecutive cycles, as it must"; \
+	else \
+	  cat build/unit/stats_ram/case.log; echo "stats_ram failed two reads in consecutive cycles for another reason"; exit 1; \
+	fi
+
 build/unit/timing_recovery/timing_recovery_tb: $(TIMING_RTL) tests/unit/timing_recovery_tb.sv
 	@mkdir -p build/unit
 	$(UNIT_VERILATOR) --top-module timing_recovery_tb --Mdir build/unit/timing_recovery -o timing_recovery_tb \
@@ -699,9 +686,12 @@ build/unit/timing_recovery/timing_recovery_tb: $(TIMING_RTL) tests/unit/timing_r
 
 # Model match at orders 1 to 3 and the loop latency from a step on nco_w
 unit-timing-recovery: build/unit/timing_recovery/timing_recovery_tb
-	@echo "== timing recovery"
-	@build/unit/timing_recovery/timing_recovery_tb | tee build/unit/timing_recovery/run.log | grep -E "^LOOP LATENCY|PASS|FAIL" | tail -n 4
-	@tail -n 5 build/unit/timing_recovery/run.log | grep -q '^PASS'
+	@for period in 7.407 8.333; do \
+	  echo "== timing recovery, clock period $$period ns"; \
+	  build/unit/timing_recovery/timing_recovery_tb +period_ns=$$period > build/unit/timing_recovery/run-$$period.log 2>&1; \
+	  grep -E "^LOOP LATENCY|PASS|FAIL" build/unit/timing_recovery/run-$$period.log | tail -n 4; \
+	  tail -n 5 build/unit/timing_recovery/run-$$period.log | grep -q '^PASS' || exit 1; \
+	done
 
 # The loop latency held to a limit below order 1's, which must fail
 unit-timing-recovery-case: build/unit/timing_recovery/timing_recovery_tb
@@ -729,45 +719,77 @@ unit-ring:
 model-check:
 	python3 model/test_model.py
 
-# Sign-off checks that CI runs
+# Sign-off checks that CI runs, the bench at both grades
 bench:
+	python3 scripts/grade_design.py --check
+	signoff run signoff/daisy_rxfe_135.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/bench_135
 	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/bench
 
 signoff-early: global-place
-	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --early $(BUILD)/global_place.odb --out build/signoff/early
+	signoff run signoff/daisy_rxfe_135.toml -j $(NUM_CORES) --early $(BUILD)/global_place.odb --out build/signoff/early
 
 # The test command: what CI runs on every landing
+# Its three parts share no files and run side by side, on 6, 4 and 4 threads: sign-off's function
+# checks of the 135 MHz grade, the flow through global placement with its checks, and the unit
+# checks with the bench of the 120 MHz grade.
+.PHONY: ci-function ci-physical ci-units
 ci:
+	@$(MAKE) --no-print-directory -j 3 --output-sync=line ci-function ci-physical ci-units
+	@echo "== CI: every part passed"
+
+ci-function:
+	@echo "== sign-off at 135 MHz: lock, design, bench, coverage and mutants"
+	signoff run signoff/daisy_rxfe_135.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_135
+
+ci-physical:
+	@echo "== flow through global placement at 135 MHz with its guards and the floorplan check"
+	$(MAKE) --no-print-directory ci-flow NUM_CORES=4
+	$(MAKE) --no-print-directory flow-guards-case NUM_CORES=4
+	@echo "== sign-off at 135 MHz: constraints and taps on the placed database"
+	$(MAKE) --no-print-directory signoff-early NUM_CORES=4
+
+ci-units:
 	@echo "== unit benches, model and four-state reset checks"
-	$(MAKE) --no-print-directory unit model-check four-state four-state-gate-case
-	@echo "== sign-off: lock, design, bench, coverage and mutants"
-	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	@echo "== flow through global placement with its guards and the floorplan check"
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory flow-guards-case
-	@echo "== sign-off: constraints and taps on the placed database"
-	$(MAKE) --no-print-directory signoff-early
+	python3 scripts/grade_design.py --check
+	$(MAKE) --no-print-directory unit model-check four-state four-state-gate-case NUM_CORES=4
+	@echo "== sign-off at 120 MHz: lock, design and bench"
+	signoff run signoff/daisy_rxfe.toml -j 4 --only lock,design,bench --out build/signoff/ci
 
 # Own checks beside sign-off
 include mk/checks.mk
 include mk/clock_gate.mk
 include mk/reset_sync.mk
 
-# Everything from a clean checkout: the flow to GDS, the full sign-off and the own checks
+# Everything from a clean checkout: the flow to GDS, the full sign-off at both grades and the own
+# checks. The grades are signed off on the one database side by side, each with its own folder,
+# but one after the other with --record, since both write runs/signoff.csv.
 # The Gray-bus report reads the parasitics that sign-off extracted at each corner.
 # SIGNOFF_FLAGS=--release applies the release bars, and --record renews runs/signoff.csv. Sign-off
 # refuses both in one run, because a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+SIGNOFF_GRADES := daisy_rxfe_135 daisy_rxfe
+SIGNOFF_135 := build/signoff/daisy_rxfe_135
+
 signoff: all
-	@status=0; \
-	signoff run signoff/daisy_rxfe.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/daisy_rxfe \
-	  || status=1; \
+	@status=0; mkdir -p build/signoff; \
+	for name in $(SIGNOFF_GRADES); do \
+	  rm -f build/signoff/$$name.status; \
+	  { signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$name \
+	      > build/signoff/$$name.log 2>&1; echo $$? > build/signoff/$$name.status; } & \
+	  case "$(SIGNOFF_FLAGS)" in *--record*) wait;; esac; \
+	done; \
+	wait; \
+	for name in $(SIGNOFF_GRADES); do \
+	  echo "== sign-off of $$name"; cat build/signoff/$$name.log; \
+	  [ "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory four-state four-state-gate-case || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-case clock-report-case clock-report-gate-case || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(RELEASE)/final.odb || status=1; \
 	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(RELEASE)/final.odb \
-	  GRAY_SPEF_SLOW=build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef \
-	  GRAY_SPEF_FAST=build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef || status=1; \
+	  GRAY_SPEF_SLOW=$(SIGNOFF_135)/parasitics/slow_1p08V_125C.spef \
+	  GRAY_SPEF_FAST=$(SIGNOFF_135)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc handoff-sdc-case || status=1; \
 	$(MAKE) --no-print-directory check-liberty liberty-case || status=1; \
 	$(MAKE) --no-print-directory lane-paths || status=1; \

@@ -144,7 +144,9 @@ if {[setting HANDOFF_SESSION ""] ne ""} {
 # Comparison of both sets of constraints, stopping with a FAIL line on any error
 if {[catch {
 
-  # Inputs
+  # Inputs, with the hand-off files of the grade that GRADE_PERIOD_NS names
+  set grade_name [expr {$::env(GRADE_PERIOD_NS) eq "7.407" ? "daisy_rxfe_135" : "daisy_rxfe"}]
+  puts "grade of $::env(GRADE_PERIOD_NS) ns, hand-off files ${grade_name}_MODE_CORNER.sdc"
   set database [setting HANDOFF_DATABASE build/flow/final.odb]
   set handoff_dir [setting HANDOFF_DIR build/flow/views]
   set work_dir [setting HANDOFF_WORK build/checks/handoff_sdc]
@@ -164,7 +166,7 @@ if {[catch {
       fail "cannot read constraints/$mode.sdc"
     }
     foreach corner $corners {
-      set file $handoff_dir/daisy_rxfe_${mode}_$corner.sdc
+      set file $handoff_dir/${grade_name}_${mode}_$corner.sdc
       if {![file readable $file]} {
         fail "cannot read $file"
       }
@@ -182,7 +184,7 @@ if {[catch {
     file mkdir $copy_dir
     foreach mode $modes {
       foreach corner $corners {
-        file copy -force $handoff_dir/daisy_rxfe_${mode}_$corner.sdc $copy_dir/
+        file copy -force $handoff_dir/${grade_name}_${mode}_$corner.sdc $copy_dir/
       }
     }
     set handoff_dir $copy_dir
@@ -195,7 +197,7 @@ if {[catch {
   # The pipe is opened for writing because its output goes to the log, and closing it waits for
   # the session to end.
   proc start_session {mode corner kind} {
-    set handoff_sdc $::handoff_dir/daisy_rxfe_${mode}_$corner.sdc
+    set handoff_sdc $::handoff_dir/${::grade_name}_${mode}_$corner.sdc
     set sdc [expr {$kind eq "project" ? "constraints/$mode.sdc" : $handoff_sdc}]
     set log $::work_dir/${mode}_${corner}_$kind.log
     set ::env(HANDOFF_SESSION) [list $mode $corner $kind $sdc $handoff_sdc [dict get $::spef $corner] $::database]

@@ -2,10 +2,21 @@
 
 module lanes_tb;
 
+  // Clock period of the speed grade, 8.333 ns unless +period_ns gives another
+  function automatic real period_from_plusargs();
+    real period = 8.333;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
   // Clocks and training pattern
-  localparam real PERIOD_NS = 8.333;
-  localparam real START_NS = 40.0;
-  localparam real DATA_DELAY_NS = 2.0;
+  real period_ns = period_from_plusargs();
+
+  // Every fixed delay of the bench is given at 8.333 ns and scales with the period, so that lane
+  // and core edges keep their phases and each constructed case its pointers at any period
+  real time_scale = period_ns / 8.333;
+  real start_ns = 40.0 * time_scale;
+  real data_delay_ns = 2.0 * time_scale;
   localparam int PERIOD_WORDS = 32767;
   localparam int LEAD_WORDS = 200;
   localparam int MAX_EDGES = 101000;
@@ -268,22 +279,22 @@ module lanes_tb;
     angle = 6.283185307 * real'(edge_index - wander_start) / real'(wander_period[lane]);
     if (wander_either_way && lane == latest_lane) begin
       swing = wander_words[lane] < 0.0 ? -wander_words[lane] : wander_words[lane];
-      return -swing * PERIOD_NS * $sin(angle);
+      return -swing * period_ns * $sin(angle);
     end
-    return wander_words[lane] * PERIOD_NS * (1.0 - $cos(angle)) / 2.0;
+    return wander_words[lane] * period_ns * (1.0 - $cos(angle)) / 2.0;
   endfunction
 
   task automatic run_lane_clock(input int lane);
     real next_edge;
     forever begin
-      next_edge = START_NS + (phase_shift + phase_words[lane] + real'(edge_count[lane])) * PERIOD_NS + wander_ns(lane, edge_count[lane]);
+      next_edge = start_ns + (phase_shift + phase_words[lane] + real'(edge_count[lane])) * period_ns + wander_ns(lane, edge_count[lane]);
       #(next_edge - $realtime);
       lane_clk[lane] = 1'b1;
       rising_edge_index[lane] = edge_count[lane];
       edge_time[lane][edge_count[lane]] = $realtime;
-      #(DATA_DELAY_NS);
+      #(data_delay_ns);
       lane_data[lane] = raw_word(lane, edge_count[lane]);
-      #(PERIOD_NS / 2.0 - DATA_DELAY_NS);
+      #(period_ns / 2.0 - data_delay_ns);
       lane_clk[lane] = 1'b0;
       edge_count[lane]++;
       if (edge_count[lane] == MAX_EDGES) begin
@@ -298,7 +309,7 @@ module lanes_tb;
     longint edge_index;
     edge_index = 1;
     forever begin
-      #(real'(edge_index) * PERIOD_NS / 2.0 - $realtime);
+      #(real'(edge_index) * period_ns / 2.0 - $realtime);
       core_clk = ~core_clk;
       if (core_clk) begin
         last_core_edge = $realtime;
@@ -412,7 +423,7 @@ module lanes_tb;
             latest_capture = edge_time[lane][raw_index + 1];
           end
         end
-        latency = (last_core_edge - latest_capture) / PERIOD_NS;
+        latency = (last_core_edge - latest_capture) / period_ns;
         if (latency > latency_max) begin
           latency_max = latency;
         end
@@ -1014,11 +1025,11 @@ module lanes_tb;
       monitor_lane(2);
       monitor_lane(3);
     join_none
-    #(97.3);
+    #(97.3 * time_scale);
 
     lane_rst_pin_n = 4'b1111;
     if (!release_together) begin
-      #(11.1);
+      #(11.1 * time_scale);
     end
     rst_n = 1'b1;
     wait_cycles(20);
@@ -1134,7 +1145,7 @@ module lanes_tb;
     logic [8:0] pointer;
     do begin
       @(posedge lane_clk[lane]);
-      #(1.0);
+      #(1.0 * time_scale);
       pointer = 9'd0;
       for (int bit_index = 8; bit_index >= 0; bit_index--) begin
         pointer[bit_index] = ^(write_pointer_gray[lane] >> bit_index);
@@ -1158,7 +1169,7 @@ module lanes_tb;
 
     // Wait for write pointer 200 on lane 2
     wait_write_pointer(2, 200);
-    #(3.7);
+    #(3.7 * time_scale);
     lane_rst_pin_n[2] = 1'b0;
     reset_cycle = cycle;
     next_alignment = FOURTH_MARKER;
@@ -1170,7 +1181,7 @@ module lanes_tb;
     if (lane_reset !== 4'b0100) begin
       fail($sformatf("lane_reset %b", lane_reset));
     end
-    #(40 * PERIOD_NS + 1.3);
+    #(40 * period_ns + 1.3 * time_scale);
     lane_rst_pin_n[2] = 1'b1;
     $display("%t  lane 2 reset released", $realtime);
     while (lane_reset[2]) begin
@@ -1218,7 +1229,7 @@ module lanes_tb;
     wait_cycles(500);
 
     // Reset the core alone in mid-traffic
-    #(3.1);
+    #(3.1 * time_scale);
     rst_n = 1'b0;
     next_alignment = THIRD_MARKER;
     $display("%t  core reset", $realtime);
@@ -1362,7 +1373,7 @@ module lanes_tb;
     while (last_written[lane] < index) begin
       @(negedge core_clk);
     end
-    #(2.3);
+    #(2.3 * time_scale);
     rst_n = 1'b0;
     $display("%t  core reset at cycle %0d, lane %0d has written word %0d", $realtime, cycle, lane, last_written[lane]);
     wait_cycles(length);
@@ -1465,11 +1476,11 @@ module lanes_tb;
 
     // Reset lane 2 alone, so that the window of the third marker closes without it
     wait_write_pointer(2, 200);
-    #(3.7);
+    #(3.7 * time_scale);
     lane_rst_pin_n[2] = 1'b0;
     next_alignment = FOURTH_MARKER;
     $display("%t  lane 2 reset at write pointer 200", $realtime);
-    #(40 * PERIOD_NS + 1.3);
+    #(40 * period_ns + 1.3 * time_scale);
     lane_rst_pin_n[2] = 1'b1;
     $display("%t  lane 2 reset released", $realtime);
     wait_aligned(FOURTH_MARKER + 200);
@@ -1576,14 +1587,14 @@ module lanes_tb;
     wait_cycles(300);
 
     // Lane 2 held in reset until lane 0 has written the given word before its marker
-    #(2.9);
+    #(2.9 * time_scale);
     lane_rst_pin_n[2] = 1'b0;
     next_alignment = FOURTH_MARKER;
     $display("%t  lane 2 reset", $realtime);
     while (last_written[0] < THIRD_MARKER - release_before) begin
       @(negedge core_clk);
     end
-    #(1.3);
+    #(1.3 * time_scale);
     lane_rst_pin_n[2] = 1'b1;
     $display("%t  lane 2 reset released at cycle %0d, lane 0 has written word %0d", $realtime, cycle, last_written[0]);
     wait_cycles(50);
@@ -1628,14 +1639,14 @@ module lanes_tb;
     while (last_written[2] < SECOND_MARKER + 100) begin
       @(negedge core_clk);
     end
-    #(2.9);
+    #(2.9 * time_scale);
     lane_rst_pin_n[2] = 1'b0;
     next_alignment = FOURTH_MARKER;
     $display("%t  lane 2 reset after writing word %0d", $realtime, last_written[2]);
     while (last_written[0] < THIRD_MARKER - release_before) begin
       @(negedge core_clk);
     end
-    #(1.3);
+    #(1.3 * time_scale);
     lane_rst_pin_n[2] = 1'b1;
     $display("%t  lane 2 reset released at cycle %0d, lane 0 has written word %0d", $realtime, cycle, last_written[0]);
     wait_cycles(50);
@@ -1780,7 +1791,7 @@ module lanes_tb;
       finish_run();
     end
     back_cycle = cycle;
-    #(2.9);
+    #(2.9 * time_scale);
     lane_rst_pin_n[2] = 1'b0;
     $display("%t  lane 2 reset with the readers moved back", $realtime);
     while (readers_back && cycle < back_cycle + 20) begin
@@ -1793,7 +1804,7 @@ module lanes_tb;
       fail("the readers restarted before lane 2's reset");
     end
     $display("%t  readers forward %0d cycles after they moved back", $realtime, cycle - back_cycle);
-    #(40 * PERIOD_NS + 1.3);
+    #(40 * period_ns + 1.3 * time_scale);
     lane_rst_pin_n[2] = 1'b1;
     $display("%t  lane 2 reset released", $realtime);
     wait_aligned(FOURTH_MARKER + 600);
@@ -1827,7 +1838,7 @@ module lanes_tb;
     end
     wait_cycles(after_restart);
     alignments = alignment_count + 1;
-    #(2.3);
+    #(2.3 * time_scale);
     rst_n = 1'b0;
     next_alignment = THIRD_MARKER;
     $display("%t  core reset %0d cycles after the restart, rewind before it %0d", $realtime, after_restart, after_rewind);
@@ -1954,10 +1965,10 @@ module lanes_tb;
     wander_either_way = $test$plusargs("wander_either_way");
     window_last = int'(u_deskew.WINDOW_LAST);
     $timeformat(-9, 1, " ns", 12);
-    $display("lanes_tb: test %s, acceptance window %0d cycles", test_name, window_last);
+    $display("lanes_tb: test %s, period %.3f ns, acceptance window %0d cycles", test_name, period_ns, window_last);
     fork
       begin
-        #(real'(FOURTH_MARKER + 2000) * PERIOD_NS);
+        #(real'(FOURTH_MARKER + 2000) * period_ns);
         fail("watchdog");
         finish_run();
       end

@@ -100,10 +100,16 @@ module timing_recovery_tb;
     );
   end
 
-  // Core clock, 120 MHz
+  // Core clock of the speed grade, 8.333 ns unless +period_ns gives another
+  real period_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.333;
+    end
+    $display("timing_recovery_tb: clock period %.3f ns", period_ns);
     clk = 1'b0;
-    forever #4.1665 clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // Watchdog

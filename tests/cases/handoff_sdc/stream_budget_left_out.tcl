@@ -8,7 +8,7 @@ set corners {slow fast}
 # Drop the output delays of the stream to the matched filter from each corner's functional
 # hand-off SDC, which leaves out_tdata, out_tkeep, out_tuser and out_tvalid without a budget
 foreach corner $corners {
-  set file $handoff_dir/daisy_rxfe_func_$corner.sdc
+  set file $handoff_dir/${grade_name}_func_$corner.sdc
   set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
