@@ -191,25 +191,27 @@ power-sources: final
 	  POWER_DATABASE=$(RELEASE)/final.odb POWER_SOURCES=$(RELEASE)/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
-# Standalone SDC of each mode at each corner for the hand-off, each in a session of its own with
+# Standalone SDC of each mode at each corner and grade for the hand-off, each in a session of its own with
 # only that corner loaded, so that every budget reference is the register that sign-off picks there
 # Both modes of a corner run in parallel.
 .PHONY: handoff-sdc
 HANDOFF_SDC := HANDOFF_DATABASE=$(RELEASE)/final.odb HANDOFF_DIR=$(VIEWS) $(OPENROAD) scripts/handoff_sdc.tcl
 handoff-sdc: views
-	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_shift_typ.sdc $(RELEASE)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
+	@$(STAGE) handoff_sdc $(VIEWS)/daisy_rxfe_135_shift_typ.sdc $(RELEASE)/final.odb $(VIEWS)/daisy_rxfe_slow.spef \
 	  $(VIEWS)/daisy_rxfe_fast.spef $(VIEWS)/daisy_rxfe_typ.spef scripts/handoff_sdc.tcl constraints/shift.sdc \
 	  $(STAGE_COMMON) -- \
 	  'rm -f $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/daisy_rxfe_func.sdc $(VIEWS)/daisy_rxfe_shift.sdc; \
-	   for corner in slow fast typ; do \
-	     for mode in func shift; do \
-	       HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS)/daisy_rxfe_$$corner.spef $(HANDOFF_SDC) \
-	         > $(BUILD)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 & \
-	       eval pid_$$mode=$$!; \
+	   for period in 8.333 7.407; do \
+	     for corner in slow fast typ; do \
+	       for mode in func shift; do \
+	         GRADE_PERIOD_NS=$$period HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(VIEWS)/daisy_rxfe_$$corner.spef \
+	           $(HANDOFF_SDC) > $(BUILD)/logs/handoff_sdc_$${period}_$${mode}_$$corner.log 2>&1 & \
+	         eval pid_$$mode=$$!; \
+	       done; \
+	       wait $$pid_func; func_status=$$?; wait $$pid_shift; shift_status=$$?; \
+	       cat $(BUILD)/logs/handoff_sdc_$${period}_func_$$corner.log $(BUILD)/logs/handoff_sdc_$${period}_shift_$$corner.log; \
+	       if [ $$func_status -ne 0 ] || [ $$shift_status -ne 0 ]; then echo "handoff-sdc failed at $$corner, $$period ns"; exit 1; fi; \
 	     done; \
-	     wait $$pid_func; func_status=$$?; wait $$pid_shift; shift_status=$$?; \
-	     cat $(BUILD)/logs/handoff_sdc_func_$$corner.log $(BUILD)/logs/handoff_sdc_shift_$$corner.log; \
-	     if [ $$func_status -ne 0 ] || [ $$shift_status -ne 0 ]; then echo "handoff-sdc failed at $$corner"; exit 1; fi; \
 	   done'
 
 # Floorplan and scan targets on the placed block

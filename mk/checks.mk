@@ -66,8 +66,12 @@ gray-bus-case:
 LIBERTY_VIEWS := LIBERTY_DATABASE=$(RELEASE)/final.odb LIBERTY_SDC=$(RELEASE)/views/func_no_driver.sdc \
   $(foreach corner,slow typ fast,LIBERTY_SPEF_$(shell echo $(corner) | tr a-z A-Z)=$(RELEASE)/views/daisy_rxfe_$(corner).spef)
 
+# One set of models for both grades, compared with the layout at each grade's period
 check-liberty: views
-	$(LIBERTY_VIEWS) CHECK_THREADS=$(CHECK_THREADS) scripts/check_liberty
+	@for period in 8.333 7.407; do \
+	  echo "== Liberty models at $$period ns"; \
+	  GRADE_PERIOD_NS=$$period $(LIBERTY_VIEWS) CHECK_THREADS=$(CHECK_THREADS) scripts/check_liberty || exit 1; \
+	done
 
 # The check on a model whose clock-to-output table of one port is 100 ps late, which it must fail
 liberty-case: views
@@ -87,17 +91,21 @@ liberty-case: views
 # corner's file and the parasitics that sign-off extracted, two sessions at a time
 HANDOFF_DATABASE ?= $(RELEASE)/final.odb
 HANDOFF_DIR ?= $(RELEASE)/views
-HANDOFF_SPEF_SLOW ?= build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef
-HANDOFF_SPEF_FAST ?= build/signoff/daisy_rxfe/parasitics/fast_1p32V_m40C.spef
-HANDOFF_SPEF_TYP ?= build/signoff/daisy_rxfe/parasitics/typ_1p20V_25C.spef
+HANDOFF_SPEF_SLOW ?= build/signoff/daisy_rxfe_135/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_FAST ?= build/signoff/daisy_rxfe_135/parasitics/fast_1p32V_m40C.spef
+HANDOFF_SPEF_TYP ?= build/signoff/daisy_rxfe_135/parasitics/typ_1p20V_25C.spef
 HANDOFF_CHECK := HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_SPEF_SLOW=$(HANDOFF_SPEF_SLOW) HANDOFF_SPEF_FAST=$(HANDOFF_SPEF_FAST) \
   HANDOFF_SPEF_TYP=$(HANDOFF_SPEF_TYP) HANDOFF_THREADS=$(CHECK_THREADS)
 
 .PHONY: check-handoff-sdc handoff-sdc-case
 
+# Each grade's files against the constraints at that grade's period
 check-handoff-sdc:
-	$(HANDOFF_CHECK) HANDOFF_CASE= $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl
+	@for period in 8.333 7.407; do \
+	  echo "== hand-off SDC at $$period ns"; \
+	  GRADE_PERIOD_NS=$$period $(HANDOFF_CHECK) HANDOFF_CASE= $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl || exit 1; \
+	done
 
 # The check on functional SDCs without the output stream's budget, at slow and fast, which it
 # must fail on the stream's 75 ports alone

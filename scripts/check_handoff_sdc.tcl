@@ -151,7 +151,7 @@ if {[catch {
   set handoff_dir [setting HANDOFF_DIR build/flow/views]
   set work_dir [setting HANDOFF_WORK build/checks/handoff_sdc]
   set threads [setting HANDOFF_THREADS 4]
-  set parasitics build/signoff/daisy_rxfe/parasitics
+  set parasitics build/signoff/daisy_rxfe_135/parasitics
   set spef [dict create \
     slow [setting HANDOFF_SPEF_SLOW $parasitics/slow_1p08V_125C.spef] \
     fast [setting HANDOFF_SPEF_FAST $parasitics/fast_1p32V_m40C.spef] \

@@ -2,7 +2,7 @@
 
 # Inputs
 set database build/flow/final.odb
-set spef build/signoff/daisy_rxfe/parasitics/slow_1p08V_125C.spef
+set spef build/signoff/daisy_rxfe_135/parasitics/slow_1p08V_125C.spef
 if {[info exists ::env(LANE_DATABASE)] && $::env(LANE_DATABASE) ne ""} {
   set database $::env(LANE_DATABASE)
 }
