@@ -30,7 +30,8 @@ skew S            16      two's complement, S / 2^15 rail sample periods, positi
                           odd sub-converter samples late
 ================  ======  =================================================================
 
-A rail sample period is 1/240 MHz at the nominal ADC rate. The skew range is one period either
+A rail sample period is 1/240 MHz at the nominal ADC rate of the 120 MHz grade and 1/270 MHz at
+the 135 MHz grade. The skew range is one period either
 way, and the correction is accurate to first order, which suits skews of a few percent.
 
 Correction
@@ -87,7 +88,9 @@ residual image         roll-off 0.05  roll-off 0.2  roll-off 0.35
 =====================  =============  ============  ============
 
 The table gives the image power after the best skew relative to the image without correction,
-computed from the filter response and the signal spectrum. A skew of 2% of a period gives an
+computed from the filter response and the signal spectrum. Its symbol rates are those of the
+120 MHz grade. The filter works in rail periods, so at 135 MHz each row holds at 9/8 of its rate
+(112.5 Mbaud for 100). A skew of 2% of a period gives an
 uncorrected image near -35 dBc, so the corrected image lies below -68 dBc.
 
 Latency
@@ -205,15 +208,19 @@ following sequence, in which the address is the window's entry.
 ===============  ============================================================================
 cycle            action
 ===============  ============================================================================
-c - 1            read the oldest entry (one cycle after the second-to-last set is counted)
+c - 2 or before  read the oldest entry, in the cycle after the third-to-last set is counted
 c                write the new entry, whose fields come straight from the accumulators
 c + 1 to c + 4    subtract the oldest entry of sub-stream 0, 1, 2, 3 from its totals
-c + 3            read the new entry back, then advance the address
+c + 2            read the new entry back, then advance the address
 c + 5 to c + 8    add the new entry of sub-stream 0, 1, 2, 3 to its totals
 ===============  ============================================================================
 
-The read data reaches the estimator two cycles after the read, through the register at the SRAM
-pins. The next window starts counting in cycle c, so the totals follow the ring without a gap.
+The read data reaches the estimator three cycles after the read, through the register at the SRAM
+pins (see the ``stats_ram`` wrapper under Ports), so each read is issued at least three cycles
+before the totals use its data. The register holds the oldest entry by c + 1 and until the new
+entry arrives in c + 5. No read follows another in the next cycle, even with gaps in the valid sets, because a
+window holds at least eight sets. The next window starts counting in cycle c, so the totals
+follow the ring without a gap.
 
 Ring clear
 ~~~~~~~~~~
@@ -420,22 +427,26 @@ ram_read_data    in   4 x 64     the ``stats_ram`` outputs
 
 ``stats_ram`` wraps ``RM_IHPSG13_1P_512x64_c2_bm_bist`` as ``u_ram``, with ``A_DLY`` tied to 1,
 the BIST port inactive and the bit mask all ones. Its ``read_data`` is a register fed straight
-from the SRAM output, so a read in cycle t returns its data in cycle t + 2 and holds it until the
-next read. The register is clocked only in the cycle after a read, through a clock gate whose
-enable is the read strobe delayed by one flop. The SRAM holds its output between reads, so the
-register holds the same value that it would take by loading on every cycle.
+from the SRAM output. At the slow corner the SRAM's clock-to-output nearly fills the 7.407 ns
+cycle (see the Memories section of :doc:`specification`), so the register takes the output on the
+second edge after the SRAM's, under a two-cycle path in the constraints. A read in cycle t
+therefore returns its data in cycle t + 3 and holds it until the next read. The register is
+clocked only on that edge, through a clock gate whose enable is the read strobe delayed by two
+flops. The SRAM holds its output through writes and idle cycles, so the register takes the same
+value that it would take by loading on every cycle. The two-cycle path needs that no read follows
+another in the next cycle, and ``stats_ram`` asserts this in every simulation.
 
 =============  ===  =====  ===============================================
 port           dir  width  meaning
 =============  ===  =====  ===============================================
 clk            in   1      ``core_clk``
-rst_n          in   1      core reset, for the read strobe's flop
+rst_n          in   1      core reset, for the read strobe's flops
 scan_en        in   1      opens the clock gate in scan shift
 enable         in   1      access in this cycle
 write          in   1      write, else read
 address        in   9      entry
 write_data     in   64     entry to write
-read_data      out  64     entry read two cycles before, held until the next read
+read_data      out  64     entry read three cycles before, held until the next read
 =============  ===  =====  ===============================================
 
 Verification
@@ -475,3 +486,8 @@ and run it as follows (the kit's SRAM model needs ``-DFUNCTIONAL``).
        rtl/estimator_window.sv rtl/estimator_totals.sv rtl/estimator_step.sv rtl/stats_ram.sv \
        $S/RM_IHPSG13_1P_512x64_c2_bm_bist.v $S/RM_IHPSG13_1P_core_behavioral_bm_bist.v
    build/correction/obj/correction_tb +case=collision +ram_seed=7
+
+The unit testbench ``tests/unit/stats_ram_tb.sv`` runs one ``stats_ram`` with the kit's SRAM model
+at 7.407 ns. ``make unit-stats-ram`` checks that the data of every read arrives three cycles after
+it, not two, and holds through later writes and idle cycles. ``make unit-stats-ram-case`` issues
+two reads in consecutive cycles, and the assertion must stop the run.

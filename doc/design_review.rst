@@ -642,3 +642,121 @@ each mode and the four-state check.
      - reproduced once with lanes 709 and 60 bits behind in a copy of the bench outside the
        repository; no test in the repository
      - open
+
+Speed grade review
+------------------
+
+Release 2.0 adds the speed grade of 135 MHz on one layout, so its plan (the section of the
+architecture on that grade, with the specification and the chapters on the lanes, timing
+recovery, integration, interface and correction) had the same review. A reviewer with no part in
+it had the requirements and those documents, the earlier review, the path-class reports at both
+periods, release 1.4's sign-off figures and the kit's Liberty models of the SRAMs. The cases were
+worked by reading and arithmetic, with one run of the timing-recovery reference model with 0 to
+60 extra cycles of loop delay. No flow, clock tree, timing, power or RTL simulation was run for
+the review, and slacks after the clock tree in the table are estimates. Cases worked without a
+fault were the NCO update and the interpolant fanout, the loop's stability in symbols, the
+acceptance window, the stream and ring outputs, the Gray buses and crossings, the clock-gate
+enables, the lane latency, the lane buffer reads and the write-to-read time, the lane inputs, scan
+shift, the symbol rate, the clock limits and the IR drop, and the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - result
+   * - SG-1
+     - The 512x64 SRAM's clock-to-output at the slow corner is 6.766 ns with the 5% derate, which
+       leaves 7.407 - 0.25 - 6.766 = 0.391 ns for wire, clock and setup. The placed trial at
+       7.407 ns had +0.055 ns with ideal clocks and -0.25 to -0.41 ns after the clock tree
+       (placement parasitics). No logic lies between the SRAM and its register, so repair cannot
+       help.
+     - serious
+     - The register at the SRAM pins takes the output on the second edge after the SRAM's, so
+       read data arrives in t + 3 for a read in t, and the read-data gate's enable is the read
+       strobe delayed by two flops. The constraints give the path two cycles (setup 2, hold 1).
+       ``stats_ram`` asserts that no read follows another in the next cycle. The estimator issues
+       each read one cycle earlier, so the totals phases keep their cycles, and the reference
+       model and the correction unit cases follow.
+     - ``make unit-stats-ram``, ``make unit-stats-ram-case``, ``make unit-correction``, the
+       locked bench at 8.333 and 7.407 ns, sign-off setup slack at both grades
+     - run record of release 2.0
+   * - SG-2
+     - With ideal clocks at 7.407 ns the estimator step had +0.235 ns, the step into
+       ``u_regs/skew_q`` +0.312 ns and the lane reset synchronizer to the deskew read pointer
+       +0.287 ns. The step-divider path was the worst at sign-off in releases 1.2 and 1.3 (+0.393
+       and +0.266 ns at 8.333 ns), which is -0.533 and -0.660 ns at 7.407 ns. At global route at
+       7.407 ns the worst paths ran from ``step_cycle[3]`` to ``divisor[23..27]`` at -0.402 ns,
+       with 6.5 ns of logic.
+     - medium
+     - The divider's operand selection comes from a register loaded with
+       (``step_cycle`` - 11)[5:4], which keeps the step count's decode off the operand path. No
+       cycle count changes. The paths into ``u_regs`` and the read pointer are left to repair, at
+       +0.312 and +0.287 ns placed and +0.305 and +0.763 ns at global route (placement
+       parasitics, 7.407 ns).
+     - sign-off setup slack at both grades
+     - run record of release 2.0
+   * - SG-3
+     - ``ctrl_out_tready`` drives about 66 load enables of the ring's output stage within the
+       cycle. Its budget at 7.407 ns is 7.407 - 0.25 - 4.5 = 2.657 ns, of which the path takes
+       2.233 ns, and a port register 0.3 ns early leaves about +0.12 ns. The specification said
+       that every ring port is registered.
+     - medium
+     - Left combinational, at +0.177 ns at global route (placement parasitics, 7.407 ns), and
+       watched in closure. The specification's constraints section names it as the ring port
+       without a register.
+     - sign-off port timing at both grades
+     - open
+   * - SG-4
+     - Release 1.4 measured 56.426 mW at 120 MHz, 2.7% under 58.0 mW, and the same cells give
+       about 63.48 mW at 135 MHz. The 120 MHz goal binds, since leakage does not scale, and the
+       upsizing and hold buffers of the 135 MHz closure must fit in that margin.
+     - medium
+     - Both goals are sign-off goals, 58.0 mW at 120 MHz and 65.25 mW at 135 MHz, each measured
+       on the one database. No goal is relaxed.
+     - sign-off power goal at each grade
+     - run record of release 2.0
+   * - SG-5
+     - Hold does not depend on the period, but the new layout must close it again, and placement
+       showed -0.245 ns. A hold buffer of about 0.1 ns at fast costs about 0.23 ns at slow, about
+       the estimator step's setup slack of 0.235 ns.
+     - minor
+     - Hold is repaired at both corners in the flow.
+     - sign-off hold slack at both grades
+     - run record of release 2.0
+   * - SG-6
+     - No synchronizer MTBF is stated. The first stage has about 6.8 ns to resolve at 135 MHz
+       against 7.7 ns at 120 MHz, and the four Gray buses bring 5.4e8 changes per second to the
+       core. With a 30 ps window the MTBF exceeds 1,000 years only if the flop's tau at the slow
+       corner is under about 175 ps, and no document gives tau.
+     - minor
+     - Not fixed. No MTBF figure is computed.
+     - none
+     - open
+   * - SG-7
+     - The skew is allowed in words. 64 words are 533 ns at 120 MHz but 474 ns at 135 MHz, so a
+       board designed to 533 ns has 72 words of skew at 135 MHz, outside the 70-cycle window, and
+       the block retries at every sequence. The window's derivation counted half a cycle of
+       pointer flight, but the 4.0 ns bound is 0.54 cycle at 7.407 ns.
+     - minor
+     - The integration notes give the skew and the window in nanoseconds at each grade and ask
+       for the board to be checked against 64 words at 135 MHz. The lanes chapter and the
+       specification state the flight as the 4.0 ns bound over the period (69.4 cycles in all at
+       either grade).
+     - reading, and the lanes window sweep at 7.407 and 8.333 ns
+     - fixed
+   * - SG-8
+     - The documents described 120 MHz only: all clocks at 120 MHz, a period of 8.333 ns, up to
+       100 Mbaud, 273 us per sequence, scan port budgets of 3.333 ns and symbol rates down to
+       7.5 Mbaud. At 135 MHz these are 7.407 ns, 112.5 Mbaud, 242.7 us, 2.963 ns and 8.44 Mbaud.
+     - minor
+     - The specification has a section on the speed grades and gives the clocks, the latency and
+       the derived figures at both grades. The integration notes say how the chip picks the grade
+       and which views differ, and the interface gives the throughput and the scan port budgets
+       for each grade.
+     - reading
+     - fixed

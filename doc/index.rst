@@ -2,7 +2,7 @@ daisy-rxfe
 ==========
 
 daisy-rxfe is the interleaved-ADC correction and symbol timing recovery front end of the DVB-S2X
-demodulator, built in IHP SG13G2 at 120 MHz.
+demodulator, built in IHP SG13G2 with speed grades of 120 MHz and 135 MHz on one layout.
 
 .. toctree::
    :maxdepth: 2

@@ -8,15 +8,39 @@ scan ports sit in the middle of its south edge. Signals use Metal1 to Metal5, th
 grid ends on TopMetal1, and TopMetal2 is left to the chip. The block itself is described in
 :doc:`specification` and its ports and registers in :doc:`interface`.
 
-This is release 1.4, the base layers of release 1.3 with the fixes of LP-7 and LP-11 made in
-Metal1 to Metal5 and Via1 to Via4 (``runs/14_release_1_4.rst``). Its ports, pins, outline, LEF,
-pin orders, feed points and scan chains are those of release 1.3. What changes at the ports and
-registers is the PRBS error flag, which a lane no longer raises twice for one word during
-acquisition, and the realignment after a core reset alone, which now also finds a marker sequence
-that the reset fell into (see Resets and the control ring). The Liberty models, the standalone SDC
-and the spare list, which now marks the spares that the fix uses, are rebuilt from the changed
-database. Unless a figure names another run, the figures below come from release 1.3's build
-(``runs/13_release_1_3.rst``).
+This is release 2.0, which adds a speed grade of 135 MHz to that of 120 MHz. The block is
+synthesized and laid out anew, closed at 135 MHz, and every mask changes. Its outline, ports, pin
+places, pin orders and power feed points are those of release 1.4, so the block drops into the
+same place in the chip floorplan. The ports and registers behave as in release 1.4. The fix of
+LP-7 and LP-11, which release 1.4 made in metal on spare cells, is now synthesized with the rest
+of the logic (run record Release 1.4 for the metal change). The run record of release 2.0 gives
+the figures of this layout.
+
+Speed grades
+------------
+
+The chip picks the grade by the frequency of its clocks alone. At 120 MHz the chip PLL runs
+``core_clk`` at 120 MHz and the PHY's lanes run at 1.2 Gb/s, and at 135 MHz the PLL runs
+``core_clk`` at 135 MHz and the lanes run at 1.35 Gb/s. The block has no grade pin or register,
+and every cycle count is the same at both grades. The specification's section Speed grades gives
+the periods, symbol rates, power goals and port times of each grade, and the block is signed off
+at both on the one layout.
+
+Only the hand-off SDC differs between the grades. The netlist, LEF, GDS, SPEF, pin orders, feed
+points and spare list are one set, and one set of Liberty timing models serves both grades.
+``make check-liberty`` compares the models with the flat layout at both grades. Time the block
+with the SDC of the grade at which your chip runs it.
+
+======  ==========================================================
+grade   hand-off SDC in ``views/``
+======  ==========================================================
+120     ``daisy_rxfe_<mode>_<corner>.sdc``, the names of release 1.4
+135     ``daisy_rxfe_135_<mode>_<corner>.sdc``
+======  ==========================================================
+
+Each grade has a file for ``func`` and one for ``shift`` at the slow, fast and typical corners.
+The ``shift`` files of the two grades differ only in their header, since scan shift runs at
+25 MHz at both.
 
 Hand-off views
 --------------
@@ -62,10 +86,10 @@ one just built.
        session with only its own corner loaded
      - ``make check-liberty``: one port of each interface against flat timing at each corner
    * - SDC
-     - ``daisy_rxfe_<mode>_<corner>.sdc`` for ``func`` and ``shift`` at slow, fast and typical,
-       standard commands only
+     - ``daisy_rxfe_<mode>_<corner>.sdc`` (120 MHz) and ``daisy_rxfe_135_<mode>_<corner>.sdc``
+       (135 MHz) for ``func`` and ``shift`` at slow, fast and typical, standard commands only
      - ``make handoff-sdc``, from the final database by ``scripts/handoff_sdc.tcl``, one session
-       for each mode and corner
+       for each mode, corner and grade
      - ``make check-handoff-sdc``: the worst setup and hold slack, the unconstrained endpoints
        and every port's slack within 1 ps of the project's constraints, in each mode at each
        corner
@@ -100,72 +124,41 @@ Clocks
 ------
 
 The five clock roots are ports of the block, and the block builds its own trees. You balance the
-chip's clocks against the insertion delays below. Insertion is the latest arrival at a register
-or SRAM clock pin and skew the spread of arrivals, from the clock report without derates.
+chip's clocks against their insertion delays. Insertion is the latest arrival at a register or
+SRAM clock pin and skew the spread of arrivals, from the clock report without derates. The limits
+are the same at both grades, and the trees do not depend on the grade.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - insertion slow
-     - insertion typical
-     - insertion fast
-     - skew slow
-     - limit
+     - limit on insertion and skew
    * - ``core_clk``
-     - 4,432, 59 spare flops and 8 SRAMs, 1,242 of them behind 67 clock gates
-     - 2.230 ns
-     - 1.432 ns
-     - 0.988 ns
-     - 0.491 ns
+     - every core register, port B of the lane buffers and the stats RAMs, the clock gates and the
+       core's spare flops
      - 2.7 ns, 0.8 ns
-   * - ``lane_clk0``
-     - 137, 4 spare flops and its lane buffer, 8 of them behind one clock gate
-     - 0.874 ns
-     - 0.557 ns
-     - 0.379 ns
-     - 0.114 ns
-     - 1.5 ns, 0.5 ns
-   * - ``lane_clk1``
-     - 137, 3 spare flops and its lane buffer, 8 of them behind one clock gate
-     - 0.861 ns
-     - 0.550 ns
-     - 0.371 ns
-     - 0.115 ns
-     - 1.5 ns, 0.5 ns
-   * - ``lane_clk2``
-     - 137, 3 spare flops and its lane buffer, 8 of them behind one clock gate
-     - 0.748 ns
-     - 0.478 ns
-     - 0.327 ns
-     - 0.043 ns
-     - 1.5 ns, 0.5 ns
-   * - ``lane_clk3``
-     - 137, 3 spare flops and its lane buffer, 8 of them behind one clock gate
-     - 0.911 ns
-     - 0.582 ns
-     - 0.392 ns
-     - 0.209 ns
+   * - ``lane_clk0`` to ``lane_clk3``
+     - the lane's front end, port A of its buffer, its clock gate and its spare flops
      - 1.5 ns, 0.5 ns
 
-The figures are from the clock report at the slow, typical and fast corners of the release 1.3
-build, which times every register through its clock gate. Release 1.1 added 0.25 to 0.31 ns of
-insertion with the gates, release 1.2's ``core_clk`` tree is 0.19 ns shorter at the slow corner
-than release 1.1's, and release 1.3's, with the spare flops on it, 0.06 ns longer than release
-1.2's. The Liberty models give the insertion of the delivered layout in
-their arcs at each corner.
+The run record of release 2.0 gives the sink counts and the insertion and skew of each tree at the
+slow, typical and fast corners, from the clock report, which times every register through its
+clock gate. The Liberty models give the insertion of the delivered layout in their arcs at each
+corner.
 
-``core_clk`` runs at 120 MHz from the chip PLL and must match the equalizer and carrier-recovery
-blocks on the same spine. The lane clocks run at 120 MHz from the PHY's clock recovery, and are
-asynchronous to the core and to each other. The block needs nothing from the chip to relate them.
-In scan shift every root runs at 25 MHz.
+``core_clk`` runs at the grade's frequency from the chip PLL and must match the equalizer and
+carrier-recovery blocks on the same spine. The lane clocks run at the same frequency from the
+PHY's clock recovery, and are asynchronous to the core and to each other. The block needs nothing
+from the chip to relate them. In scan shift every root runs at 25 MHz.
 
 Port budgets
 ------------
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF in the block's constraints. The
-budgets below are the time that the block leaves outside its pins.
+budgets below are the time that the block leaves outside its pins. Apart from the scan ports, they
+are the same at both grades. ``ctrl_out_tready`` is the one ring port without a register at the
+pin, since it drives the load enables of the ring's output stage within the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +186,8 @@ budgets below are the time that the block leaves outside its pins.
    * - scan, west and south edges
      - ``scan_in<n>``, ``scan_out<n>``
      - the chain's clock at the mean arrival of its registers
-     - 3.333 ns each way, the shift budget's share of the period
+     - 0.4 of the period each way, the shift budget's share (the specification's Speed
+       grades gives it for each grade)
    * - resets
      - ``rst_n``, ``lane_rst_n<k>``
      - none
@@ -244,20 +238,36 @@ Lane skew and latency
 
 The block accepts up to 64 words and 9 bits of skew between its lanes, with a word of wander
 between any two of them. A tag read more than 70 core cycles after the first is not accepted,
-and the block then tries again at the next marker, a PRBS sequence later. The latest lane's words
-reach the aligned sample register at most 9 core cycles after its pins at a fixed clock phase, 10
-with one word of lane clock wander peak to peak and 11 if a pointer synchronizer also resolves a
-cycle late, against the specification's 12. In raw output mode ``out_tdata`` follows one cycle
-later. Plan the chip's lane clock wander as one word peak to peak. With one word either way the
-block still aligns and meets the limit, but a late synchronizer on top of that can raise a false
-``underflow_event`` (finding LP-2 of :doc:`design_review`).
+and the block then tries again at the next marker, a PRBS sequence later.
+
+The skew is counted in words, one lane cycle each, so its time shrinks at the faster grade.
+
+=======================================  ==========  ==========
+figure                                   120 MHz     135 MHz
+=======================================  ==========  ==========
+64 words of board and PHY skew           533 ns      474 ns
+acceptance window of 70 core cycles      583 ns      518 ns
+=======================================  ==========  ==========
+
+A board and PHY designed to the 120 MHz skew in nanoseconds must therefore be checked against
+64 words at 135 MHz (SG-7 of :doc:`design_review`). With more skew than the window covers, the
+block retries at every sequence and never aligns.
+
+The latest lane's words reach the aligned sample register at most 9 core cycles after its pins at a
+fixed clock phase, 10 with one word of lane clock wander peak to peak and 11 if a pointer
+synchronizer also resolves a cycle late, against the specification's 12. The specification's
+Latency section gives these figures in nanoseconds at each grade. In raw output mode ``out_tdata``
+follows one cycle later. Plan the chip's lane clock wander as one word peak to peak. With one word
+either way the block still aligns and meets the limit, but a late synchronizer on top of that can
+raise a false ``underflow_event`` (finding LP-2 of :doc:`design_review`).
 
 Scan
 ----
 
-The block has twelve scan chains, each within one clock domain. The lengths are those of the
-stitched netlist of the release 1.3 build (``build/flow/reports/scan_chains.txt``), the same as
-at release 1.2, since the spare flops stay off the chains. Every chain starts and ends on a
+The block has twelve scan chains, each within one clock domain, and the chains are the same at
+both grades. The stitched netlist's report (``build/flow/reports/scan_chains.txt``) gives their
+lengths, and the run record of release 2.0 gives those of this layout. The core chains are
+balanced by flop count, and the spare flops stay off the chains. Every chain starts and ends on a
 register that no clock gate drives.
 
 .. list-table::
@@ -266,15 +276,12 @@ register that no clock gate drives.
    * - chains
      - clock
      - ports
-     - length
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``
      - ``scan_in<k>`` and ``scan_out<k>``, in lane k's group on the west edge
-     - 137 flops each
    * - 4 to 11
      - ``core_clk``
      - ``scan_in4`` to ``scan_in11`` and ``scan_out4`` to ``scan_out11``, on the south edge
-     - 554 flops each
 
 Scan shift opens every clock gate, since each gate's test enable is ``scan_en``, so every
 register shifts on every edge of its chain's clock. ``test_mode`` high bypasses the reset
@@ -297,11 +304,12 @@ TopMetal1 strap with a TopMetal2 strap of the same net, through TopVia2.
 The block assumes chip TopMetal2 straps that run west to east over the whole block, one ``VDD``
 and one ``VSS`` strap every 75.6 um. The chip team must confirm this pitch or replace it. It
 gives 513 feed points on ``VDD`` and 504 on ``VSS``, which ``scripts/power_sources.tcl`` writes to
-``signoff/power_sources.toml``. With the grid fed at these points, sign-off's static IR drop on
-the sustained workload (56.4 mW in release 1.3) is 0.050% on the worst rail, ``VDD`` (release run
-of the release 1.3 build). A sparser chip grid
-is tolerated well. With each strap fed only at the block's north and south edges, the worst drop
-was 0.339% at release 1.0's power (``runs/05_eco_and_feed_points.rst``).
+``signoff/power_sources.toml``. The feed points are those of release 1.4. With the grid fed at
+these points, release 1.3 had a static IR drop of 0.050% on the worst rail, ``VDD``, at 56.4 mW on
+the sustained workload, and the run record of release 2.0 gives the drop of this layout at both
+grades. A sparser chip grid is tolerated well. With each strap fed only at the block's north and
+south edges, the worst drop was 0.339% at release 1.0's power (run record ECO stage and supply
+feed points).
 
 The static IR drop of the block is at most 3% of the supply on each rail, counted from the feed
 points to every cell and SRAM supply pin. The drops of the levels of a hierarchy add, so this 3%
@@ -319,13 +327,13 @@ the north and south edges.
 Metal-only fixes
 ----------------
 
-From release 1.3 the block carries 72 groups of spare cells (see the spare cells section of
-:doc:`specification`), so that a functional fix can be made without new base layers. Release 1.4
-uses 73 of the 1,152 spare cells, in groups 21, 23, 29, 36, 37, 42, 45, 49 and 51, for the fixes of
-LP-7 and LP-11, and the spare list marks them ``used``. Such a fix
+From release 1.3 the block carries groups of spare cells (see the spare cells section of
+:doc:`specification`), so that a functional fix can be made without new base layers. Such a fix
 may change Metal1 to Metal5 and the vias between them (Via1 to Via4) and nothing else. Every cell
 keeps its master, place and orientation, the fill stays, and TopVia1, TopMetal1 and the pins are
-not touched, so the block's LEF, pin orders and feed points stay as they are.
+not touched, so the block's LEF, pin orders and feed points stay as they are. Release 1.4 used 73
+spare cells for the fixes of LP-7 and LP-11. In release 2.0 those fixes are synthesized logic, the
+spare groups are placed by the same plan on the new layout, and no spare is used.
 
 ``views/daisy_rxfe_spares.txt`` lists every spare cell with its master, lower left corner,
 orientation and clock domain. Each group holds two ``inv_2``, two ``nand2_1``, two ``nor2_1``, an

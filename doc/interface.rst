@@ -27,7 +27,7 @@ parameters, ``FARROW_ORDER`` (1 to 3, default 1) and ``NODE_ADDRESS`` (default `
      - in
      - 1
      -
-     - core clock, 120 MHz
+     - core clock, 120 MHz or 135 MHz by speed grade
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +37,8 @@ parameters, ``FARROW_ORDER`` (1 to 3, default 1) and ``NODE_ADDRESS`` (default `
      - in
      - 1
      -
-     - recovered clock of lane k, 120 MHz, asynchronous to the core and to the other lanes
+     - recovered clock of lane k, at the core's frequency, asynchronous to the core and to the
+       other lanes
    * - ``lane_rst_n0`` to ``lane_rst_n3``
      - in
      - 1
@@ -120,6 +121,32 @@ parameters, ``FARROW_ORDER`` (1 to 3, default 1) and ``NODE_ADDRESS`` (default `
      - scan chain outputs
 
 Every output is driven from a register, and no input reaches an output in the same cycle.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block runs at 120 MHz or 135 MHz, as the chip clocks it (see :doc:`integration`). Every cycle
+count of this document holds at both grades, and no cycle moved between them. What differs is the
+time that a cycle takes, and with it the throughput and the scan ports' functional budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 120 MHz
+     - 135 MHz
+   * - sustained workload at 2.4 samples per symbol
+     - 100 Mbaud
+     - 112.5 Mbaud
+   * - measured by the locked testbench
+     - 100.01 Mbaud at 8.333 ns
+     - 112.51 Mbaud at 7.407 ns
+   * - scan ports in ``func``, each way
+     - 3.333 ns
+     - 2.963 ns
+
+The block's own ceiling is two interpolants per core cycle at either grade. The budgets of the
+other ports are given in nanoseconds and are the same at both grades (see :doc:`integration`).
 
 Output stream
 -------------
@@ -461,7 +488,8 @@ as zero, and a write ignores them. The access types are RW (read and write), RO 
      - NCO_W
      - RW
      - 23:0
-     - nominal NCO step W (``24'hD55555`` is 100 Mbaud at 240 Msps per rail)
+     - nominal NCO step W (``24'hD55555`` is 2.4 samples per symbol, 100 Mbaud at 120 MHz and
+       112.5 Mbaud at 135 MHz)
      - ``24'hD55555``
    * - ``0x15``
      - NCO_INVERSE_W
@@ -610,7 +638,8 @@ Scan
 
 There are twelve scan chains. Chains 0 to 3 belong to lane domains 0 to 3 and run on their lane
 clocks, and chains 4 to 11 belong to the core domain. In scan shift, ``scan_en`` and
-``test_mode`` are high and every clock runs at 25 MHz. In functional mode both must be low. The
+``test_mode`` are high and every clock runs at 25 MHz at both grades. In functional mode both must
+be low. The
 chains are stitched after placement, so ``scan_out0`` to ``scan_out11`` are low in the RTL. In
 the netlist each follows the last register of its chain, and you should ignore it in functional
 mode.

@@ -304,12 +304,14 @@ marker address plus two, all in the same cycle (SR-5). The reads still in flight
 and from then on the four readers read every cycle. ``aligned`` and ``sample_valid`` rise two
 cycles after the restart, with the words at marker plus two in ``sample``.
 
-The window covers 64 words plus 9 bits of skew, up to one word of capture phase, one word of
-wander between the first and the latest lane, up to two cycles of synchronizer uncertainty (the
-phase phi and a first stage that resolves a cycle late) and up to half a cycle of difference in
-pointer flight between two lanes. That is 69.4 cycles, so the last tag can be read 70 cycles after
-the first. If it closes with a lane
-missing, the recorded addresses are discarded and acquisition retries with the next sequence.
+The window covers 64 words plus 9 bits of skew, up to one word of capture phase, one word of wander
+between the first and the latest lane, up to two cycles of synchronizer uncertainty (the phase phi
+and a first stage that resolves a cycle late) and a difference in pointer flight between two lanes
+of up to the 4.0 ns bound, 0.48 cycle at 120 MHz and 0.54 cycle at 135 MHz. That is 69.4 cycles at
+either grade, so the last tag can be read 70 cycles after the first. The skew and the window are
+counted in words and cycles, so they are shorter in time at 135 MHz, and :doc:`integration` gives
+both in nanoseconds for each grade under Lane skew and latency (SG-7). If the window closes with a
+lane missing, the recorded addresses are discarded and acquisition retries with the next sequence.
 No reader ever waits for a marker, so a missed marker or a lane held in reset cannot let a writer
 overrun its reader (DR-3).
 
@@ -371,8 +373,8 @@ aligned word M + 2. Here phi, in (0, 1], is the time from the Gray pointer's arr
 synchronizer stage to the next core edge there. Lane and core clocks have the same frequency, so a
 lane cycle counts as a core cycle. The table leaves out the pointer's flight D, from the lane edge
 through the pointer register and its route to the first stage, less the difference in clock
-insertion. The constraints bound the route to 4.0 ns, so D is at most about 0.5 cycle, and the
-layout's figure is given in the run record of each release.
+insertion. The constraints bound the route to 4.0 ns, so D is at most 0.48 cycle at 120 MHz and
+0.54 cycle at 135 MHz, and the layout's figure is given in the run record of each release.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,7 @@ layout's figure is given in the run record of each release.
 M + 2 is captured two cycles after M, so its latency and that of every later word is 8 + phi + D,
 at most 9 cycles at a fixed phase with D at zero, as in the unit bench. The contributions beyond
 that are listed below, each against the specification's limit of 12 cycles. With D at its bound
-each figure rises by about half a cycle and stays below 12.
+each figure rises by up to 0.54 cycle and stays below 12.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +484,8 @@ Single-cycle paths
 ~~~~~~~~~~~~~~~~~~
 
 Each change makes one new path of a single cycle. Both are timed at the slow corner against the
-period less the setup uncertainty, 8.333 - 0.25 = 8.083 ns.
+period less the setup uncertainty, 8.083 ns at 120 MHz and 7.157 ns at 135 MHz, the grade at which
+the layout is closed.
 
 .. list-table::
    :header-rows: 1
@@ -499,12 +502,14 @@ period less the setup uncertainty, 8.333 - 0.25 = 8.083 ns.
      - ``core_clk``
      - 5.07 to 5.39 ns of clock-to-output over the Liberty table (5.14 ns in the datasheet's
        Timing Characteristics), 5.66 ns with the 5% derate, plus about 0.5 ns for the multiplexer
-       and setup. With the core skew at its limit of 0.8 ns, 1.1 ns is left for the wire
+       and setup. With the core skew at its limit of 0.8 ns, 1.1 ns is left for the wire at
+       120 MHz and 0.2 ns at 135 MHz
 
 The aligned sample register must therefore be placed near its SRAM's pins, and ``B_DOUT`` may
 carry at most 64 fF. In the release 1.2 layout the path has 1.39 ns of slack with three buffers on
-its wire, and the lane registers reach ``A_DIN`` with 3.18 ns (``make lane-paths``, run record of
-release 1.2).
+its wire, and the lane registers reach ``A_DIN`` with 3.18 ns at 8.333 ns (``make lane-paths``, run
+record of release 1.2). The run record of release 2.0 gives both paths on its layout at both
+grades.
 
 Write-to-read distance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -513,15 +518,17 @@ The datasheet of ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (sections Introduction and 
 Characteristics) says that the two ports work independently with no conflict handling, and it
 gives no time between a write on one port and a read of the same address on the other. The design
 sets its own bound of one clock period plus the array access time that the datasheet gives as
-clock-to-output (5.14 ns at the slow corner), 8.333 + 5.14 = 13.5 ns from the write edge to the
-read edge, so that the write has ended before the read starts.
+clock-to-output (5.14 ns at the slow corner), from the write edge to the read edge, so that the
+write has ended before the read starts. That is 13.5 ns at 120 MHz and 12.5 ns at 135 MHz.
 
 A word n is written at the lane edge at which the pointer becomes n + 1. In follow mode its read
 waits for pointer n + 2, one lane cycle later, and the SRAM reads it 3 + phi core cycles after
-that, so the read edge comes more than 4 cycles (33 ns) after the write edge. While aligned, a
+that, so the read edge comes more than 4 cycles (33 ns at 120 MHz, 29.6 ns at 135 MHz) after the
+write edge. While aligned, a
 read issued with a synchronized distance d reaches the SRAM 2 + phi + d cycles after the word's
 write. The smallest distance in operation is 1 (below), so the write-to-read time is never less
-than 3 cycles (25 ns), and the reader never reads the address being written.
+than 3 cycles (25 ns at 120 MHz, 22.2 ns at 135 MHz), and the reader never reads the address
+being written.
 
 Occupancy and flags
 ~~~~~~~~~~~~~~~~~~~
@@ -678,8 +685,13 @@ the slip rule is inverted.
 
 ``tests/unit/lanes_tb.sv`` joins four front ends, buffers and handshakes with ``deskew``, uses
 the kit's two-port SRAM model and drives four lane clocks at the core frequency with their own
-phases and a slow wander. Each transmitter starts 200 words before its marker, so markers
-arrive at words 200, 32,967, 65,734 and 98,501. You build and run it from the repository root.
+phases and a slow wander. ``+period_ns=X`` sets the clock period (8.333 ns unless given), and
+every fixed delay of the bench scales with it, so that each case keeps its phases and pointers.
+The Makefile's lanes targets run at 7.407 ns, and ``make unit-lanes-sweep-120`` and
+``make unit-lanes-window-120`` run the sweeps and the window again at 8.333 ns. The results in the
+tables below were taken at 8.333 ns. Each transmitter starts 200 words before its marker, so
+markers arrive at words 200, 32,967, 65,734 and 98,501. You build and run it from the repository
+root.
 
 .. code-block:: sh
 

@@ -10,15 +10,16 @@ PHY deserializes four 1.2 Gb/s lanes from a two-way interleaved I/Q ADC and hand
 boundaries of each lane from a training pattern, aligns the four lanes, removes the offset, gain
 and timing skew between the two sub-converters of each rail, and recovers symbol timing with a
 Gardner-driven Farrow interpolator. It takes two complex samples per core cycle and delivers up
-to two interpolants per core cycle to the matched filter, for symbol rates up to 100 Mbaud.
+to two interpolants per core cycle to the matched filter, for symbol rates up to 100 Mbaud at the
+120 MHz speed grade and 112.5 Mbaud at the 135 MHz grade.
 Configuration and status travel as packets on the chip's control ring, which passes through the
 block.
 
-The block is built flat in IHP SG13G2 at 120 MHz from 47,426 synthesized standard cells and eight
-SRAM macros. It was planned at about 32,000 cells (see `Units and pipeline`_). The top module is
-``daisy_rxfe``. Its parameters are ``FARROW_ORDER`` (1 to 3, set to 1) and ``NODE_ADDRESS``
-(default ``8'h21``). Synthesis keeps the hierarchy so that regions, reports and scripts can find
-cells by module.
+The block is built flat in IHP SG13G2 from 47,426 synthesized standard cells and eight SRAM macros,
+and one layout serves both speed grades (see `Speed grades`_). It was planned at about 32,000 cells
+(see `Units and pipeline`_). The top module is ``daisy_rxfe``. Its parameters are ``FARROW_ORDER``
+(1 to 3, set to 1) and ``NODE_ADDRESS`` (default ``8'h21``). Synthesis keeps the hierarchy so that
+regions, reports and scripts can find cells by module.
 
 The core clock comes from the chip PLL, which is locked to the ADC's reference. The lane clocks
 therefore run at the core frequency, but their phase is unknown and wanders, so they are timed
@@ -186,14 +187,14 @@ Training pattern and marker
 ---------------------------
 
 Each lane carries a PRBS-15 (x^15 + x^14 + 1) during training, ten bits per word, so the word
-sequence repeats every 32,767 words (273 us at 120 MHz). Once per sequence the transmitter
-inverts the bit at a configured marker position (0 to 9, default 0) of one word, as in Bit
-Synchronization and Lane Alignment with PRBS Patterns, section II.C. The lane's
+sequence repeats every 32,767 words (273 us at 120 MHz and 242.7 us at 135 MHz). Once per sequence
+the transmitter inverts the bit at a configured marker position (0 to 9, default 0) of one word, as
+in Bit Synchronization and Lane Alignment with PRBS Patterns, section II.C. The lane's
 self-synchronizing checker sees this bit as an error pattern, and its position gives the lane's
-bit-slip offset. After two markers at the same slip exactly one sequence apart, the lane locks
-its slip and tags the marker word that confirmed the lock and every later marker word. Lock holds
-through data mode until the lane is re-armed (``LANE_ARM``) or reset. The bit order, the slip
-rule and the word that carries the tag are defined in :doc:`lanes`.
+bit-slip offset. After two markers at the same slip exactly one sequence apart, the lane locks its
+slip and tags the marker word that confirmed the lock and every later marker word. Lock holds
+through data mode until the lane is re-armed (``LANE_ARM``) or reset. The bit order, the slip rule
+and the word that carries the tag are defined in :doc:`lanes`.
 
 Every buffer word carries the lane's status with the sample.
 
@@ -219,19 +220,20 @@ reader records the address of the first tagged word it reads and keeps following
 Since the restart below works from these addresses and not from where each reader happens to
 be, no reader can end up a word early or late because of its read pipeline (DR-7).
 
-The first tag from any lane opens an acceptance window of 70 core cycles. It covers 64 words and
-9 bits of skew, up to one word of capture phase, one word of wander between two lanes, up to two
-cycles of synchronizer uncertainty (the phase and a first stage that resolves late) and up to
-half a cycle of difference in pointer flight, 69.4 cycles in all (DR-2, LP-3). If all four lanes report a tag within the
-window, every reader restarts one cycle after the latest tag at its own marker address plus
-two, all in the same cycle (SR-5). The reads still in flight are dropped, and from then on the
-four readers advance together every cycle. The restart at plus two keeps the latest lane's
-reader two words behind its writer, because the two-port SRAM has no collision logic and the
+The first tag from any lane opens an acceptance window of 70 core cycles. It covers 64 words and 9
+bits of skew, up to one word of capture phase, one word of wander between two lanes, up to two
+cycles of synchronizer uncertainty (the phase and a first stage that resolves late) and a
+difference in pointer flight of up to the 4.0 ns bound, which is 0.48 cycle at 120 MHz and 0.54
+cycle at 135 MHz. That is 69.4 cycles in all at either grade (DR-2, LP-3). If all four lanes report
+a tag within the window, every reader restarts one cycle after the latest tag at its own marker
+address plus two, all in the same cycle (SR-5). The reads still in flight are dropped, and from
+then on the four readers advance together every cycle. The restart at plus two keeps the latest
+lane's reader two words behind its writer, because the two-port SRAM has no collision logic and the
 reader must never read the address being written. If the window closes with a lane missing, the
-recorded addresses are discarded, every reader keeps following its writer and acquisition
-retries on the next sequence (DR-3). The first such close after a core reset first rewinds the
-readers to read the sequence again (see `Fix of LP-7 and LP-11`_). No reader ever waits for a marker, so a missed marker or a
-lane held in reset never lets a writer overrun its reader.
+recorded addresses are discarded, every reader keeps following its writer and acquisition retries
+on the next sequence (DR-3). The first such close after a core reset first rewinds the readers to
+read the sequence again (see `Fix of LP-7 and LP-11`_). No reader ever waits for a marker, so a
+missed marker or a lane held in reset never lets a writer overrun its reader.
 
 Once aligned, a later marker must appear on all four readers in the same cycle, or the
 misalignment flag is set. Alignment is dropped (``aligned`` and ``sample_valid`` low) by a lane
@@ -273,8 +275,9 @@ NCO and Farrow interpolator
 
 The NCO holds a 24-bit phase that advances two sample positions per core cycle. In each cycle it
 evaluates both input positions and may issue zero, one or two strobes. The step W comes from
-``NCO_W``, whose reset value ``24'hD55555`` (200/240 of 2^24) gives 200 M interpolants per second
-at 240 Msps per rail, which is 100 Mbaud at two interpolants per symbol. The fractional interval
+``NCO_W``, whose reset value ``24'hD55555`` (200/240 of 2^24) gives 2.4 samples per symbol at two
+interpolants per symbol. That is 100 Mbaud at 240 Msps per rail (120 MHz) and 112.5 Mbaud at
+270 Msps per rail (135 MHz). The fractional interval
 mu is the remaining phase times 1/W, where 1/W is the nominal value in ``NCO_INVERSE_W``. The
 loop moves W away from its nominal value, so this product can exceed 1 (DR-10). mu, which has
 eight fractional bits, therefore saturates at 1 - 2^-8, and the reference model does the same.
@@ -288,7 +291,9 @@ Latency
 -------
 
 The latency from a lane's pins to the aligned sample is at most 12 core cycles beyond that lane's
-skew. Lane cycles count as core cycles here, since the clocks have the same frequency. The budget
+skew, which is 100 ns at 120 MHz and 88.9 ns at 135 MHz. Lane cycles count as core cycles here,
+since the clocks have the same frequency, and every step below is counted in cycles, so the
+budget holds at both grades. The budget
 below follows a word of the latest lane, from the lane edge that captures it to the core edge that
 loads it into the aligned sample register. phi, above 0 and at most 1, is the time from the Gray
 pointer's change to the next core edge.
@@ -330,8 +335,10 @@ pointer's change to the next core edge.
      -
      - at most 11 (limit 12)
 
-The restart costs one cycle, because a reader in follow mode could issue the read one cycle
-earlier. :doc:`lanes` traces the same path edge by edge and gives the measured figures.
+The 11 cycles are 91.7 ns at 120 MHz and 81.5 ns at 135 MHz. The locked testbench measures
+9.65 cycles at both periods, 80.4 ns at 120 MHz and 71.5 ns at 135 MHz. The restart costs one
+cycle, because a reader in follow mode could issue the read one cycle earlier. :doc:`lanes` traces
+the same path edge by edge and gives the unit bench's figures.
 
 You measure it in raw output mode (``CONTROL.raw_output``), in which ``out_tdata`` carries the
 four aligned samples with the fixed delay given in :doc:`interface`.
@@ -351,6 +358,9 @@ loop filter                                     2
 NCO step register                               1
 total at order 1                                12 (limit 18)
 ==============================================  ==============
+
+The 12 cycles are 100 ns at 120 MHz and 88.9 ns at 135 MHz. The step W is the same fraction of
+the sample rate at both grades, so in symbols the loop is the same, 10 symbols at order 1.
 
 The basepoint of each slot is fixed and the coefficients depend only on the samples, so neither a
 basepoint select nor the coefficients lie inside the loop. Each order adds one Horner step of two
@@ -380,20 +390,75 @@ Memories
 
 The eight macros cover 830,492 um2 (230,082 for the lane buffers and 600,410 for the stats
 RAMs). All their signal pins are on the bottom edge on Metal2, and their supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``) run upright on Metal4. Read access at the slow corner is 5.1 ns for
-the two-port and 6.5 ns for the 512x64 macro. Of the 8.333 ns period, the 512x64 read then leaves
-8.333 - 0.25 - 6.5 = 1.58 ns for wire, clock skew and setup, so every output of a stats RAM goes
-straight into a register placed at its pins, with no logic between. A lane buffer's status bits
-do the same. Its ten sample bits go through the load enable of the aligned sample register, the
-one multiplexer allowed behind an SRAM, to save a cycle of lane latency (:doc:`lanes`). ``A_DLY`` and ``B_DLY`` are tied to 1,
-the BIST inputs are tied inactive and the bit masks are tied to all ones. The two ports of a lane
-buffer have no collision logic, which is why every reader stays two words behind its writer.
+``VDDARRAY!`` and ``VSS!``) run upright on Metal4. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST
+inputs are tied inactive and the bit masks are tied to all ones.
+
+Every output of a stats RAM goes straight into a register placed at its pins, with no logic
+between. The 512x64 macro's clock-to-output at the slow corner is 6.444 ns in the kit's Liberty
+model, or 6.766 ns with the 5% derate. Of the 7.407 ns period this leaves
+7.407 - 0.25 - 6.766 = 0.391 ns for wire, clock skew and setup. The placed trial at 7.407 ns had
++0.055 ns on this path with ideal clocks and -0.25 to -0.41 ns after the clock tree (placement
+parasitics). Repair cannot help, because no logic lies between the SRAM and its register (SG-1).
+The register at the pins of a stats RAM therefore takes the output on the second edge after the
+SRAM's, under a two-cycle path in the constraints, and read data arrives three cycles after the
+read. This holds because the SRAM keeps its output through writes and idle cycles and no read
+ever follows another in the next cycle. The timing of the ring is given in :doc:`correction`.
+
+A lane buffer's status bits also go straight into a register at its pins. Its ten sample bits go
+through the load enable of the aligned sample register, the one multiplexer allowed behind an
+SRAM, to save a cycle of lane latency (:doc:`lanes`). The two ports of a lane buffer have no
+collision logic, which is why every reader stays two words behind its writer.
+
+Speed grades
+------------
+
+The block has two speed grades, 120 MHz and 135 MHz, which differ only in the frequency of their
+clocks. One layout, closed at 135 MHz, is signed off at both, as ``daisy_rxfe`` at 120 MHz and as
+``daisy_rxfe_135`` at 135 MHz. The chip picks the grade by the frequency at which it runs the core
+and lane clocks, and the block has no grade pin or register. Budgets given in nanoseconds stay in
+nanoseconds at both grades, and budgets given in cycles stay in cycles, so no cycle count of the
+design differs between the grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 120 MHz
+     - 135 MHz
+   * - period of ``core_clk`` and the lane clocks in ``func``
+     - 8.333 ns
+     - 7.407 ns
+   * - lane rate
+     - 1.2 Gb/s
+     - 1.35 Gb/s
+   * - sustained workload, 2.4 samples per symbol
+     - 100 Mbaud
+     - 112.5 Mbaud
+   * - power goal on the sustained workload
+     - 58.0 mW
+     - 65.25 mW
+   * - stream outputs, time left after the mean clock arrival
+     - 4.283 ns
+     - 3.357 ns
+   * - ring inputs and outputs, time left
+     - 3.583 ns
+     - 2.657 ns
+   * - scan ports in ``func``, 0.4 of the period
+     - 3.333 ns
+     - 2.963 ns
+
+The 135 MHz power goal is the 120 MHz goal scaled by 135/120, which keeps the energy per sample.
+Both goals are sign-off goals, each at its own grade, and the run record of release 2.0 gives the
+measured figures. The time left at a port is the period less the setup uncertainty of 0.25 ns
+and the port's delay outside the block (see `Constraints`_).
 
 Clocks, resets and crossings
 ----------------------------
 
-All five clocks run at 120 MHz in ``func`` and are asynchronous to each other. In ``shift`` all
-five run at 25 MHz and every scan chain stays within one clock domain.
+In ``func`` all five clocks run at the grade's frequency, 120 MHz or 135 MHz, and are
+asynchronous to each other. In ``shift`` all five run at 25 MHz at both grades and every scan
+chain stays within one clock domain. The insertion and skew limits below are the same at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +484,12 @@ match the equalizer and carrier-recovery blocks on the same spine, so its insert
 rather than a target of zero. It runs on a designed trunk from the south gap to the centre of its
 sinks, about 680 um north, before the tree builder takes over. The estimate for its insertion at
 the slow corner was 2.3 to 2.4 ns, so the trunk and its buffer sizes are planned rather than left to
-defaults. The built tree has 2.053 ns of insertion and 0.295 ns of skew at the slow corner
-(clock report of the clean ``make signoff``, ``runs/06_clean_make_signoff.rst``). Release 1.1 puts
-79 clock gates into the trees (71 after synthesis), as described in the clock gating section
-below. Through the gates the tree has 2.360 ns of insertion and 0.474 ns of skew at the slow
-corner (clock report of the release 1.1 ``make signoff``, ``runs/11_release_1_1.rst``).
+defaults. The first built tree had 2.053 ns of insertion and 0.295 ns of skew at the slow corner
+(run record Sign-off from a clean checkout). Release 1.1 puts 79 clock gates into the trees (71
+after synthesis), as described in the clock gating section below, and through the gates the tree
+had 2.360 ns of insertion and 0.474 ns of skew at the slow corner (run record Release 1.1). The
+trees of release 2.0 are built anew on the layout closed at 135 MHz, and its run record gives
+their figures.
 Each lane tree is small, since its sinks lie in the lane's own region and the channel of its
 buffer pair.
 
@@ -545,8 +611,8 @@ every valid sample or every cycle and are not candidates.
 
 The stats RAMs' output registers had no enable and loaded every cycle. The SRAM's read enable
 (``A_REN``) is the access strobe without the write, so the SRAM changes its output only after a
-read and holds it through writes. The output registers therefore load only in the cycle after a
-read, with the read strobe delayed by one flop as their enable.
+read and holds it through writes. The output registers therefore load only on the second edge
+after a read, with the read strobe delayed by two flops as their enable.
 
 Enable activity
 ~~~~~~~~~~~~~~~
@@ -629,7 +695,7 @@ first figure.
      - output register of each stats RAM, one gate per byte
      - 32
      - 8
-     - a read in the previous cycle
+     - a read two cycles before
      - 10.41%
      - 24.50%
    * - ``lane_reader``
@@ -994,8 +1060,9 @@ the placement blockages of the stats gaps     the ring and clock entry
 
 The stage reads the rows, the macros and their pin edges, the blockages, the straps and the
 trunk's pin from the database, so no coordinate is typed in. The figures below are from the
-spare stage and from the floorplan check of the routed database of the release 1.3 build
-(``runs/13_release_1_3.rst``).
+spare stage and from the floorplan check of the routed database of the release 1.3 build (run
+record Release 1.3). The plan carries over to the new placement of release 2.0, whose figures are
+in its run record.
 
 ==============  ======  ==================================================
 clock domain    groups  largest distance, register to nearest own group
@@ -1031,9 +1098,8 @@ release 1.2), and the leaf's arrival and the tree's balance would move. The cloc
 The reset pin is tied low, so the flop is held in reset and its output is 0 from power-up on. The
 group has no tie to 1, so every fix that uses the flop, with or without a reset of its own, cuts
 this tie and takes the domain's synchronized reset net from the nearest register. The flops stay off the scan chains. Their scan enable and scan input are tied
-low, so in shift mode they hold 0 like in functional mode, and the chains keep their lengths of
-137 and 554 flops. The scan shift simulation therefore shows the same twelve chains as at
-release 1.2. A fix that uses a spare flop and wants it scanned must stitch it into a chain of its
+low, so in shift mode they hold 0 like in functional mode, and they add nothing to the chains'
+lengths. A fix that uses a spare flop and wants it scanned must stitch it into a chain of its
 domain in metal and run the scan shift simulation again.
 
 Tie-offs and names
@@ -1065,13 +1131,11 @@ sign-off power run of the release measured 0.361 mW for the 72 spare flops, 5.0 
 Fix of LP-7 and LP-11
 ^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.4 fixes the two open findings LP-7 and LP-11 of the lane pipeline review (see
-:doc:`design_review`) in metal on the base layers of release 1.3. Every cell keeps its master,
-place and orientation, and only Metal1 to Metal5 and Via1 to Via4 change. The RTL in ``rtl/``
-carries the same logic. The base is built from a copy of ``rtl/`` with the change in
-``eco/lp7_lp11.patch`` taken out, held to the fingerprint of release 1.3's routed base in
-``eco/base_fingerprint.txt``, and changed by the stage ``flow/metal_eco.tcl`` from the list of
-connections in ``eco/lp7_lp11_spares.txt``.
+The fix of the findings LP-7 and LP-11 of the lane pipeline review (see :doc:`design_review`) is
+part of the readers and the deskew control in the RTL, and it is synthesized, placed and routed
+with the rest of the block. Release 1.4 released it as a change in Metal1 to Metal5 and Via1 to
+Via4 alone, on 73 spare cells of release 1.3's base layers. Release 2.0 builds every mask anew,
+so the spares are again unused.
 
 LP-7 is fixed as release 1.3 planned it. A reader holds back ``prbs_error_event`` from the word
 after its tag until the restart, while it has recorded its marker and the readers are not yet
@@ -1131,87 +1195,10 @@ rewound restart the words from the marker to the 129th after it are never read a
 in a word that a reader read before the rewind without holding it back, and again while rewound,
 is flagged twice, and an error in a word that it held back and never reached again is not flagged.
 
-Spares and connections
-""""""""""""""""""""""
-
-Each reader uses twelve spare gates: the read pointer's bits 7 and 8 take a NOR2, an XNOR2, a MUX2
-and an XOR2, the issued address's bits 7 and 8 an XOR2, a NAND2 and an XNOR2, the PRBS error a
-NAND2, an OAI21 and an inverter, and the ready test a NOR2 and a MUX2. The rewind decision and its
-return in the deskew control take 22 more gates and two spare flops. One more NOR2 input beside
-reader 3's error gate only adds gate area to the long ``rewound_n`` wire, which broke the antenna
-rule on Metal4 without it. That makes 73 cells of 9 groups in all.
-Each register's gates sit in one group, so the register's old next-state net reaches one group
-only.
-
-=========  ===============================================  ==================================
-reader     groups and gates                                 registers
-=========  ===============================================  ==================================
-0          49 (pointer, error, ready), 51 (address, ready)  ``read_pointer[8:7]``,
-1          42 (pointer, error), 45 (address, ready)         ``address_issued[8:7]``,
-2          36 (pointer), 29 (address, error), 37 (error,    ``prbs_error_event`` of each reader
-           ready)
-3          21 (pointer, ready), 23 (address, error, ready)
-deskew     36 (``rewind_done`` flop, window test), 29       ``spare_36_flop`` is ``rewind_done``,
-           (return, ``rewound`` flop), 45, 21 and 36        ``spare_29_flop`` is ``rewound``
-           (ready), 42 and 23 (``rewind`` and
-           ``restart_forward``), 37 (a copy of ``rewound``)
-=========  ===============================================  ==================================
-
-``rewind`` and ``restart_forward`` are made twice, in group 42 for readers 0 and 1 and in group
-23 for readers 2 and 3, so that no copy crosses the deskew, and each reader makes its own
-``pointer_shift``. The restart enters ``rewind`` at its last gate, since it is the latest signal. An AOI21 with both AND inputs on one net serves as
-a NOR2, and an OAI21 or an AOI21 with one input left on its tie as a NAND2 or an inverter, where a group's own
-NOR2 and NAND2 are taken. The MUX2 of each ready test keeps its input A1 on the tie, and so does
-the OAI21 of each PRBS error, since a reader's marker is never recorded while the readers step. No
-net takes more than the fanout limit of 8, so the gates take ``restart`` partly from its buffered
-copy and reader 3's ``marked`` from its buffered copy. The list names every pin, the net that it leaves and the net that it joins. The
-stage checks each pin's old net and each net's driver and load count, so a list written for
-another base stops it.
-
-The slacks below are from the stage's own extraction of the development build of the final list,
-whose DEF equals the release build's, at the slow corner for setup and the fast one for hold, with
-``scripts/eco_paths.tcl``. The base column is the routed base of release 1.3 with its own
-extraction. The change takes 0.4 to 2.3 ns
-of setup from the pointers and addresses, most where a register's gates sit far from it (reader
-2's bit 8 in group 36, its address in group 29). The fix's endpoints keep at least 0.38 ns of
-setup and 0.24 ns of hold. The release run's sign-off timing is in the run record.
-
-======  ======================  ==============  ==============  ==============
-reader  register                base setup, ns  setup, ns       hold, ns
-======  ======================  ==============  ==============  ==============
-0       ``read_pointer[7]``     1.691           1.164           0.418
-0       ``read_pointer[8]``     1.587           0.957           0.363
-0       ``address_issued[7]``   2.987           2.371           0.367
-0       ``address_issued[8]``   3.297           2.258           0.314
-0       ``prbs_error_event``    5.530           5.087           0.350
-1       ``read_pointer[7]``     1.720           1.235           0.418
-1       ``read_pointer[8]``     1.603           0.963           0.398
-1       ``address_issued[7]``   2.402           0.981           0.553
-1       ``address_issued[8]``   2.813           1.114           0.458
-1       ``prbs_error_event``    5.060           4.629           0.328
-2       ``read_pointer[7]``     1.668           0.701           0.522
-2       ``read_pointer[8]``     1.550           0.382           0.452
-2       ``address_issued[7]``   2.555           0.533           0.624
-2       ``address_issued[8]``   2.879           0.613           0.487
-2       ``prbs_error_event``    5.760           4.035           0.585
-3       ``read_pointer[7]``     1.579           1.151           0.371
-3       ``read_pointer[8]``     1.492           0.948           0.345
-3       ``address_issued[7]``   2.953           1.025           0.567
-3       ``address_issued[8]``   3.057           1.256           0.454
-3       ``prbs_error_event``    5.615           5.165           0.367
-deskew  ``rewind_done`` flop    tied            3.231           0.236
-deskew  ``rewound`` flop        tied            2.750           0.461
-======  ======================  ==============  ==============  ==============
-
-The two flops take the core reset from the reset nets ``net11241`` and ``net11235`` of the deskew
-registers beside them, which carry 7 loads each in the base. Their clock pins stay on the leaves
-of the ungated core tree where the tree builder hung them, and they stay off the scan chains.
-Their scan enable and scan input stay tied low, so in shift mode they load their functional input,
-which the shifting registers drive. Nothing that they feed is captured in shift mode, because
-every register that they reach takes its scan input then. Stitching them into a chain in metal
-would lengthen one core chain by two flops and reroute its scan nets across the deskew for two
-flops of test coverage, so the chains keep their lengths of release 1.2 and 1.3, and the scan
-shift simulation counts the two used flops with the other spares off the chains.
+The flops ``rewind_done`` and ``rewound`` are ordinary synthesized flops of the deskew control,
+with the core reset and the core clock like the registers beside them. Unlike the spare flops that
+carried them in release 1.4, they are on the core's scan chains like every other register, so the
+scan shift simulation shifts through them.
 
 Fixes elsewhere
 ^^^^^^^^^^^^^^^
@@ -1219,9 +1206,8 @@ Fixes elsewhere
 A fix in a lane domain at the west edge finds that lane's groups in the west strip within 161 um
 of every register there.
 
-An SRAM output must reach its register with no logic between. At the slow corner the 512x64's
-6.5 ns access leaves 1.58 ns of the period, and the derate, the clock skew and the flop's setup
-leave a few tenths of a nanosecond for the wire. No spare lies that close, because the pin access
+An SRAM output must reach its register with no logic between, because its clock-to-output
+leaves little of the period (see `Memories`_). No spare lies that close, because the pin access
 strip keeps the groups at least 40 um from the pin edge and the nearest lie up to 274 um away in
 the stats channels and 317 um in the lane channels. A fix at an SRAM output therefore keeps the
 existing output register and changes the logic after it (SP-3). Fixes on the SRAM inputs reach
@@ -1262,7 +1248,9 @@ sign-off tool's helper procedures. For the hand-off, ``scripts/handoff_sdc.tcl``
 for each mode and corner in standard commands, with each reference register named (see
 :doc:`integration`).
 
-In ``func`` the five clocks have a period of 8.333 ns, with 0.25 ns of setup and 0.05 ns of hold
+In ``func`` the five clocks have the grade's period, 8.333 ns or 7.407 ns, which
+``constraints/func.sdc`` takes from ``GRADE_PERIOD_NS``. The file stops when no grade is given, so
+that no grade is taken by default. The clocks have 0.25 ns of setup and 0.05 ns of hold
 uncertainty, and 5% early and late derates on cells and nets. Every port is driven by
 ``sg13g2_buf_4`` and loaded with 20 fF.
 
@@ -1270,15 +1258,17 @@ The lane inputs have input delays of 0.6 ns (min) and 3.3 ns (max) against their
 at the pin, without a reference pin, so the lane tree's insertion counts against hold. With up to
 1.5 ns of insertion the data can change 0.9 ns before the capture clock edge, so the input path
 needs about 1.0 ns of delay for hold (insertion plus 0.05 ns uncertainty plus the flop's hold,
-less 0.6 ns). The setup side leaves 8.333 - 3.3 - 0.25 = 4.8 ns plus the insertion, so the hold
-buffers cost nothing there.
+less 0.6 ns). The setup side leaves the period less 3.3 and 0.25 ns, 4.783 ns at 120 MHz and
+3.857 ns at 135 MHz, plus the insertion, so the hold buffers cost nothing there.
 
 The control ring has input and output delays of 4.5 ns, and the output stream an output delay of
 3.8 ns, against the mean clock arrival at the port registers. Every one of these ports is
-registered, which leaves 3.58 ns inside the block for a ring input or output and 4.28 ns for a
-stream output. The scan ports carry data only while shifting and have no functional budget of
-their own. In ``func`` they take the shift budget's share of the period (16 of 40 ns, so 3.333 ns
-of 8.333 ns) against the mean arrival of their chain's clock, so that every port stays constrained.
+registered except the ring input ``ctrl_out_tready``, which drives the load enables of the ring's
+output register and output skid entry within the cycle (SG-3). The time that each budget leaves
+inside the block at each grade is given in `Speed grades`_. The scan ports carry data only while
+shifting and have no functional budget of their own. In ``func`` they take the shift budget's share
+of the period (16 of 40 ns, so 0.4 of the period) against the mean arrival of their chain's clock,
+so that every port stays constrained.
 
 In ``shift`` all five clocks have a period of 40 ns. ``scan_en`` and ``test_mode`` are held at 1,
 the resets are held inactive, and every port has 16 ns input and output delays.
@@ -1306,6 +1296,12 @@ data pins there.
    * - the same from ``rst_n`` and ``lane_rst_n<k>`` to their reset synchronizers
      - ``func``
      - asynchronous assertion, while the release is synchronous in each domain
+   * - ``set_multicycle_path -setup 2`` and ``-hold 1`` from each stats RAM (``u_stats_ram*/u_ram``)
+       to the ``slice_data`` registers at its pins
+     - ``func``
+     - the register takes the SRAM output on the second edge after the read, and the SRAM holds it
+       since ``stats_ram`` asserts in every simulation that no read follows another in the next
+       cycle (SG-1)
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``func``
      - both are static in functional operation

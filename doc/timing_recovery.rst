@@ -131,12 +131,21 @@ Registers
      - signed, same unit as W
      - 0
 
-W is the interpolant rate divided by the rail sample rate. The reset value 200/240 of 2^24 gives
-two interpolants per symbol at 100 Mbaud and 240 Msps per rail, and ``18'h04CCD`` is 1.2 rounded
-to 14 fractional bits. For another symbol rate you write both registers. ``NCO_INVERSE_W`` covers
-W down to 1/16, so symbol rates down to 7.5 Mbaud. mu keeps steps of 2^-8 for W of 1/4 and more
-(30 Mbaud and more), and its steps grow to 2^-6 at W = 1/16. The units read the registers
-directly, so a write takes effect in the next cycle.
+W is the interpolant rate divided by the rail sample rate, so it does not depend on the speed
+grade. The reset value 200/240 of 2^24 gives two interpolants per symbol at 2.4 samples per
+symbol, which is 100 Mbaud at 240 Msps per rail (120 MHz) and 112.5 Mbaud at 270 Msps per rail
+(135 MHz). ``18'h04CCD`` is 1.2 rounded to 14 fractional bits. For another symbol rate you write
+both registers. ``NCO_INVERSE_W`` covers W down to 1/16, and mu keeps steps of 2^-8 for W of 1/4
+and more, while its steps grow to 2^-6 at W = 1/16.
+
+=========================================  ==========  ==========
+symbol rate                                120 MHz     135 MHz
+=========================================  ==========  ==========
+lowest, W = 1/16                           7.5 Mbaud   8.44 Mbaud
+lowest with steps of 2^-8 in mu, W = 1/4   30 Mbaud    33.75 Mbaud
+=========================================  ==========  ==========
+
+The units read the registers directly, so a write takes effect in the next cycle.
 
 The shift reset values set the loop gains for a rail RMS 12 dB below the ADC's full scale. The
 detector gain grows with the signal power, so for every 3 dB more power you add one to both
@@ -350,13 +359,14 @@ operands, products and error in cycles 7 to 9, the loop filter's terms in cycle 
 word in cycle 11 and the step register in cycle 12. The phase update at the end of cycle 13 is
 the first to use it. Each order adds or removes two cycles of Horner steps.
 
-``make unit-timing-recovery`` measures the loop in two legs on a second instance of the unit that
-sees one stepped input. A step of the loop filter's gain reaches the interpolants after 7, 9 and
-11 cycles at orders 1 to 3, and a step of ``NCO_W`` reaches the control word 5 cycles after the
-interpolants move. The bench prints their sums, 12, 14 and 16 cycles, and fails above 18
-(``make unit-timing-recovery-case`` holds it to 11 and must fail). A large step of ``NCO_W`` can
-answer one cycle sooner, because the slot 1 strobe (P < W) compares the new W before it passes
-the phase register. That path is shorter than the loop and is not counted.
+``make unit-timing-recovery`` runs the bench at clock periods of 7.407 and 8.333 ns. It measures the
+loop in two legs on a second instance of the unit that sees one stepped input. A step of the loop
+filter's gain reaches the interpolants after 7, 9 and 11 cycles at orders 1 to 3, and a step of
+``NCO_W`` reaches the control word 5 cycles after the interpolants move. The bench prints their
+sums, 12, 14 and 16 cycles, and fails above 18 (``make unit-timing-recovery-case`` holds it to 11
+and must fail). A large step of ``NCO_W`` can answer one cycle sooner, because the slot 1 strobe
+(P < W) compares the new W before it passes the phase register. That path is shorter than the loop
+and is not counted.
 
 An interpolant reaches the output registers 2 x ``FARROW_ORDER`` + 2 clock edges after the edge
 that takes in the sample pair holding its last tap, so 6 edges at order 2. The NCO phase update,
@@ -365,8 +375,10 @@ which advances both positions, closes in one cycle.
 Loop performance
 ----------------
 
-The unit cases drive QPSK with a roll-off of 0.2 at 100 Mbaud and a rail RMS 12 dB below full
-scale, with the register reset values. The loop counts as locked once the mean timing error of
+The unit cases drive QPSK with a roll-off of 0.2 at 2.4 samples per symbol (100 Mbaud at
+120 MHz, 112.5 Mbaud at 135 MHz) and a rail RMS 12 dB below full scale, with the register reset
+values. The model and the cases count samples and cycles, so the figures below hold at both
+grades. The loop counts as locked once the mean timing error of
 the centre interpolants over 64 symbols stays within 0.03 symbol. The RMS error is taken over the
 last 1,000 symbols of each case.
 
