@@ -97,12 +97,12 @@ place: global-place
 
 # Clock trees, then setup and hold repair at both corners
 cts: place
-	@$(STAGE) cts $(BUILD)/cts.odb $(BUILD)/detail_place.odb flow/cts.tcl $(STAGE_COMMON) -- \
+	@$(STAGE) cts $(BUILD)/cts.odb $(BUILD)/detail_place.odb flow/cts.tcl flow/rebuffer.tcl $(STAGE_COMMON) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 # Global routing with repair, then detailed routing with antenna repair
 global-route: cts
-	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl \
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl flow/rebuffer.tcl \
 	  $(STAGE_COMMON) -- $(OPENROAD) flow/global_route.tcl
 
 detail-route: global-route

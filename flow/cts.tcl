@@ -1,6 +1,7 @@
 # Clock trees
 
 source flow/load.tcl
+source flow/rebuffer.tcl
 load_stage detail_place {slow fast}
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
@@ -226,6 +227,9 @@ set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 # Hold buffers go on the data paths only, the source-synchronous lane inputs included, so the
 # lane trees keep their insertion delay.
 repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -verbose
+if {[remove_rebuffer_chains]} {
+  repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the repair
