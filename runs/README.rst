@@ -210,3 +210,23 @@ area is their synthesized area. A record of each run that decided something foll
      - 0
      - 45,814 and 1,152 spares, 73 of them used
      - 794,025 (placed, spares included)
+   * - :doc:`15_release_2_0` (trial)
+     - development build of 1107c3c's inputs, 1.4 RTL at 7.407 ns
+     - global route
+     - -0.435 (+0.055 placed, -0.408 after the tree)
+     - -60.550
+     - +0.040
+     - 0 (global route)
+     - not run
+     - not kept (the build was synthesized again)
+     - 1,583,885 (placed)
+   * - :doc:`15_release_2_0` (both fixes)
+     - development build of 3c888e2's RTL
+     - clock tree stage; global route stopped on GRT-0229
+     - -0.612 (tree stage, after hold repair)
+     - -4.414
+     - +0.096
+     - not reached
+     - not run
+     - 48,066 (synthesized)
+     - 1,585,694 (placed)

@@ -1,0 +1,117 @@
+Release 2.0, trial and closure at 135 MHz
+=========================================
+
+Release 2.0 adds a 135 MHz speed grade: one layout with release 1.4's outline, pins, pin orders
+and feed points, closed against the 135 MHz constraints and signed off at both grades. This
+record covers the trial, the RTL changes that it led to and the closure runs so far. The release
+itself has not been cut, and no figure below is signed off.
+
+Trial
+-----
+
+The RTL of release 1.4 was synthesized at 7.407 ns (``ABC_CLOCK_PERIOD_IN_PS`` 7407) and placed
+with scan flops, clock gates, the 5% derates and 0.25 ns of setup uncertainty, with the flow's
+placement repair at 135 MHz (development build of commit 1107c3c's inputs). The placed database
+was then timed at both periods by ``scripts/path_classes.tcl`` at the slow corner, with placement
+parasitics and ideal clocks, and once more after the clock tree stage with propagated clocks.
+Each row is the worst path of its class. The timing recovery's units are ``u_farrow`` (+2.601,
++1.675 and +1.487 ns), ``u_gardner`` (+2.311, +1.385, +1.251), ``u_loop_filter`` (+1.966, +1.040,
++1.006) and ``u_nco`` (+1.992, +1.066, +0.904).
+
+=================================  ========  ========  ==============
+class                              8.333 ns  7.407 ns  7.407 ns, tree
+=================================  ========  ========  ==============
+registers of lane.u_lane_control      2.526     2.526           2.491
+registers of lane.u_lane_frontend     2.026     2.026           2.003
+registers of lane.u_lane_reset        6.810     5.884           5.816
+registers of u_core_reset             7.409     6.483           6.458
+registers of u_correction             1.553     0.627           0.500
+registers of u_ctrl_ring              3.578     2.652           2.539
+registers of u_deskew                 1.213     0.287           0.248
+registers of u_estimator              1.161     0.235           0.273
+registers of u_lane_buffer0 to 3      2.285     1.359           1.187
+registers of u_out_packer             2.322     1.396           1.156
+registers of u_regs                   1.238     0.312           0.111
+registers of u_stats_ram0 to 3        0.981     0.055          -0.408
+SRAM inputs                           2.226     1.300           0.289
+SRAM outputs                          0.981     0.055          -0.408
+lane inputs                           4.238     3.312           3.552
+stream outputs                        3.406     2.480           2.397
+ring inputs                           1.350     0.424           0.263
+ring outputs                          2.190     1.264           1.184
+clock-gate enables                    3.894     2.968           2.145
+crossings, 4.0 ns bound               2.526     2.526           2.491
+reset assertion, 4.0 ns bound         3.082     3.082           3.095
+reset recovery                        3.731     2.805           2.584
+=================================  ========  ========  ==============
+
+Every class met 135 MHz at placement, within the 5% of the period that the plan allows, but the
+statistics SRAMs only by 0.055 ns. The 512x64 macro's clock-to-output is 6.766 ns at the slow
+corner with the derate, and the register at its pins takes it with no logic between, so repair
+has nothing to size. After the clock tree the byte registers, which sit behind their read clock
+gates, were clocked up to 0.4 ns before the SRAM, and the class failed by 0.408 ns. Global route
+of the same netlist ended at -0.435 ns (TNS -60.55 ns) on those paths, with no overflow.
+
+RTL changes
+-----------
+
+Both changes are in commit 3c888e2, with the report line that led to each.
+
+* Statistics SRAM read (review finding SG-1). ``stats_ram`` takes the SRAM output on the second
+  edge after a read, and ``constraints/func.sdc`` gives that path two cycles. The SRAM holds its
+  output through writes and idle cycles, and ``stats_ram`` asserts in every simulation that no
+  read follows another in the next cycle. The estimator issues the oldest entry's read after the
+  third-to-last set of a window (was the second-to-last) and the read-back two cycles after the
+  write (was three), so the totals see the data in the same cycles as before. No cycle outside
+  the estimator's SRAM access moved. The reference model follows, and
+  ``model/gen_correction_cases.py`` wrote the correction cases again; the top-level scenario files
+  did not change.
+* Estimator step divider (SG-2). With the SRAM fixed, global route at 7.407 ns ended at -0.402 ns
+  (TNS -2.559 ns) on ``u_estimator/step_cycle[3]`` to ``u_step/divisor[23..27]``, with 6.5 ns of
+  logic. The operand select now comes from a register loaded one cycle ahead, which takes the
+  step count's decode off that path. No cycle count changes.
+
+Closure runs
+------------
+
+================================  ==========  ==========  ==============================================
+run (development build)           setup       hold        result
+================================  ==========  ==========  ==============================================
+trial, 1.4 RTL, global route      -0.435 ns   +0.040 ns   statistics SRAM read, no overflow
+SRAM fix, global route            -0.402 ns   +0.008 ns   step divider, no overflow
+both fixes, clock tree stage      -0.612 ns   +0.096 ns   setup +0.089 ns after setup repair, then
+                                                          -0.612 ns on ``u_regs`` after 915 hold buffers
+both fixes, global route          -0.557 ns   not read    stopped by GRT-0229 in the incremental route
+================================  ==========  ==========  ==============================================
+
+In the clock tree stage with both fixes, the worst paths after hold repair ran from
+``u_estimator/state[3]`` to the correction registers in ``u_regs`` (69 endpoints of
+``g_correction``, 25 of ``skew_i`` and ``skew_q``, at most -0.661 ns with placement parasitics).
+The path holds a chain of 15 ``sg13g2_buf_1`` rebuffers, each driving only the next, which setup
+repair had strung on a side path, as the flow notes warn. Global route's repair then stopped in its
+incremental route::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (120, 90) usage=65535 limit=2800
+
+A first version of the chain removal in ``flow/rebuffer.tcl`` matched no instance, since it
+compared the whole hierarchical name with ``rebuffer*``, and was taken out again on a wrong
+diagnosis (commit e35f291); the corrected one compares the last part of the name. The clock
+tree stage with it was running when this record was written.
+
+What was run and what was not
+-----------------------------
+
+* The locked testbench passed at both periods on the changed RTL (sign-off's bench check of both
+  configurations: 100.01 Mbaud at 8.333 ns, 112.51 Mbaud at 7.407 ns, lane latency 9.65 cycles).
+* ``make ci-units`` passed in 13 min 9 s beside a flow run: the lanes runs at 7.407 ns, the
+  latency sweeps at 7.407 and 8.333 ns (ideal 9.9999 cycles, late and either way 10.9999, at both
+  periods), the acceptance window at both periods (widest spread 68 cycles of 70), the loop
+  latency at both periods (12, 14 and 16 cycles at orders 1 to 3), the statistics SRAM test and
+  its bad input, the correction cases, the model check and the four-state checks.
+* ``signoff run --early`` of the 135 MHz configuration on the placed database passed its lock
+  and constraint checks (26 of 26 items of sdc, 28 exceptions). It notes that the two-cycle
+  path needs the project's proof or assertion, which is the assertion in ``stats_ram``.
+* Not run yet: detailed routing at 135 MHz, the full sign-off of either grade, coverage and
+  mutants on the changed RTL (CI runs them), the gate-level runs, power, IR drop, DRC and LVS,
+  the clock report, the Gray-bus report, the lane paths, the hand-off SDC and Liberty checks, and
+  the release and record runs.

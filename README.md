@@ -6,11 +6,39 @@ boundaries from a PRBS-15 training pattern, removes up to 64 words of lane skew,
 sub-converter's offset, gain and timing skew from blind estimates, and recovers symbol timing with
 a Gardner loop and a Farrow interpolator. It delivers up to two interpolants per core cycle on a
 64-bit AXI4-Stream, and is configured over a 32-bit AXI4-Stream control ring. The block is one
-flat level in IHP SG13G2 at 120 MHz with eight SRAM macros.
+flat level in IHP SG13G2 with eight SRAM macros. Release 1.4 is signed off at 120 MHz. Release 2.0,
+in progress, adds a 135 MHz speed grade: one layout closed at 135 MHz and signed off at both
+grades (the specification's speed grade section).
 
 ![routed block](runs/layout_final.png)
 
-## Targets and results
+## Release 2.0 in progress
+
+Release 2.0 is not cut and nothing of it is signed off. What stands so far
+(`runs/15_release_2_0.rst`):
+
+- `signoff/daisy_rxfe_135.toml` signs the layout off at 7.407 ns with the locked 135 MHz limits
+  and a power goal of 65.25 mW; `signoff/daisy_rxfe.toml` stays the 120 MHz grade with its goal
+  of 58.0 mW. Both include `signoff/daisy_rxfe_common.toml`, and both modes read
+  `constraints/func.sdc` with the grade's period (`GRADE_PERIOD_NS`). `design_135.json` is written
+  from `design.json` by `scripts/grade_design.py`, and `make bench` checks that it is current.
+- The flow closes at 135 MHz. Two RTL changes came from its reports: the statistics SRAM's output
+  is taken two cycles after a read (SG-1), and the estimator step's operand select comes from a
+  register (SG-2). No cycle count at the ports moved.
+- Every mask changes, since the base is new. The metal-only change stage of release 1.4, its
+  change list, the base patch and fingerprint and the frozen table are retired. The fix of LP-7
+  and LP-11 is synthesized with the rest of `rtl/`.
+- Measured so far: the locked bench passes at both periods (100.01 Mbaud at 8.333 ns, 112.51 at
+  7.407 ns, lane latency 9.65 cycles); the lane latency sweeps give 9.9999 cycles (ideal, limit
+  11) and 10.9999 (late synchronizer and wander either way, limit 12) at both periods; the
+  acceptance window reads the tags over at most 68 of its 70 cycles at both periods; the timing
+  loop takes 12 cycles at order 1 at both periods. Setup at 135 MHz is not closed: the last clock
+  tree stage ended at -0.612 ns on the estimator to `u_regs` paths after hold repair, and global
+  route stopped on GRT-0229.
+- The 135 MHz hand-off SDC is written as `views/daisy_rxfe_135_MODE_CORNER.sdc` beside the 120
+  MHz files. The committed views are still release 1.4's until the new layout is routed.
+
+## Targets and results of release 1.4
 
 Unless a row names another source, the figures come from the release run of release 1.4, the
 sign-off run with the release bars (`runs/14_release_1_4.rst`), on the changed database and GDS
@@ -62,7 +90,8 @@ checkout of commit 141950e moved to it, whose base stages kept their databases
 SIGNOFF PASS with the release bars, the frozen check and the power goal (32 checks), and every own
 check passed. A record run on the same build renewed `runs/signoff.csv`.
 
-What changed from release 1.3:
+What changed from release 1.3 (the files named here are those of commit e53f67b; release 2.0 retires the
+`eco/` folder and the change stage):
 
 - LP-7 and LP-11 are fixed, in `rtl/` and in metal on the base layers of release 1.3. A reader no
   longer flags a PRBS error a second time in the words that it passes after its marker before the
@@ -83,7 +112,8 @@ What changed from release 1.3:
 - The lanes unit bench and a gate-level bench at the top level test both fixes on the base and on
   the fix (`make unit-lanes-fix`, `make gate-lanes-fix`).
 
-To rebuild release 1.3, check out commit a372baf (its release run; 459f1d5 names it, and 8187ea9
+To rebuild release 1.4, check out commit e53f67b into an empty folder with an empty build folder
+and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`. To rebuild release 1.3, check out commit a372baf (its release run; 459f1d5 names it, and 8187ea9
 and 141950e add documents), release 1.2 commit 1f5da1c (named by af76175), release 1.1 commit
 95ea18e (named by 11e69aa) and release 1.0 commit dcd356f (named by a43590a), each into an empty
 folder with an empty build folder, and run `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`.
@@ -103,11 +133,10 @@ Each release contains:
 
 ## Status
 
-The design is signed off and released as release 1.4. Its release run gave SIGNOFF PASS with the
-release bars, 32 checks passed and nothing open, in both modes at the slow, typical and fast
-corners, with the frozen check against release 1.3's base and the power goal met, and every own
-check of `make signoff` passed. A later RTL change
-needs a reason from a report, a review finding or a failing test, named in its commit.
+Release 1.4 is the released design, signed off at 120 MHz: its release run gave SIGNOFF PASS with
+the release bars, 32 checks passed and nothing open, and every own check of `make signoff` passed.
+Release 2.0 is in progress and not signed off (see above). A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 Open and known weak at the release:
 
@@ -172,23 +201,24 @@ make and a C++ compiler come from packages, and `.ci/run` installs them where th
 
 | command | what it does |
 |---|---|
-| `make ci NUM_CORES=8` | the test command: lock, design, testbench, coverage and mutants checks by `signoff`, the unit benches, the model check, the four-state check, the flow through global placement with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check with the spare plan and its three bad inputs |
+| `make ci NUM_CORES=8` | the test command, in three parts side by side: lock, design, testbench, coverage and mutants checks by `signoff` at 135 MHz; the flow through global placement at 135 MHz with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check with the spare plan and its three bad inputs; and the unit benches, the model check, the four-state check and the lock, design and testbench checks at 120 MHz |
 | `.ci/run` | what CI runs: installs Verilator, Icarus Verilog, numpy and other packaged tools where missing, stops with a plain message where a tool of the machine's image is missing (OpenROAD, the flow scripts, Yosys with `read_slang`, `signoff`, the kit), then `make ci` |
 | `make unit` | the unit benches of lanes (with the runs of the LP-7 and LP-11 fix, the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, and two synchronizers |
-| `make unit-lanes-fix` | the LP-7 and LP-11 runs on the RTL without the fix (`make base-rtl`), where each must fail on its own check, and on `rtl/`, where both must pass |
+| `make unit-lanes-fix` | the LP-7 and LP-11 runs on the RTL without the fix (`make base-rtl`, `rtl/` with `tests/cases/lanes_fix/lp7_lp11.patch` taken out), where each must fail on its own check, and on `rtl/`, where both must pass |
+| `make bench` | the lock, design and testbench checks of both grades, and the check that `design_135.json` is current |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid and placement |
-| `make` | the base from the RTL without the fix through routing, the timing ECO stage and the GDS in `build/flow/`, the base's fingerprint against release 1.3's, the metal-only change and its GDS in `build/eco/`, the resynthesis of the fixed RTL, the hand-off views, the feed points, the layout picture, and the floorplan and clock checks |
-| `make check-base`, `make metal-eco` | the rebuilt base against `eco/base_fingerprint.txt`, and the change of `eco/lp7_lp11_spares.txt` on it |
-| `make views` | the hand-off views of the released design in `build/eco/views` (`doc/integration.rst`) |
-| `make handoff-sdc` | the standalone SDC of both modes at each corner, from the released database |
-| `make check-handoff-sdc`, `make check-liberty` | the hand-off SDC against the project's constraints, and the Liberty models against flat timing |
-| `make gate-lanes-fix` | LP-7 and LP-11 at the top level in a gate-level simulation of the changed netlist |
-| `make signoff` | everything `make` builds, the full sign-off with the frozen check against the base, and the own checks (scan shift, four-state, Gray bus, hand-off SDC, Liberty, the bad inputs that these must fail, the lane paths and the gate-level runs of the fix); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (sign-off refuses both in one run) |
+| `make` | the flow at 135 MHz from synthesis through routing, the timing ECO stage and the GDS in `build/flow/`, the hand-off views, the feed points, the layout picture, and the floorplan and clock checks |
+| `make views` | the hand-off views of the layout in `build/flow/views` (`doc/integration.rst`) |
+| `make handoff-sdc` | the standalone SDC of both modes at each corner for each grade |
+| `make check-handoff-sdc`, `make check-liberty` | the hand-off SDC of each grade against the project's constraints at that grade, and the Liberty models against flat timing at both grades |
+| `make gate-lanes-fix` | LP-7 and LP-11 at the top level in a gate-level simulation of the routed netlist |
+| `make signoff` | everything `make` builds, the full sign-off of both grades on the one database (`build/signoff/daisy_rxfe_135` and `build/signoff/daisy_rxfe`, side by side, one after the other with `--record`), and the own checks (scan shift, four-state, Gray bus, hand-off SDC, Liberty, the bad inputs that these must fail, the lane paths and the gate-level runs of the fix); `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (sign-off refuses both in one run) |
+| `scripts/path_classes.tcl` | the worst setup slack of each path class at the grade that `GRADE_PERIOD_NS` names, on a placed or routed database |
 | `make checks` | scan shift simulation, four-state reset simulation and Gray-bus report |
 
-Each flow stage writes its database under `build/flow/`, or `build/eco/` for the change, and runs
-again only when the content of its inputs changes. `build` should be a link to a folder outside the checkout.
+Each flow stage writes its database under `build/flow/` and runs again only when the content of
+its inputs changes. `build` should be a link to a folder outside the checkout.
 
 ## Documents
 
