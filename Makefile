@@ -102,7 +102,7 @@ cts: place
 
 # Global routing with repair, then detailed routing with antenna repair
 global-route: cts
-	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl flow/rebuffer.tcl \
+	@$(STAGE) global_route $(BUILD)/global_route.odb $(BUILD)/cts.odb flow/global_route.tcl \
 	  $(STAGE_COMMON) -- $(OPENROAD) flow/global_route.tcl
 
 detail-route: global-route

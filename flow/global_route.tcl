@@ -1,7 +1,6 @@
 # Global routing
 
 source flow/load.tcl
-source flow/rebuffer.tcl
 set ::clock_tree_built 1
 load_stage cts {slow fast}
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
@@ -31,9 +30,6 @@ set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -verbose
-if {[remove_rebuffer_chains]} {
-  repair_timing -setup -repair_tns 100 -verbose
-}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Repair the slews of the hold buffers' nets
