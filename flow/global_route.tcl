@@ -29,7 +29,11 @@ set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 # Repair slew, capacitance and timing on the routed estimate, rerouting what changed
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -repair_tns 100 -verbose
+
+# Repair setup by sizing and pin swaps alone
+# At 135 MHz its buffering strung chains of rebuffers on side paths and left congestion that
+# the incremental route could not clear (GRT-0116), so buffers wait for the ECO stage.
+repair_timing -setup -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Repair the slews of the hold buffers' nets

@@ -82,6 +82,10 @@ SRAM fix, global route            -0.402 ns   +0.008 ns   step divider, no overf
 both fixes, clock tree stage      -0.612 ns   +0.096 ns   setup +0.089 ns after setup repair, then
                                                           -0.612 ns on ``u_regs`` after 915 hold buffers
 both fixes, global route          -0.557 ns   not read    stopped by GRT-0229 in the incremental route
+chains removed, clock tree stage  0.000 ns    +0.096 ns   40 chained rebuffers taken out, setup met
+chains removed, global route      -0.851 ns   not read    start of repair; the stage ended in
+                                                          ``remove_buffers`` inside the incremental route
+global route, repair as at 1.4    -0.851 ns   not read    stopped by GRT-0116 after repair
 ================================  ==========  ==========  ==============================================
 
 In the clock tree stage with both fixes, the worst paths after hold repair ran from
@@ -95,8 +99,21 @@ incremental route::
 
 A first version of the chain removal in ``flow/rebuffer.tcl`` matched no instance, since it
 compared the whole hierarchical name with ``rebuffer*``, and was taken out again on a wrong
-diagnosis (commit e35f291); the corrected one compares the last part of the name. The clock
-tree stage with it was running when this record was written.
+diagnosis (commit e35f291). The corrected one compares the last part of the name. In the clock
+tree stage it took out 40 rebuffers that drove only another, and after setup repair again and
+915 hold buffers the stage ended with setup met (WNS 0.000 ns, TNS 0.000 ns) and hold at
++0.096 ns, with placement parasitics at both corners.
+
+In the global route stage, whose repair started at -0.851 ns (TNS -80.269 ns) with global-route
+parasitics, setup repair strung 44 more chained rebuffers, and the stage ended without a message
+in ``remove_buffers`` inside the incremental route. The removal is taken out of that stage again.
+The next run, which repaired as release 1.4's did, stopped at the end of its incremental route::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its setup repair had inserted 108 buffers and resized 163 cells from -0.851 ns. The stage's setup
+repair now sizes and swaps pins without buffering (``-skip_buffering``), and leaves buffers to the
+timing ECO stage after detailed routing.
 
 What was run and what was not
 -----------------------------
@@ -111,7 +128,11 @@ What was run and what was not
 * ``signoff run --early`` of the 135 MHz configuration on the placed database passed its lock
   and constraint checks (26 of 26 items of sdc, 28 exceptions). It notes that the two-cycle
   path needs the project's proof or assertion, which is the assertion in ``stats_ram``.
-* Not run yet: detailed routing at 135 MHz, the full sign-off of either grade, coverage and
-  mutants on the changed RTL (CI runs them), the gate-level runs, power, IR drop, DRC and LVS,
+* CI (``.ci/run`` with an empty home on a clean clone of commit f7f30e2) passed in 15 min 20 s,
+  against 22 min 22 s at release 1.4. Coverage on the changed RTL is 97.9% of lines and 95.3% of
+  branches, and mutants 93.3% (28 of 30) and 90% (18 of 20 in control logic), with the four
+  survivors of releases 1.1 to 1.4 (14, 16, 99 and 100) and a new mutant set aside, a read during
+  a write of a statistics SRAM, which changes only its pins.
+* Not run yet: detailed routing at 135 MHz, the full sign-off of either grade, the gate-level runs, power, IR drop, DRC and LVS,
   the clock report, the Gray-bus report, the lane paths, the hand-off SDC and Liberty checks, and
   the release and record runs.

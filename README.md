@@ -32,9 +32,10 @@ Release 2.0 is not cut and nothing of it is signed off. What stands so far
   7.407 ns, lane latency 9.65 cycles); the lane latency sweeps give 9.9999 cycles (ideal, limit
   11) and 10.9999 (late synchronizer and wander either way, limit 12) at both periods; the
   acceptance window reads the tags over at most 68 of its 70 cycles at both periods; the timing
-  loop takes 12 cycles at order 1 at both periods. Setup at 135 MHz is not closed: the last clock
-  tree stage ended at -0.612 ns on the estimator to `u_regs` paths after hold repair, and global
-  route stopped on GRT-0229.
+  loop takes 12 cycles at order 1 at both periods. Setup at 135 MHz is not closed. The clock tree stage
+  meets setup once it takes out the chains of rebuffers that setup repair strings on side paths,
+  but the global route stage has not finished yet: its incremental route stopped on GRT-0229 and
+  then on GRT-0116 after repair, and its setup repair now sizes without buffering.
 - The 135 MHz hand-off SDC is written as `views/daisy_rxfe_135_MODE_CORNER.sdc` beside the 120
   MHz files. The committed views are still release 1.4's until the new layout is routed.
 
