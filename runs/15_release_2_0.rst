@@ -115,6 +115,44 @@ Its setup repair had inserted 108 buffers and resized 163 cells from -0.851 ns. 
 repair now sizes and swaps pins without buffering (``-skip_buffering``), and leaves buffers to the
 timing ECO stage after detailed routing.
 
+First routed run and sign-off at 135 MHz
+----------------------------------------
+
+``make all NUM_CORES=8`` at commit 8b7e965's inputs, on a new machine from an empty build, ran
+synthesis to the GDS in about 42 minutes (detailed routing 1,083 s). Global route ended at
+-0.635 ns (TNS -28.841 ns) with global-route parasitics, on the estimator step's rounding
+shifter (``u_estimator/u_step/shift[3]`` to ``step[14]``, 7.2 ns of logic), hold +0.074 ns, no
+overflow. Detailed routing left no router violation and no antenna violation. The change stage's
+own extraction read setup +0.125 ns and hold +0.048 ns at both corners, with no slew or
+capacitance violator, so it passed the routed database on unchanged. The clock report passed at
+all three corners (``core_clk`` insertion 2.290 ns and skew 0.500 ns at the slow corner, against
+2.7 and 0.8; lane clocks at most 0.966 and 0.208 ns, against 1.5 and 0.5). The spare check
+passed on the final database: 75 groups, the largest distance 340 um (``lane_clk1``, bound
+350 um). The LEF, both pin orders and the feed points equal release 1.4's (``diff`` of the built
+files against the committed ones, commit 407c0ee).
+
+``signoff run signoff/daisy_rxfe_135.toml -j 7`` on that database gave SIGNOFF FAIL, with 28
+checks passed and three failed:
+
+* slack: setup at ``func``, slow corner, -0.114 ns on
+  ``u_estimator/window_log2_previous[3]`` to ``u_estimator/g_rail[0].u_window/accumulator_power_odd[20]``;
+  5 of 10,475 endpoints miss, by 0.204 ns in all. Sign-off takes the maximum RC as the rules'
+  capacitance times 1.12, where the change stage timed nominal RC, which is why the stage saw
+  +0.125 ns and did nothing. Hold at sign-off is +0.046 ns.
+* clocks: clock slew at the typical corner, 164.6 ps against 150 ps, at
+  ``g_lane[3].u_lane_frontend/write_pointer_gray[8]`` and three more pins, in both modes.
+* record: ``runs/signoff.csv`` has no row for ``daisy_rxfe_135`` yet (a ``--record`` run writes it).
+
+Power at 135 MHz is 63.605 mW against the goal of 65.25 mW. DRC, LVS, antennas, IR drop, the
+gate-level runs, the bench (112.51 Mbaud, lane latency 9.65 cycles), the constraints and the
+exceptions passed. The 120 MHz configuration was not run on this database, and neither were the
+own checks of ``make signoff``, the release run or the record runs. A release run from a clean
+clone of commit 407c0ee was started and had reached the views stage when the session ended.
+
+The next step is in the change stage: time with the extraction scaled as sign-off scales it, and
+repair setup with a margin and the clock slew on the lane clock's leaf nets, then run both
+configurations again.
+
 What was run and what was not
 -----------------------------
 
@@ -133,6 +171,6 @@ What was run and what was not
   branches, and mutants 93.3% (28 of 30) and 90% (18 of 20 in control logic), with the four
   survivors of releases 1.1 to 1.4 (14, 16, 99 and 100) and a new mutant set aside, a read during
   a write of a statistics SRAM, which changes only its pins.
-* Not run yet: detailed routing at 135 MHz, the full sign-off of either grade, the gate-level runs, power, IR drop, DRC and LVS,
-  the clock report, the Gray-bus report, the lane paths, the hand-off SDC and Liberty checks, and
-  the release and record runs.
+* Not run yet: the full sign-off of the 120 MHz grade, the Gray-bus report, the lane paths, the
+  hand-off SDC and Liberty checks, the other own checks of ``make signoff``, and the release and
+  record runs. The 135 MHz sign-off failed as the section above says.

@@ -32,12 +32,14 @@ Release 2.0 is not cut and nothing of it is signed off. What stands so far
   7.407 ns, lane latency 9.65 cycles); the lane latency sweeps give 9.9999 cycles (ideal, limit
   11) and 10.9999 (late synchronizer and wander either way, limit 12) at both periods; the
   acceptance window reads the tags over at most 68 of its 70 cycles at both periods; the timing
-  loop takes 12 cycles at order 1 at both periods. Setup at 135 MHz is not closed. The clock tree stage
-  meets setup once it takes out the chains of rebuffers that setup repair strings on side paths,
-  but the global route stage has not finished yet: its incremental route stopped on GRT-0229 and
-  then on GRT-0116 after repair, and its setup repair now sizes without buffering.
+  loop takes 12 cycles at order 1 at both periods.
+- The layout is routed at 135 MHz with the outline, LEF, pin orders and feed points of release
+  1.4. Its first sign-off at 135 MHz failed on setup (-0.114 ns at the slow corner, 5 endpoints in
+  the estimator's window) and on clock slew at the typical corner (164.6 ps against 150 ps on
+  lane 3's Gray pointer); power there is 63.605 mW against 65.25 mW, and DRC, LVS and IR drop
+  passed. The 120 MHz grade has not been signed off on this layout.
 - The 135 MHz hand-off SDC is written as `views/daisy_rxfe_135_MODE_CORNER.sdc` beside the 120
-  MHz files. The committed views are still release 1.4's until the new layout is routed.
+  MHz files. The committed views are those of the routed layout at 135 MHz (commit 407c0ee).
 
 ## Targets and results of release 1.4
 
