@@ -230,3 +230,13 @@ area is their synthesized area. A record of each run that decided something foll
      - not run
      - 48,066 (synthesized)
      - 1,585,694 (placed)
+   * - :doc:`15_release_2_0` (first routed, sign-off at 135 MHz)
+     - development build of 8b7e965's inputs; views committed as 407c0ee
+     - GDS; sign-off at 135 MHz failed on setup, clock slew and the record
+     - -0.114 (sign-off, slow corner, maximum RC)
+     - -0.204
+     - +0.046
+     - 0 (global route)
+     - 0 (sign-off)
+     - 48,058 (synthesized)
+     - 1,629,107 (routed)

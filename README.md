@@ -22,22 +22,26 @@ Release 2.0 is not cut and nothing of it is signed off. What stands so far
   of 58.0 mW. Both include `signoff/daisy_rxfe_common.toml`, and both modes read
   `constraints/func.sdc` with the grade's period (`GRADE_PERIOD_NS`). `design_135.json` is written
   from `design.json` by `scripts/grade_design.py`, and `make bench` checks that it is current.
-- The flow closes at 135 MHz. Two RTL changes came from its reports: the statistics SRAM's output
+- The flow runs at 135 MHz, and its timing is not closed yet (below). Two RTL changes came from
+  its reports: the statistics SRAM's output
   is taken two cycles after a read (SG-1), and the estimator step's operand select comes from a
   register (SG-2). No cycle count at the ports moved.
 - Every mask changes, since the base is new. The metal-only change stage of release 1.4, its
   change list, the base patch and fingerprint and the frozen table are retired. The fix of LP-7
   and LP-11 is synthesized with the rest of `rtl/`.
-- Measured so far: the locked bench passes at both periods (100.01 Mbaud at 8.333 ns, 112.51 at
-  7.407 ns, lane latency 9.65 cycles); the lane latency sweeps give 9.9999 cycles (ideal, limit
+- Measured so far (sign-off's bench check and `make ci-units` on the RTL of commit 3c888e2, and
+  the bench again in the 135 MHz sign-off of 407c0ee's build): the locked bench passes at both
+  periods (100.01 Mbaud at 8.333 ns, 112.51 at 7.407 ns, lane latency 9.65 cycles); the lane latency sweeps give 9.9999 cycles (ideal, limit
   11) and 10.9999 (late synchronizer and wander either way, limit 12) at both periods; the
   acceptance window reads the tags over at most 68 of its 70 cycles at both periods; the timing
   loop takes 12 cycles at order 1 at both periods.
 - The layout is routed at 135 MHz with the outline, LEF, pin orders and feed points of release
-  1.4. Its first sign-off at 135 MHz failed on setup (-0.114 ns at the slow corner, 5 endpoints in
-  the estimator's window) and on clock slew at the typical corner (164.6 ps against 150 ps on
+  1.4 (development build of commit 8b7e965's inputs, views committed as 407c0ee). Its first
+  sign-off at 135 MHz, `signoff run signoff/daisy_rxfe_135.toml` on that build, failed on setup
+  (-0.114 ns at the slow corner, 5 endpoints in the estimator's window) and on clock slew at the typical corner (164.6 ps against 150 ps on
   lane 3's Gray pointer); power there is 63.605 mW against 65.25 mW, and DRC, LVS and IR drop
-  passed. The 120 MHz grade has not been signed off on this layout.
+  passed. The two misses stand in `signoff/pending`. The 120 MHz grade has not been run on this
+  layout, so nothing is known of it there yet.
 - The 135 MHz hand-off SDC is written as `views/daisy_rxfe_135_MODE_CORNER.sdc` beside the 120
   MHz files. The committed views are those of the routed layout at 135 MHz (commit 407c0ee).
 
