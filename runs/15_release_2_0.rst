@@ -136,9 +136,10 @@ checks passed and three failed:
 
 * slack: setup at ``func``, slow corner, -0.114 ns on
   ``u_estimator/window_log2_previous[3]`` to ``u_estimator/g_rail[0].u_window/accumulator_power_odd[20]``;
-  5 of 10,475 endpoints miss, by 0.204 ns in all. Sign-off takes the maximum RC as the rules'
-  capacitance times 1.12, where the change stage timed nominal RC, which is why the stage saw
-  +0.125 ns and did nothing. Hold at sign-off is +0.046 ns.
+  5 of 10,475 endpoints miss, by 0.204 ns in all. Sign-off notes that it takes the maximum RC
+  as the rules' capacitance times 1.12, where the change stage timed nominal RC; that is the
+  likely reason the stage saw +0.125 ns and did nothing, but the path was not compared between
+  the two timers. Hold at sign-off is +0.046 ns.
 * clocks: clock slew at the typical corner, 164.6 ps against 150 ps, at
   ``g_lane[3].u_lane_frontend/write_pointer_gray[8]`` and three more pins, in both modes.
 * record: ``runs/signoff.csv`` has no row for ``daisy_rxfe_135`` yet (a ``--record`` run writes it).
@@ -147,7 +148,10 @@ Power at 135 MHz is 63.605 mW against the goal of 65.25 mW. DRC, LVS, antennas, 
 gate-level runs, the bench (112.51 Mbaud, lane latency 9.65 cycles), the constraints and the
 exceptions passed. The 120 MHz configuration was not run on this database, and neither were the
 own checks of ``make signoff``, the release run or the record runs. A release run from a clean
-clone of commit 407c0ee was started and had reached the views stage when the session ended.
+clone of commit 407c0ee was started and stopped by hand in its views stage, to free the cores for
+a CI run, since the development sign-off had already failed. The placed layout picture
+(``layout_placed.png``) was not made again and is still release 1.4's; ``layout_final.png`` is
+this layout's.
 
 The next step is in the change stage: time with the extraction scaled as sign-off scales it, and
 repair setup with a margin and the clock slew on the lane clock's leaf nets, then run both
