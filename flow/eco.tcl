@@ -4,50 +4,111 @@ source flow/load.tcl
 set ::clock_tree_built 1
 set eco_script [info script]
 
-# Hold target of the change, in ns above zero at both corners
-set eco_hold_margin 0.0
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+# Most change rounds, each measured on its routed and extracted result
+set eco_rounds 3
+# Wire load of the kit's Liberty for the nets that a change round changes
+set eco_wire_load 5k
+
+# Masters and pin names of the Liberty clock pins: register, gate and SRAM clocks
+proc clock_pin_names {} {
+  set names {}
+  foreach pin [get_lib_pins -filter "is_clock == 1" */*/*] {
+    lappend names "[get_name [get_property $pin lib_cell]]/[get_name $pin]"
+  }
+  return [lsort -unique $names]
 }
 
-# A measuring session: extract, time at both corners, write the figures
-# Extraction drops the router's patches from the wires, so it runs only in a session of its own
-# that saves nothing, and the change itself starts from the saved database.
+# Measuring sessions, each saving nothing
+# Extraction drops the router's patches from the wires, so it runs only in a session of its own,
+# and the change itself starts from the saved database.
+# 'corners': extract once, scale the capacitance to sign-off's maximum RC for the slow corner and
+# minimum RC for the fast one, and time both.
+# 'typ': with the typical views alone and the nominal extraction, list each clock pin whose slew
+# is over the target, with the instance that drives it.
 if {[info exists ::env(ECO_MEASURE)]} {
   set stage $::env(ECO_MEASURE)
-  load_stage $stage {slow fast}
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_$stage.spef
-  read_spef -corner slow $build_dir/eco_$stage.spef
-  read_spef -corner fast $build_dir/eco_$stage.spef
-  set result [dict create \
-    setup [sta::worst_slack -max] \
-    hold [sta::worst_slack -min] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
-  set handle [open $build_dir/eco_$stage.txt w]
+  set spef $build_dir/eco_$stage.spef
+  if {$::env(ECO_CORNERS) eq "corners"} {
+    load_stage $stage {slow fast}
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+      scale_spef $spef $build_dir/eco_${stage}_$corner.spef $corner
+      read_spef -corner $corner $build_dir/eco_${stage}_$corner.spef
+    }
+    set result [dict create \
+      setup [sta::worst_slack -max] \
+      hold [sta::worst_slack -min] \
+      slew [sta::max_slew_violation_count] \
+      capacitance [sta::max_capacitance_violation_count]]
+    write_timing_report eco_$stage
+  } else {
+    load_stage $stage typ
+    read_spef $spef
+    set clock_pins [clock_pin_names]
+    set block [ord::get_db_block]
+    set worst 0.0
+    set count 0
+    set over {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        if {"$master/[[$iterm getMTerm] getName]" ni $clock_pins || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        # The property is in the user's time unit, ns
+        set slew [get_property $pin slew_max]
+        incr count
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $::eco_clock_slew_target} {
+          set driver [[[$iterm getNet] getFirstOutput] getInst]
+          lappend over [list [get_full_name $pin] $slew [$driver getName]]
+        }
+      }
+    }
+    if {$count == 0} {
+      error "found no clock pins"
+    }
+    puts [format "typical corner: %d clock pins, worst slew %.4f ns, %d over %.3f ns" \
+      $count $worst [llength $over] $::eco_clock_slew_target]
+    foreach entry $over {
+      puts [format "  %s %.4f ns, driven by %s" {*}$entry]
+    }
+    set result [dict create clock_pins $count clock_slew_worst $worst clock_slew_over $over]
+  }
+  set handle [open $build_dir/eco_${stage}_$::env(ECO_CORNERS).txt w]
   puts $handle $result
   close $handle
-  write_timing_report eco_$stage
   exit
 }
 
-# Time a stage in a session of its own and return its figures
+# Time a stage in sessions of its own and return its figures
 proc measure {stage} {
-  exec env ECO_MEASURE=$stage openroad -no_splash -exit $::eco_script >@ stdout 2>@ stderr
-  set handle [open $::build_dir/eco_$stage.txt]
-  set result [read $handle]
-  close $handle
-  puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violators" $stage \
-    [dict get $result setup] [dict get $result hold] [dict get $result slew] \
-    [dict get $result capacitance]]
+  set result [dict create]
+  foreach session {corners typ} {
+    exec env ECO_MEASURE=$stage ECO_CORNERS=$session openroad -no_splash -exit $::eco_script \
+      >@ stdout 2>@ stderr
+    set handle [open $::build_dir/eco_${stage}_$session.txt]
+    set result [dict merge $result [read $handle]]
+    close $handle
+  }
+  puts [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violators, clock pin slew %.4f ns at typical with %d over %.3f ns" \
+    $stage [dict get $result setup] [dict get $result hold] [dict get $result slew] \
+    [dict get $result capacitance] [dict get $result clock_slew_worst] \
+    [llength [dict get $result clock_slew_over]] $::eco_clock_slew_target]
   return $result
 }
 
-proc needs_change {result margin} {
-  return [expr {[dict get $result setup] < 0 || [dict get $result hold] < $margin \
-    || [dict get $result slew] > 0 || [dict get $result capacitance] > 0}]
+proc needs_change {result} {
+  return [expr {[dict get $result setup] < $::eco_setup_margin
+    || [dict get $result hold] < $::eco_hold_margin
+    || [dict get $result slew] > 0 || [dict get $result capacitance] > 0
+    || [llength [dict get $result clock_slew_over]] > 0}]
 }
 
 # Each net's pins with their cells' masters and places, to find the nets that changed
@@ -67,77 +128,144 @@ proc net_pins {block} {
   return $pins
 }
 
-# Pass a clean routed database on unchanged
-set before [measure detail_route]
-if {![needs_change $before $eco_hold_margin]} {
-  file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
-  puts "no violations on the extracted wires: the routed database passes unchanged"
-  puts "wrote $build_dir/eco.odb"
+# A change session: repair the routed database to the margins given and save the target
+# Every round starts from the routed database, since a database whose changed nets were routed
+# again holds their global routes only in part, and repair there stopped on RSZ-0074 (a route to
+# 1 pin of 2). Repair times the extracted wires, but a net that it changes has no extracted wire
+# until it is routed (a placement estimate beside the extraction stops the incremental route on
+# EST-0104), so each round's margins grow by what the round before fell short once routed.
+if {[info exists ::env(ECO_CHANGE)]} {
+  set source $::env(ECO_CHANGE)
+  set setup_margin $::env(ECO_REPAIR_SETUP)
+  set hold_margin $::env(ECO_REPAIR_HOLD)
+  set handle [open $build_dir/eco_clock_drivers.txt]
+  set drivers [read $handle]
+  close $handle
+  load_stage $source {slow fast}
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_${source}_$corner.spef
+  }
+  # A net that repair changes loses its extracted wire and has no estimate until it is routed, so
+  # it gets the kit's wire load for its fanout ($eco_wire_load: about 30 um and 9 fF at a fanout
+  # of two), where otherwise it would count no wire at all and repair would stop short.
+  set_wire_load_model -name $eco_wire_load
+  set block [ord::get_db_block]
+  set pins_before [net_pins $block]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Upsize the clock buffers that drive pins over the slew target
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_buffer_upsizes $master]} {
+      error "$name ($master) drives clock pins over the slew target and has no larger master"
+    }
+    replace_cell [get_cells $name] [dict get $clock_buffer_upsizes $master]
+    puts "upsized clock buffer $name from $master to [dict get $clock_buffer_upsizes $master]"
+  }
+
+  # Repair on the extracted wires
+  # Fill comes out so that new and resized cells find room; unchanged cells stay where they are.
+  remove_fillers
+  set_clock_uncertainty -hold $sram_hold_uncertainty \
+    [get_pins -of_objects [get_cells -hierarchical */u_ram] -filter "name =~ *CLK"]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Setup repair sizes cells and swaps pins only, so that the routed nets around stay as they are
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Only new and resized cells move: the rest is locked while they are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]
+        && [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins changed, then route those nets again
+  set pins_after [net_pins $block]
+  set changed 0
+  dict for {name list} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "rerouting $changed changed nets"
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_$::env(ECO_TARGET).rpt
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  set target $::env(ECO_TARGET)
+  set drc_report $report_dir/${target}_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  check_antennas -report_file $report_dir/${target}_antennas.txt
+  check_constraints
+
+  # Stop on a router violation, which sign-off would fail
+  set markers 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "router violations: $markers"
+  if {$markers} {
+    error "the change left $markers router violations ($drc_report)"
+  }
+  save_stage $target
   exit
 }
-load_stage detail_route {slow fast}
-read_spef -corner slow $build_dir/eco_detail_route.spef
-read_spef -corner fast $build_dir/eco_detail_route.spef
-set block [ord::get_db_block]
 
-# Repair on the extracted wires
-# Fill comes out so that new and resized cells find room; unchanged cells stay where they are.
-set pins_before [net_pins $block]
-remove_fillers
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set_clock_uncertainty -hold $sram_hold_uncertainty \
-  [get_pins -of_objects [get_cells -hierarchical */u_ram] -filter "name =~ *CLK"]
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[dict get $before setup] < 0} {
-  repair_timing -setup -verbose
-}
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-
-# Only new and resized cells move: the rest is locked while they are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]
-      && [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Measure the routed database, and change it in rounds until every figure meets its target
+# A clean routed database passes on unchanged.
+set source detail_route
+set result [measure $source]
+set setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
+set drivers {}
+set round 0
+while {[needs_change $result] && $round < $eco_rounds} {
+  if {$round > 0} {
+    set setup_margin [expr {$setup_margin + max(0.0, $eco_setup_margin - [dict get $result setup])}]
+    set hold_margin [expr {$hold_margin + max(0.0, $eco_hold_margin - [dict get $result hold])}]
   }
+  set drivers [lsort -unique [concat $drivers \
+    [lmap entry [dict get $result clock_slew_over] {lindex $entry 2}]]]
+  set handle [open $build_dir/eco_clock_drivers.txt w]
+  puts $handle $drivers
+  close $handle
+  incr round
+  puts [format "change round %d: setup margin %.3f ns, hold margin %.3f ns, %d clock buffers to upsize" \
+    $round $setup_margin $hold_margin [llength $drivers]]
+  exec env ECO_CHANGE=detail_route ECO_TARGET=eco_$round ECO_REPAIR_SETUP=$setup_margin \
+    ECO_REPAIR_HOLD=$hold_margin openroad -no_splash -exit $eco_script >@ stdout 2>@ stderr
+  set source eco_$round
+  set result [measure $source]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {[needs_change $result]} {
+  puts "figures short of their targets remain after $round rounds; sign-off reports them"
+} elseif {$round == 0} {
+  puts "every figure meets its target on the extracted wires: the routed database passes unchanged"
+} else {
+  puts "every figure meets its target after $round rounds"
 }
-
-# Take the wires off every net whose pins changed, then route those nets again
-set pins_after [net_pins $block]
-set changed 0
-dict for {name list} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} {
-    continue
-  }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "rerouting $changed changed nets"
-global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-filler_placement $fill_cells
-check_placement
-global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-check_antennas -report_file $report_dir/eco_antennas.txt
-check_constraints
-
-# Time the changed database, leaving what remains to sign-off
-save_stage eco
-set after [measure eco]
-if {[needs_change $after $eco_hold_margin]} {
-  puts "violations remain after the change; sign-off reports them"
-}
+file copy -force $build_dir/$source.odb $build_dir/eco.odb
+puts "wrote $build_dir/eco.odb from $source"

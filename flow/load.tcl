@@ -21,10 +21,44 @@ set sram_masters {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 set cell_views {
   slow sg13g2_stdcell_slow_1p08V_125C
   fast sg13g2_stdcell_fast_1p32V_m40C
+  typ sg13g2_stdcell_typ_1p20V_25C
 }
 set sram_views {
   slow slow_1p08V_125C
   fast fast_1p32V_m55C
+  typ typ_1p20V_25C
+}
+
+# Capacitance scale of each corner on the kit's one set of extraction rules
+# These are the scales that sign-off applies to that extraction: maximum RC at the slow corner,
+# minimum RC at the fast one and nominal at the typical one.
+set capacitance_scales {slow 1.12 fast 0.88 typ 1}
+
+# Write a copy of an extracted SPEF with its capacitance scaled for a corner, by its header's
+# capacitance unit, and optionally with another hierarchy divider
+proc scale_spef {source_file target_file corner {divider ""}} {
+  set scale [dict get $::capacitance_scales $corner]
+  set source [open $source_file]
+  set target [open $target_file w]
+  set units 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+      set line [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+      incr units
+    } elseif {$divider ne "" && [string match {[*]DIVIDER *} $line]} {
+      set line "*DIVIDER $divider"
+    }
+    puts $target $line
+    if {$line eq "*NAME_MAP"} {
+      break
+    }
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {$units != 1} {
+    error "$source_file: expected one *C_UNIT line in the header, found $units"
+  }
 }
 
 # Read the views of one or more corners

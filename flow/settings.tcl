@@ -124,3 +124,18 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Change stage on the routed database
+# It times as sign-off does (slow corner on maximum RC, fast on minimum RC, clock pin slew at the
+# typical corner on nominal RC) and changes the database when a figure is short of these
+# targets, in ns. Sign-off's clock pin slew limit is 0.150 ns.
+set eco_setup_margin 0.03
+set eco_hold_margin 0.02
+set eco_clock_slew_target 0.140
+# Next larger master for a clock buffer whose pins see too much slew
+set clock_buffer_upsizes {
+  sg13g2_buf_1 sg13g2_buf_2
+  sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_buf_8 sg13g2_buf_16
+}

@@ -23,45 +23,20 @@ file mkdir $view_dir
 # With several corners loaded, the fast model takes the slow corner's clock-to-output delays.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
-  set views [dict merge $cell_views {typ sg13g2_stdcell_typ_1p20V_25C}]
-  set macro_views [dict merge $sram_views {typ typ_1p20V_25C}]
-  if {![dict exists $views $corner]} {
+  if {![dict exists $cell_views $corner]} {
     error "unknown corner $corner: slow, fast or typ"
   }
 
   # Scale the final stage's extraction to the corner
-  # The kit's rules hold one RC corner. These are the capacitance scales that sign-off applies
-  # to that extraction at each corner. The divider is sign-off's '|' too, because the flat
-  # netlist's names contain '/'.
-  set capacitance_scales {slow 1.12 fast 0.88 typ 1}
+  # The divider is sign-off's '|' too, because the flat netlist's names contain '/'.
   set spef $view_dir/daisy_rxfe_$corner.spef
-  set source [open $build_dir/final.spef]
-  set target [open $spef w]
-  set units 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
-      set line [format "*C_UNIT %g %s" [expr {$value * [dict get $capacitance_scales $corner]}] $unit]
-      incr units
-    } elseif {[string match {[*]DIVIDER *} $line]} {
-      set line "*DIVIDER |"
-    }
-    puts $target $line
-    if {$line eq "*NAME_MAP"} {
-      break
-    }
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {$units != 1} {
-    error "$build_dir/final.spef: expected one *C_UNIT line in the header, found $units"
-  }
+  scale_spef $build_dir/final.spef $spef $corner |
   mark_generated $spef {^[*]SPEF} "// $generated_note\n*SPEF"
   puts "wrote $spef"
 
-  read_liberty $platform_dir/lib/[dict get $views $corner].lib
+  read_liberty $platform_dir/lib/[dict get $cell_views $corner].lib
   foreach master $sram_masters {
-    read_liberty $sram_dir/lib/${master}_[dict get $macro_views $corner].lib
+    read_liberty $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
   }
   read_db $build_dir/final.odb
 
