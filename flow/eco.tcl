@@ -6,8 +6,6 @@ set eco_script [info script]
 
 # Most change rounds, each measured on its routed and extracted result
 set eco_rounds 3
-# Wire load of the kit's Liberty for the nets that a change round changes
-set eco_wire_load 5k
 
 # Masters and pin names of the Liberty clock pins: register, gate and SRAM clocks
 proc clock_pin_names {} {
@@ -145,10 +143,6 @@ if {[info exists ::env(ECO_CHANGE)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco_${source}_$corner.spef
   }
-  # A net that repair changes loses its extracted wire and has no estimate until it is routed, so
-  # it gets the kit's wire load for its fanout ($eco_wire_load: about 30 um and 9 fF at a fanout
-  # of two), where otherwise it would count no wire at all and repair would stop short.
-  set_wire_load_model -name $eco_wire_load
   set block [ord::get_db_block]
   set pins_before [net_pins $block]
   set masters_before [dict create]
@@ -174,8 +168,10 @@ if {[info exists ::env(ECO_CHANGE)]} {
     [get_pins -of_objects [get_cells -hierarchical */u_ram] -filter "name =~ *CLK"]
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  # Setup repair sizes cells and swaps pins only, so that the routed nets around stay as they are
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+  # Setup repair sizes cells only, so that the routed nets around stay as they are. A swapped pin
+  # is not in its net's extracted network and counts no wire: with swaps, repair read +0.045 ns
+  # where the routed result had -0.037 ns.
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Only new and resized cells move: the rest is locked while they are legalized
