@@ -211,8 +211,26 @@ if {[info exists ::env(ECO_CHANGE)]} {
   set target $::env(ECO_TARGET)
   set drc_report $report_dir/${target}_drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
-  check_antennas -report_file $report_dir/${target}_antennas.txt
+  set route_options [list -output_drc $drc_report -verbose 1]
+  detailed_route {*}$route_options
+
+  # Repair antennas on the rerouted nets and route again, as the detailed route stage does
+  # Without it, a rerouted lane control net broke the Metal3 ratio (241 against 200).
+  set antenna_round 0
+  while {[check_antennas] && $antenna_round < $antenna_rounds} {
+    incr antenna_round
+    puts "antenna repair round $antenna_round"
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    refix_spares
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_options
+  }
+  set antenna_nets [check_antennas -report_file $report_dir/${target}_antennas.txt]
+  if {$antenna_nets} {
+    error "the change left $antenna_nets nets over an antenna rule"
+  }
   check_constraints
 
   # Stop on a router violation, which sign-off would fail

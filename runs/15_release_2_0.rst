@@ -153,9 +153,59 @@ a CI run, since the development sign-off had already failed. The placed layout p
 (``layout_placed.png``) was not made again and is still release 1.4's; ``layout_final.png`` is
 this layout's.
 
-The next step is in the change stage: time with the extraction scaled as sign-off scales it, and
-repair setup with a margin and the clock slew on the lane clock's leaf nets, then run both
-configurations again.
+Change stage timed as sign-off times
+------------------------------------
+
+The change stage (``flow/eco.tcl``) now measures in sessions of its own that save nothing. One
+extracts the routed database once, scales the capacitance by 1.12 for the slow corner and 0.88
+for the fast one (``scale_spef`` in ``flow/load.tcl``, the scales that the views already used),
+and times setup, hold, slew and capacitance at both corners. The other loads the typical views
+alone with the nominal extraction and lists each Liberty clock pin (register, clock gate and
+SRAM) whose slew is over 140 ps, with the buffer that drives it. On the routed database of the
+first routed run (rebuilt on this machine from the same inputs, the stages' content stamps
+unchanged) the first session read setup -0.114 ns on the same five endpoints as sign-off, where
+nominal RC had read +0.125 ns, and the second listed 14 clock pins over 140 ps: lane 3's
+write pointers at 164 ps, the SRAM clock pins of lane buffers 0 and 3 (186 and 219 ps, which
+the tree stage hangs on a register leaf) and four clock gates in ``u_ctrl_ring`` and
+``u_estimator`` at 153 to 157 ps. The change round upsizes the four leaf buffers that drive them
+(``sg13g2_buf_4`` to ``sg13g2_buf_8``), repairs setup and hold to the stage's margins (setup
++0.03 ns, hold +0.02 ns), routes the changed nets again, stops on any router violation, and
+measures the result in the same two sessions.
+
+================================================  ===============  ===============  ===========================
+change round (development build, from the routed   repair's own     routed and       result
+database each time)                                reading          extracted
+================================================  ===============  ===============  ===========================
+sizing and pin swaps, margin 0.03 ns               +0.045 ns        -0.037 ns        27 nets rerouted
+the same, margin 0.097 ns                          +0.102 ns        -0.009 ns        34 nets rerouted
+the same, margin 0.136 ns                          +0.119 ns        -0.009 ns        sizing ran out of moves
+sizing and swaps with the kit's 5k wire load on    +0.045 ns        -0.037 ns        no change: the gap was
+changed nets                                                                         not the unrouted nets
+sizing alone, margin 0.03 ns                       +0.034 ns        +0.035 ns        6 cells up, 20 nets
+                                                                                     rerouted; kept
+================================================  ===============  ===============  ===========================
+
+The gap between the repair's reading and the routed result came from pin swaps: a swapped pin is
+not in its net's extracted network, so repair counted no wire on it. Without swaps the two agree
+within 1 ps. Other ways were tried on the way and dropped: a second round on the changed
+database stopped on ``RSZ-0074`` (a global route to 1 pin of 2 at ``u_estimator/u_step/net10393``),
+also after a fresh global route; a placement or global-route estimate beside the extraction
+stopped the incremental route on ``EST-0104`` (inconsistent parasitics state); and repair
+without the incremental route crashed in the global router (signal 11 in ``addDirtyNet``). The
+stage therefore starts every round from the routed database and raises the round's margins by
+what the round before fell short.
+
+After the kept round, the stage's own reading is setup +0.035 ns at the slow corner with maximum
+RC, hold +0.052 ns at the fast corner with minimum RC, no slew or capacitance violator, and the
+worst clock pin slew 137.9 ps at the typical corner. The worst setup path is
+``u_estimator/state[3]`` through the step divider to ``u_regs/g_correction[2].offset_value[6]``.
+The clock report on the final database passed at all three corners: at the slow corner
+``core_clk`` insertion 2.278 ns and skew 0.486 ns (limits 2.7 and 0.8), and the lane clocks at
+most 0.930 ns and 0.171 ns (lane 3; limits 1.5 and 0.5). The spare check passed with the
+largest distance 340 um (``lane_clk1``, bound 350 um). The LEF, both pin orders, the spare list
+and the feed points are the same as before the change; the Liberty models and the hand-off SDC
+of both grades were written again (commit 127775a). ``layout_placed.png`` is now this
+placement's.
 
 What was run and what was not
 -----------------------------
