@@ -46,12 +46,12 @@ set_input_delay -clock lane_clk3 -min 0.6 [get_ports {lane_data3[*]}]
 set_input_delay -clock lane_clk3 -max 3.3 [get_ports {lane_data3[*]}]
 
 # Control ring and output stream, against the mean clock arrival at the port registers
-set_input_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 4.5 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 4.5 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 3.8 [get_ports {out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 4.5 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 4.5 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 3.8 [get_ports {out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid}]
 
 # Scan ports, against the mean arrival of each chain's clock
 # They carry data only while shifting, and the specification gives them no functional budget.
@@ -73,10 +73,10 @@ set_input_delay -clock lane_clk3 -reference_pin [get_pins {g_lane[3].u_lane_fron
 set_input_delay -clock lane_clk3 -reference_pin [get_pins {g_lane[3].u_lane_frontend/u_marker_lock/count[4]$_DFFE_PN0P_/CLK}] -max 2.9628 [get_ports scan_in3]
 set_output_delay -clock lane_clk3 -reference_pin [get_pins {g_lane[3].u_lane_frontend/u_marker_lock/count[4]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports scan_out3]
 set_output_delay -clock lane_clk3 -reference_pin [get_pins {g_lane[3].u_lane_frontend/u_marker_lock/count[4]$_DFFE_PN0P_/CLK}] -max 2.9628 [get_ports scan_out3]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 2.9628 [get_ports {scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 2.9628 [get_ports {scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 2.9628 [get_ports {scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 2.9628 [get_ports {scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
 
 # Statistics SRAM read data, core clock
 

@@ -54,10 +54,10 @@ set_output_delay -clock lane_clk3 -reference_pin [get_pins {g_lane[3].u_lane_fro
 set_output_delay -clock lane_clk3 -reference_pin [get_pins {g_lane[3].u_lane_frontend/u_marker_lock/count[4]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports scan_out3]
 
 # Core ports, against the mean arrival of the core clock
-set_input_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 16.0 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -min 0.0 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_timing_recovery/u_farrow/linear.base_first[1][10]$_DFF_P_/CLK}] -max 16.0 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {ctrl_in_tdata[*] ctrl_in_tvalid ctrl_in_tlast ctrl_out_tready scan_in4 scan_in5 scan_in6 scan_in7 scan_in8 scan_in9 scan_in10 scan_in11}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_deskew/sample[11]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {ctrl_out_tdata[*] ctrl_out_tvalid ctrl_out_tlast ctrl_in_tready out_tdata[*] out_tkeep[*] out_tuser[*] out_tvalid scan_out4 scan_out5 scan_out6 scan_out7 scan_out8 scan_out9 scan_out10 scan_out11}]
 
 # Lane crossings
 # Data pins are timed in this mode too, so the functional crossings keep their bounds.
