@@ -207,6 +207,46 @@ and the feed points are the same as before the change; the Liberty models and th
 of both grades were written again (commit 127775a). ``layout_placed.png`` is now this
 placement's.
 
+Sign-off of the changed database at both grades
+-----------------------------------------------
+
+``signoff run`` of both configurations with ``-j 4`` on the development build of commit
+8cdfc20's inputs (the change stage without antenna repair) gave SIGNOFF FAIL at both grades
+with two checks failed each: the antenna check, on one net that the change stage had rerouted::
+
+    1 nets break an antenna rule: net16390 on Metal3 at g_lane[0].u_lane_control/_067_/A (ratio 241.29, at most 200.00)
+
+and the record, since ``runs/signoff.csv`` had no row for ``daisy_rxfe_135`` and release 1.4's
+row of ``daisy_rxfe`` no longer held. Every other check passed. The change stage now repairs
+antennas after its routing as the detailed route stage does, and stops on any left; on the same
+inputs it put three diodes on that net, and its own reading stayed at setup +0.035 ns and hold
++0.052 ns. The clean clone's flow gave a final database equal byte for byte to the development
+build's.
+
+==================================  ==========================  ==========================
+figure (development sign-off)       135 MHz, 7.407 ns           120 MHz, 8.333 ns
+==================================  ==========================  ==========================
+setup, func, slow                   +0.035 ns                   +0.961 ns
+setup, func, typical and fast       +1.307, +1.810 ns           +2.233, +2.736 ns
+setup, shift, slow                  +2.670 ns                   +2.670 ns
+hold, func and shift, fast          +0.052 ns                   +0.052 ns
+hold, func, slow                    +0.132 ns                   +0.132 ns
+recovery, func, slow                +2.898 ns                   not read
+clock pin slew, typical             130.4 ps                    130.4 ps
+port register spread, func, slow    0.186 ns (``core_clk``)     0.186 ns
+power, sustained workload           63.621 mW (goal 65.25)      56.552 mW (goal 58.0)
+IR drop                             0.069%                      0.061%
+symbol rate                         112.51 Mbaud                100.007 Mbaud
+coverage, lines and branches        97.9%, 95.3%                97.9%, 95.3%
+mutants, all and control            96.7%, 90%                  96.7%, 90%
+DRC (862 rules), LVS                0, clean                    0, clean
+==================================  ==========================  ==========================
+
+The mutants check drew a different set in these runs and left three survivors: 16 and 100,
+which have unit tests of their own (``tb/test_plan.rst``), and 111, new, which holds the
+estimator step's first-division condition at 1 (``rtl/estimator_step.sv:188``) and which no test
+caught.
+
 What was run and what was not
 -----------------------------
 
@@ -225,6 +265,4 @@ What was run and what was not
   branches, and mutants 93.3% (28 of 30) and 90% (18 of 20 in control logic), with the four
   survivors of releases 1.1 to 1.4 (14, 16, 99 and 100) and a new mutant set aside, a read during
   a write of a statistics SRAM, which changes only its pins.
-* Not run yet: the full sign-off of the 120 MHz grade, the Gray-bus report, the lane paths, the
-  hand-off SDC and Liberty checks, the other own checks of ``make signoff``, and the release and
-  record runs. The 135 MHz sign-off failed as the section above says.
+* The own checks of ``make signoff`` and the record and release runs are in the sections above.

@@ -240,3 +240,14 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (sign-off)
      - 48,058 (synthesized)
      - 1,629,107 (routed)
+   * - :doc:`15_release_2_0` (change stage timed as sign-off, development sign-off)
+     - development build of 8cdfc20's inputs
+     - GDS; sign-off at both grades passed but for one antenna net (fixed in the change stage)
+       and the record
+     - +0.035 (sign-off, 135 MHz, slow corner, maximum RC); +0.961 at 120 MHz
+     - 0.000
+     - +0.052
+     - 0 (global route)
+     - 0 (sign-off)
+     - 48,058 (synthesized)
+     - 1,629,107 (routed)

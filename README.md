@@ -49,7 +49,7 @@ records are `runs/14_release_1_4.rst` to `runs/10_release_1_0.rst`.
 
 ## Targets and results of release 2.0
 
-The figures come from the development build of commit bad8233's inputs (`make all NUM_CORES=8`,
+The figures come from the development build of commit 8cdfc20's inputs (`make all NUM_CORES=8`,
 then `signoff run` of each configuration with `-j 4`), unless the row names another source. The
 slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. Each
 figure is the worst that its run measured. The database was rebuilt after those sign-off runs,
