@@ -156,11 +156,11 @@ Open and known weak:
   (EC-10, open). After a rewind some PRBS errors are flagged twice or not at all (EC-2).
 - `ctrl_out_tready` reaches the ring's output registers through logic (SG-3), and the
   synchronizers have no MTBF figure (SG-6); both are open findings in `doc/design_review.rst`.
-- The sign-off mutant runs of the development build left three survivors, 16, 100 and 111. 16
-  and 100 (an inverted test-mode bypass of a reset synchronizer and a clock gate held open) have
-  unit tests in `tests/` that fail their fault, which the sign-off check does not run. 111, new
-  at release 2.0, holds the estimator step's first-division condition at 1
-  (`rtl/estimator_step.sv:188`), and no test catches it yet.
+- The sign-off mutant runs of release 2.0 left three survivors, 16, 100 and 111: an inverted
+  test-mode bypass of a reset synchronizer, a clock gate held open, and the estimator step's
+  quotient limit judged in every division cycle (new at 2.0). Each has a unit test in `tests/`
+  that fails its fault, which the sign-off check does not run, since the locked bench does not
+  reach them.
 - The change stage's rounds each start from the routed database, since a second round on a
   changed database stopped on RSZ-0074 in the global router. It sizes without pin swaps, because
   a swapped pin counts no wire in the repair's timing.
@@ -187,7 +187,7 @@ make and a C++ compiler come from packages, and `.ci/run` installs them where th
 |---|---|
 | `make ci NUM_CORES=8` | the test command, in three parts side by side: lock, design, testbench, coverage and mutants checks by `signoff` at 135 MHz; the flow through global placement at 135 MHz with its guards, each guard stopping a bad input, `signoff run --early` on the placed database and the floorplan and scan check with the spare plan and its three bad inputs; and the unit benches, the model check, the four-state check and the lock, design and testbench checks at 120 MHz |
 | `.ci/run` | what CI runs: installs Verilator, Icarus Verilog, numpy and other packaged tools where missing, stops with a plain message where a tool of the machine's image is missing (OpenROAD, the flow scripts, Yosys with `read_slang`, `signoff`, the kit), then `make ci` |
-| `make unit` | the unit benches of lanes (with the runs of the LP-7 and LP-11 fix, the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate and reset synchronizer, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, and two synchronizers |
+| `make unit` | the unit benches of lanes (with the runs of the LP-7 and LP-11 fix, the lane clock phase sweep in three ways, a late synchronizer model and the acceptance window with the latest lane's synchronizer late), correction, timing recovery (with the loop latency), ring, clock gate, reset synchronizer and estimator step, and the bad inputs that each must fail: four lane latency limits, one loop limit, a deskew with the old window, three gate cells and one gate wrapper, two synchronizers and an estimator step with its quotient limit judged in every cycle |
 | `make unit-lanes-fix` | the LP-7 and LP-11 runs on the RTL without the fix (`make base-rtl`, `rtl/` with `tests/cases/lanes_fix/lp7_lp11.patch` taken out), where each must fail on its own check, and on `rtl/`, where both must pass |
 | `make bench` | the lock, design and testbench checks of both grades, and the check that `design_135.json` is current |
 | `make model-check` | the model's self-checks and the freshness of the generated cases |
