@@ -3,8 +3,7 @@ Release 2.0, trial and closure at 135 MHz
 
 Release 2.0 adds a 135 MHz speed grade: one layout with release 1.4's outline, pins, pin orders
 and feed points, closed against the 135 MHz constraints and signed off at both grades. This
-record covers the trial, the RTL changes that it led to and the closure runs so far. The release
-itself has not been cut, and no figure below is signed off.
+record covers the trial, the RTL changes that it led to, the closure runs and the release runs.
 
 Trial
 -----
@@ -246,6 +245,82 @@ The mutants check drew a different set in these runs and left three survivors: 1
 which have unit tests of their own (``tb/test_plan.rst``), and 111, new, which holds the
 estimator step's first-division condition at 1 (``rtl/estimator_step.sv:188``) and which no test
 caught.
+
+Release runs
+------------
+
+The release build is a clean clone of commit 1f5efa9 with an empty build folder. ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran the flow (synthesis 37 s, global placement 136 s,
+detailed routing 829 s, change stage 585 s, about 35 minutes in all), the record runs of both
+grades one after the other, and the own checks. Its final database equals the development
+build's byte for byte. The records of both grades went into ``runs/signoff.csv`` (commit
+b99942e), and the clone was moved forward to that commit, which changes no input of the flow.
+``signoff run`` of both configurations with ``--release`` and ``-j 7`` then ran side by side on the
+same build::
+
+    SIGNOFF PASS daisy_rxfe_135: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS daisy_rxfe: 30 passed; not applicable: lock, frozen, levels, faults
+
+The record runs gave SIGNOFF PASS as well, with 29 checks passed and the record written. In
+these four runs the lock check had nothing to compare, since sign-off found no lock from the
+clone's folder. The clone was then moved, with its build, to a folder where sign-off finds the
+lock, and both release runs were made again there, side by side with ``-j 7``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS daisy_rxfe_135: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS daisy_rxfe: 31 passed; not applicable: frozen, levels, faults
+
+These last two runs, with the lock compared, are the release runs of release 2.0.
+Every figure of the four runs equals the record. The release bars run the kit's 590 main DRC
+rules (454 and 434 s in the last two runs) and the record runs all 862 (1,114 s), each with no
+marker.
+
+Every own check of ``make signoff`` passed: the scan shift through the 12 chains (137 and 555
+flops, 75 spare flops off them), the four-state check (18 of 18 outputs, 79 of 79 gated clocks),
+the Gray-bus report, the hand-off SDC of both grades (0.00 ps in both modes at the three corners)
+and the Liberty models at both grades (36 figures, at most 1.0 ps), each with its bad input
+failing as it must, the lane paths, and the gate-level runs ``lp7`` and ``lp11`` on the routed
+netlist. ``make lane-paths`` runs at 135 MHz; the 120 MHz figures below come from the same
+script with ``GRADE_PERIOD_NS=8.333`` on the development build, whose database is the same.
+
+Before and after
+----------------
+
+Release 1.4 figures are from its release run (``runs/14_release_1_4.rst``), at 120 MHz only.
+
+=======================================  =====================  =====================  =====================
+figure                                   release 1.4, 120 MHz   release 2.0, 120 MHz   release 2.0, 135 MHz
+=======================================  =====================  =====================  =====================
+setup, func, slow                        +0.044 ns (reader 2's  +0.961 ns (estimator   +0.035 ns (estimator
+                                         ``read_pointer[8]``)   to ``u_regs``)         to ``u_regs``)
+setup, func, typical and fast            not listed             +2.233, +2.736 ns      +1.307, +1.810 ns
+setup, shift, slow                       not listed             +2.670 ns              +2.670 ns
+hold, func and shift, fast               +0.035 ns              +0.052 ns              +0.052 ns
+SRAM output to aligned sample, slow      +1.433 ns              +1.474 ns              +0.548 ns
+lane registers to SRAM write, slow       +3.852 ns              +3.771 ns              +2.845 ns
+pointer flight, slow                     0.180 to 0.216 cycle   0.157 to 0.203 cycle   0.177 to 0.228 cycle
+Gray bus, longest and spread, slow       0.902, 0.514 ns        0.800, 0.374 ns        0.800, 0.374 ns
+``core_clk`` insertion and skew, slow    2.235, 0.496 ns        2.278, 0.486 ns        the same layout
+lane clocks, insertion and skew, slow    0.911, 0.209 ns        0.930, 0.171 ns        the same layout
+clock pin slew, typical                  not listed             130.4 ps               130.4 ps
+power, sustained workload                56.426 mW              56.552 mW              63.622 mW
+power goal                               58.0 mW                58.0 mW                65.25 mW
+IR drop, worst rail                      0.050%                 0.061%                 0.069%
+synthesized cells                        48,108                 48,058                 the same
+cell area                                794,025 um2            798,692 um2            the same
+utilization (placed, with macros)        not listed             58.3%                  the same
+wire length                              2,203,349 um           2,214,082 um           the same
+global route overflow                    0                      0                      the same
+DRC, LVS, antennas                       clean                  clean                  clean
+DRC time (release bars)                  3,350 s                434 s                  454 s
+=======================================  =====================  =====================  =====================
+
+Release 1.4 timed the 120 MHz constraints on a layout closed at 120 MHz. The 2.0 layout is
+closed at 135 MHz, so at 120 MHz its worst setup path has 0.9 ns more slack than 1.4's, and the
+worst path is now the estimator's step divider rather than the LP-11 fix's restart. Power at
+120 MHz rose by 0.126 mW: the clock trees by 0.151 mW (9.954 against 9.803), the flops by 0.073
+and the SRAMs by 0.004, while other logic fell by 0.101. The causes of these shifts and of the
+shorter Gray bus were not traced.
 
 What was run and what was not
 -----------------------------

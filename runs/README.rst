@@ -251,3 +251,13 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (sign-off)
      - 48,058 (synthesized)
      - 1,629,107 (routed)
+   * - :doc:`15_release_2_0` (release)
+     - clean clone of 1f5efa9, moved to b99942e for the release runs
+     - GDS; SIGNOFF PASS at 135 and 120 MHz with the release bars, record runs and own checks
+     - +0.035 (135 MHz), +0.961 (120 MHz)
+     - 0.000
+     - +0.052
+     - 0 (global route)
+     - 0 (sign-off)
+     - 48,058 (synthesized)
+     - 1,629,107 (routed)

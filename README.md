@@ -19,9 +19,9 @@ against the 135 MHz constraints and signed off on the same database at both grad
 `signoff/daisy_rxfe_135.toml` at 7.407 ns, with the locked 135 MHz limits and a power goal of
 at most 65.25 mW, and `signoff/daisy_rxfe.toml` at 8.333 ns, with its goal of at most 58.0 mW.
 The chip picks the grade by the frequency of its clocks alone (the specification's section Speed
-grades, and the integration notes). Release 2.0 is not cut yet: its release and record runs from
-a clean checkout are set out in `runs/15_release_2_0.rst`, and the figures below come from the
-development build until then.
+grades, and the integration notes). Both configurations gave SIGNOFF PASS with the release bars
+and the power goals on one database built from a clean checkout, and every own check of `make
+signoff` passed (`runs/15_release_2_0.rst`).
 
 What changed from release 1.4:
 
@@ -49,17 +49,17 @@ records are `runs/14_release_1_4.rst` to `runs/10_release_1_0.rst`.
 
 ## Targets and results of release 2.0
 
-The figures come from the development build of commit 8cdfc20's inputs (`make all NUM_CORES=8`,
-then `signoff run` of each configuration with `-j 4`), unless the row names another source. The
-slow corner is 1.08 V, 125 C with maximum RC, the fast one 1.32 V, -40 C with minimum RC. Each
-figure is the worst that its run measured. The database was rebuilt after those sign-off runs,
-when the change stage gained its antenna repair; the release run's figures replace these.
+Unless a row names another source, the figures come from the release runs of release 2.0: the
+sign-off runs with the release bars of both configurations, at commit b99942e, on the build that
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` made from a clean checkout of commit 1f5efa9,
+and the own checks of that `make signoff` (`runs/15_release_2_0.rst`). The slow corner is 1.08 V, 125 C with maximum RC, the fast
+one 1.32 V, -40 C with minimum RC. Each figure is the worst that its run measured.
 
 | target | limit | 135 MHz (7.407 ns) | 120 MHz (8.333 ns) | source |
 |---|---|---|---|---|
 | setup slack, func and shift, every corner | >= 0 ns | +0.035 ns, func at slow, `u_estimator/state[3]` through the step divider to `u_regs/g_correction[2].offset_value[6]` | +0.961 ns on the same path | sign-off |
 | hold slack, every mode and corner | >= 0 ns | +0.052 ns, func and shift at fast, `u_estimator/u_step/divisor[20]` to the scan input of `u_estimator/u_totals/g_stream[3].g_odd.previous_value[24]` | +0.052 ns, the same | sign-off |
-| power on the sustained workload | <= 65.25 mW and <= 58.0 mW | 63.621 mW: clock trees 11.197, flops 25.789, other logic 7.185, SRAMs 19.451 | 56.552 mW: clock trees 9.953, flops 22.923, other logic 6.387, SRAMs 17.289 | sign-off |
+| power on the sustained workload | <= 65.25 mW and <= 58.0 mW | 63.622 mW: clock trees 11.198, flops 25.789, other logic 7.185, SRAMs 19.451 | 56.552 mW: clock trees 9.954, flops 22.923, other logic 6.387, SRAMs 17.289 | sign-off |
 | clock pin slew at typical | <= 150 ps | 130.4 ps (`g_lane[3].u_lane_frontend/write_pointer[7]`) | the same | sign-off |
 | core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.278 ns, 0.486 ns | the same layout | clock report in `make` |
 | lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.930 ns, 0.171 ns (lane 3) | the same layout | clock report in `make` |
@@ -72,8 +72,16 @@ when the change stage gained its antenna repair; the release run's figures repla
 | timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 12 cycles | `make unit-timing-recovery` |
 | static IR drop per rail | <= 3% | 0.069% (`VSS`) | 0.061% | sign-off |
 | slew, capacitance, fanout | kit and SDC limits | no miss; worst capacitance 260.5 fF of 300 (`place10576`, slow), slew 0.297 ns of 0.595 (`u_lane_buffer3/u_ram/A_MEN`), fanout 8 of 8 | the same | sign-off |
-| DRC, LVS, routing | no marker | 0 (862 rules), clean, 0 | the same | sign-off |
-| antennas | no violation | 1 net (Metal3 ratio 241 of 200) on the database of these runs; the change stage now repairs it | the same | sign-off; see the run record |
+| DRC, LVS, routing | no marker | 0 (590 main rules; all 862 in the record run), clean, 0 | the same | sign-off |
+| antennas | no violation | 0 | 0 | sign-off |
+| SRAM output to aligned sample, slow | >= 0 ns | +0.548 ns (lane 1) | +1.474 ns | `make lane-paths` (120 MHz: with `GRADE_PERIOD_NS=8.333` on the development build) |
+| lane registers to SRAM write, slow | >= 0 ns | +2.845 ns (lane 3) | +3.771 ns | the same |
+| pointer flight at the first synchronizer, slow | counted in the lane latency budget | 0.177 to 0.228 of a cycle | 0.157 to 0.203 of a cycle | the same |
+| Gray-bus source to synchronizer, and arrival spread | <= 4.0 ns, <= 1.0 ns | 0.800 ns, 0.374 ns (bus 2, slow) | the same | Gray-bus report |
+| scan shift through twelve chains | every chain | 256 bits through each of the 12 (137 and 555 flops), the 75 spare flops off the chains | the same | scan shift simulation |
+| four-state control outputs and gated clocks after reset | none unknown | 18 of 18 outputs, 79 of 79 gated clocks | the same | four-state simulation |
+| hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical | 0.00 ps | `make check-handoff-sdc` |
+| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, at most 1.0 ps | at most 1.0 ps | `make check-liberty` |
 | coverage, lines and branches | >= 90% | 97.9%, 95.3% | the same RTL | sign-off |
 | mutants caught, all and control | >= 85%, 70% | 96.7% (29 of 30), 90% (18 of 20); survivors 16, 100 and 111 | 96.7%, 90% | sign-off |
 | die area, outline | <= 2,940,000 um2 | 2,938,740 um2, 2,099.55 x 1,399.70 um, release 1.4's | the same | sign-off |
@@ -127,13 +135,11 @@ Each release contains:
 
 ## Status
 
-Release 1.4 is the released design, signed off at 120 MHz: its release run gave SIGNOFF PASS with
-the release bars, 32 checks passed and nothing open, and every own check of `make signoff` passed.
-Release 2.0 is not cut yet. On the development build both configurations passed every check but
-one antenna rule, which the change stage now repairs, and the record, which needed the first
-`--record` run; the release and record runs from a clean checkout follow in
-`runs/15_release_2_0.rst`. A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+Release 2.0 is the released design, signed off at 135 MHz and at 120 MHz: the release runs of
+both configurations gave SIGNOFF PASS with the release bars (31 checks passed each, nothing
+open), the record runs on the same build gave SIGNOFF PASS, and every own check of `make
+signoff` passed. Release 1.4 stays signed off at 120 MHz on its own layout. A later RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Open and known weak:
 
@@ -154,8 +160,8 @@ Open and known weak:
   one read, and a lane whose marker was passed needs its read pointer at 128 or above. Beyond the
   specified skew a tag still in flight at the rewind can make a lane restart 128 words ahead
   (EC-10, open). After a rewind some PRBS errors are flagged twice or not at all (EC-2).
-- `ctrl_out_tready` reaches the ring's output registers through logic (SG-3), and the
-  synchronizers have no MTBF figure (SG-6); both are open findings in `doc/design_review.rst`.
+- `ctrl_out_tready` reaches the ring's output registers through logic (SG-3, accepted, since its
+  paths pass at both grades), and the synchronizers have no MTBF figure (SG-6, open).
 - The sign-off mutant runs of release 2.0 left three survivors, 16, 100 and 111: an inverted
   test-mode bypass of a reset synchronizer, a clock gate held open, and the estimator step's
   quotient limit judged in every division cycle (new at 2.0). Each has a unit test in `tests/`
