@@ -129,9 +129,8 @@ proc net_pins {block} {
 # A change session: repair the routed database to the margins given and save the target
 # Every round starts from the routed database, since a database whose changed nets were routed
 # again holds their global routes only in part, and repair there stopped on RSZ-0074 (a route to
-# 1 pin of 2). Repair times the extracted wires, but a net that it changes has no extracted wire
-# until it is routed (a placement estimate beside the extraction stops the incremental route on
-# EST-0104), so each round's margins grow by what the round before fell short once routed.
+# 1 pin of 2). A later round repairs to margins raised by what the round before fell short once
+# routed and extracted.
 if {[info exists ::env(ECO_CHANGE)]} {
   set source $::env(ECO_CHANGE)
   set setup_margin $::env(ECO_REPAIR_SETUP)

@@ -61,32 +61,32 @@ one 1.32 V, -40 C with minimum RC. Each figure is the worst that its run measure
 | hold slack, every mode and corner | >= 0 ns | +0.052 ns, func and shift at fast, `u_estimator/u_step/divisor[20]` to the scan input of `u_estimator/u_totals/g_stream[3].g_odd.previous_value[24]` | +0.052 ns, the same | sign-off |
 | power on the sustained workload | <= 65.25 mW and <= 58.0 mW | 63.622 mW: clock trees 11.198, flops 25.789, other logic 7.185, SRAMs 19.451 | 56.552 mW: clock trees 9.954, flops 22.923, other logic 6.387, SRAMs 17.289 | sign-off |
 | clock pin slew at typical | <= 150 ps | 130.4 ps (`g_lane[3].u_lane_frontend/write_pointer[7]`) | the same | sign-off |
-| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.278 ns, 0.486 ns | the same layout | clock report in `make` |
-| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.930 ns, 0.171 ns (lane 3) | the same layout | clock report in `make` |
+| core_clk insertion delay and skew, slow | <= 2.7 ns, <= 0.8 ns | 2.278 ns, 0.486 ns | the same layout | clock report in the release build's `make` |
+| lane clock insertion delay and skew, slow | <= 1.5 ns, <= 0.5 ns | 0.930 ns, 0.171 ns (lane 3) | the same layout | clock report in the release build's `make` |
 | registers on port paths, distance from the mean arrival | <= 0.5 ns in func | 0.186 ns (`core_clk`, slow) | the same | sign-off |
-| symbol rate, sustained workload | >= 112.5 and >= 100 Mbaud | 112.51 Mbaud | 100.007 Mbaud | bench check |
-| lane latency in the locked testbench | <= 12 core cycles beyond skew | 9.65 cycles | 9.65 cycles | bench check |
-| lane pins to aligned sample, ideal synchronizer, one word of wander | <= 11 core cycles | 9.9999 cycles | 9.9999 cycles | `make unit-lanes-sweep` and `unit-lanes-sweep-120` in `make ci-units` (run record) |
+| symbol rate, sustained workload | >= 112.5 and >= 100 Mbaud | 112.51 Mbaud | 100.007 Mbaud | bench check of the release runs |
+| lane latency in the locked testbench | <= 12 core cycles beyond skew | 9.65 cycles | 9.65 cycles | bench check of the release runs |
+| lane pins to aligned sample, ideal synchronizer, one word of wander | <= 11 core cycles | 9.9999 cycles | 9.9999 cycles | `make unit-lanes-sweep` and `unit-lanes-sweep-120` in CI on a clean clone of commit 9e9050c |
 | the same with a late synchronizer, or wander either way | <= 12 core cycles | 10.9999 cycles | 10.9999 cycles | the same |
-| acceptance window, latest lane's synchronizer late | every run aligns | tags over at most 68 cycles of 70 | the same | `make unit-lanes-window` and `unit-lanes-window-120` |
-| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 12 cycles | `make unit-timing-recovery` |
+| acceptance window, latest lane's synchronizer late | every run aligns | tags over at most 68 cycles of 70 | the same | `make unit-lanes-window` and `unit-lanes-window-120` in CI on 9e9050c |
+| timing loop, NCO step back to NCO | <= 18 cycles | 12 cycles at order 1 | 12 cycles | `make unit-timing-recovery` in CI on 9e9050c |
 | static IR drop per rail | <= 3% | 0.069% (`VSS`) | 0.061% | sign-off |
 | slew, capacitance, fanout | kit and SDC limits | no miss; worst capacitance 260.5 fF of 300 (`place10576`, slow), slew 0.297 ns of 0.595 (`u_lane_buffer3/u_ram/A_MEN`), fanout 8 of 8 | the same | sign-off |
 | DRC, LVS, routing | no marker | 0 (590 main rules; all 862 in the record run), clean, 0 | the same | sign-off |
 | antennas | no violation | 0 | 0 | sign-off |
-| SRAM output to aligned sample, slow | >= 0 ns | +0.548 ns (lane 1) | +1.474 ns | `make lane-paths` (120 MHz: with `GRADE_PERIOD_NS=8.333` on the development build) |
+| SRAM output to aligned sample, slow | >= 0 ns | +0.548 ns (lane 1) | +1.474 ns | `make lane-paths` in the release `make signoff` (120 MHz: with `GRADE_PERIOD_NS=8.333` on the development build of the same inputs, whose final database is the same) |
 | lane registers to SRAM write, slow | >= 0 ns | +2.845 ns (lane 3) | +3.771 ns | the same |
 | pointer flight at the first synchronizer, slow | counted in the lane latency budget | 0.177 to 0.228 of a cycle | 0.157 to 0.203 of a cycle | the same |
-| Gray-bus source to synchronizer, and arrival spread | <= 4.0 ns, <= 1.0 ns | 0.800 ns, 0.374 ns (bus 2, slow) | the same | Gray-bus report |
-| scan shift through twelve chains | every chain | 256 bits through each of the 12 (137 and 555 flops), the 75 spare flops off the chains | the same | scan shift simulation |
-| four-state control outputs and gated clocks after reset | none unknown | 18 of 18 outputs, 79 of 79 gated clocks | the same | four-state simulation |
-| hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical | 0.00 ps | `make check-handoff-sdc` |
-| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, at most 1.0 ps | at most 1.0 ps | `make check-liberty` |
+| Gray-bus source to synchronizer, and arrival spread | <= 4.0 ns, <= 1.0 ns | 0.800 ns, 0.374 ns (bus 2, slow) | the same | Gray-bus report in the release `make signoff` |
+| scan shift through twelve chains | every chain | 256 bits through each of the 12 (137 and 555 flops), the 75 spare flops off the chains | the same | scan shift simulation in the release `make signoff` |
+| four-state control outputs and gated clocks after reset | none unknown | 18 of 18 outputs, 79 of 79 gated clocks | the same | four-state simulation in the release `make signoff` |
+| hand-off SDC against the project's constraints | within 1 ps | 0.00 ps in both modes at slow, fast and typical | 0.00 ps | `make check-handoff-sdc` in the release `make signoff` |
+| Liberty models against flat timing | within 5 ps or 1% | 36 figures at 3 corners, at most 1.0 ps | at most 1.0 ps | `make check-liberty` in the release `make signoff` |
 | coverage, lines and branches | >= 90% | 97.9%, 95.3% | the same RTL | sign-off |
 | mutants caught, all and control | >= 85%, 70% | 96.7% (29 of 30), 90% (18 of 20); survivors 16, 100 and 111 | 96.7%, 90% | sign-off |
 | die area, outline | <= 2,940,000 um2 | 2,938,740 um2, 2,099.55 x 1,399.70 um, release 1.4's | the same | sign-off |
 | planned size | 32,000 cells, ceiling 64,000 | 45,739 logic cells (48,058 synthesized, with the spares) | the same | sign-off |
-| spare groups | every register within 350 um of a group of its domain | at most 340 um (`lane_clk1`); 75 groups | the same | spare check in `make` |
+| spare groups | every register within 350 um of a group of its domain | at most 340 um (`lane_clk1`); 75 groups | the same | spare check in the release build's `make` |
 
 ## Release 1.4
 
@@ -138,7 +138,9 @@ Each release contains:
 Release 2.0 is the released design, signed off at 135 MHz and at 120 MHz: the release runs of
 both configurations gave SIGNOFF PASS with the release bars (31 checks passed each, nothing
 open), the record runs on the same build gave SIGNOFF PASS, and every own check of `make
-signoff` passed. Release 1.4 stays signed off at 120 MHz on its own layout. A later RTL change
+signoff` passed. The release runs were made at commit b99942e, the first whose message starts
+with "Release 2.0"; later commits add documents and change only comments in the flow. Release 1.4
+stays signed off at 120 MHz on its own layout. A later RTL change
 needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Open and known weak:
@@ -169,7 +171,9 @@ Open and known weak:
   reach them.
 - The change stage's rounds each start from the routed database, since a second round on a
   changed database stopped on RSZ-0074 in the global router. It sizes without pin swaps, because
-  a swapped pin counts no wire in the repair's timing.
+  a swapped pin counts no wire in the repair's timing. A clock buffer is upsized one step per round
+  from the routed database, so a leaf still over the slew target after its first upsizing gets
+  no larger master in a later round; the release needed one round.
 - The spare groups follow a trial placement without timing, and a register that takes an SRAM
   output with no logic between has no spare within reach (finding SP-3). The unused spare flops
   are clocked while held in reset.
