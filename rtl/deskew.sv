@@ -172,9 +172,11 @@ module deskew (
     .prbs_error_event   (prbs_error_event[3])
   );
 
-  // Restart every reader once all four markers are in
+  // Restart every reader once all four markers are in and every lane is live. A lane's recorded
+  // marker is cleared only on the edge after its reset is seen, so without the live term a tag
+  // read in that cycle would restart the readers with no reload to follow.
   assign drop = ~&live;
-  assign restart = ~stepping & (&(marked | tag));
+  assign restart = ~stepping & ~drop & (&(marked | tag));
   assign follow_reload = stepping & drop;
 
   // Acquisition window from the first marker
