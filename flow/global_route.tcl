@@ -40,7 +40,17 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# Route the whole design again if the incremental route stops on a wrapped edge usage
+# The router's usage count can run below zero while it rips up repaired nets (GRT-0229 with a
+# usage of 65535). A full route of the repaired design takes seconds.
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt} message]} {
+  if {![string match *GRT-0229* $message]} {
+    error $message
+  }
+  puts "incremental route stopped on $message, routing the whole design again"
+  global_route -congestion_report_file $report_dir/congestion_repair.rpt -verbose
+}
 
 # Buffer SRAM pins on long nets or near the SRAM views' own limits
 # Those limits are tight (0.6 ns and 64 fF). repair_design left long nets at SRAM pins, some
