@@ -302,7 +302,7 @@ RING_RTL := $(CLOCK_GATE_RTL) rtl/ctrl_ring.sv rtl/regs.sv rtl/out_packer.sv
 
 unit: unit-lanes unit-lanes-fix unit-lanes-late unit-lanes-sweep unit-lanes-sweep-case unit-lanes-window \
   unit-lanes-window-case unit-lanes-sweep-120 unit-lanes-window-120 unit-correction unit-stats-ram unit-stats-ram-case unit-timing-recovery unit-timing-recovery-case unit-ring unit-clock-gate unit-clock-gate-case unit-reset-sync \
-  unit-reset-sync-case unit-estimator-step unit-estimator-step-case
+  unit-reset-sync-case unit-estimator-step unit-estimator-step-case unit-lanes-restart-drop-case
 
 build/unit/lanes/lanes_tb: $(SRAM_2P_MODEL) $(LANES_RTL) tests/unit/lanes_tb.sv
 	@mkdir -p build/unit
@@ -762,6 +762,7 @@ include mk/checks.mk
 include mk/clock_gate.mk
 include mk/reset_sync.mk
 include mk/estimator_step.mk
+include mk/lanes_restart_drop.mk
 
 # Everything from a clean checkout: the flow to GDS, the full sign-off at both grades and the own
 # checks. The grades are signed off on the one database side by side, each with its own folder,

@@ -299,10 +299,13 @@ Acquisition
 While the lanes are not aligned, every reader records the address of the first tagged word it
 reads and keeps following its writer. The first tag from any lane opens the acceptance window. A
 tag read up to 70 cycles after the first is accepted, and the window closes after that cycle
-(DR-2, LP-3). When the fourth lane's tag is read, every reader restarts on the next edge at its own
-marker address plus two, all in the same cycle (SR-5). The reads still in flight are dropped,
-and from then on the four readers read every cycle. ``aligned`` and ``sample_valid`` rise two
-cycles after the restart, with the words at marker plus two in ``sample``.
+(DR-2, LP-3). When the fourth lane's tag is read and all four lanes are live, every reader
+restarts on the next edge at its own marker address plus two, all in the same cycle (SR-5). The
+reads still in flight are dropped, and from then on the four readers read every cycle.
+``aligned`` and ``sample_valid`` rise two cycles after the restart, with the words at marker plus
+two in ``sample``. A tag read in the cycle in which a lane's ``lane_reset`` is first high starts
+no restart, although that lane's marker is cleared only on the next edge, and the readers go on
+following their writers.
 
 The window covers 64 words plus 9 bits of skew, up to one word of capture phase, one word of wander
 between the first and the latest lane, up to two cycles of synchronizer uncertainty (the phase phi
@@ -743,6 +746,16 @@ the fix, where each must fail on its own check (a doubled flag, an alignment one
 and on ``rtl/``, where both pass. The other runs cover the read pointer at 126 to 128 and at the
 wrap, a marker out of the rewind's reach, a lane reset while rewound, a core reset after a
 restart, stale words after a lane's release and errors around a rewind.
+
+``restart_drop`` resets lane 1 so that ``lane_reset[1]`` in the deskew is first high in the cycle
+in which the latest lane's tag completes the four, and checks that cycle itself. Lane 1 is held
+in reset for 400 cycles. Every occupancy must stay at 4 or below from the fourth cycle of the
+reset, and after the realignment at marker 98,501 the latest lane's occupancy must be 3 and the
+latency at most 9.4 cycles, half a cycle above the 8.91 cycles of the same phases with the
+reset a cycle earlier or later (``restart_drop_early`` and ``restart_drop_late``). ``make
+unit-lanes-restart-drop-case`` runs it at both grades' periods on a deskew whose restart does
+not need every lane live, where it must fail on those checks alone. It does, with occupancies of
+44 and 18 in reset, 4 after the realignment and 9.91 cycles of latency.
 
 ``make unit-lanes-sweep`` runs ``align`` and ``wander_late`` with ``+phase_shift`` from 0.0 to
 0.9 in steps of 0.1, in four ways, and ``make unit`` (so CI) includes it. Every run must pass all

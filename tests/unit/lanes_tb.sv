@@ -1949,6 +1949,209 @@ module lanes_tb;
     expect_final(2);
   endtask
 
+  // Occupancy range of every lane over the cycles of a check
+  int range_high [4];
+  int range_low [4];
+
+  task automatic clear_range();
+    range_high = '{0, 0, 0, 0};
+    range_low = '{255, 255, 255, 255};
+  endtask
+
+  task automatic note_range();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (int'(occupancy[lane]) > range_high[lane]) begin
+        range_high[lane] = int'(occupancy[lane]);
+      end
+      if (int'(occupancy[lane]) < range_low[lane]) begin
+        range_low[lane] = int'(occupancy[lane]);
+      end
+    end
+  endtask
+
+  // Reset a lane other than the latest so that deskew sees the reset in the cycle in which the
+  // latest lane's tag completes the four and the readers would restart. +reset_shift moves the
+  // reset by whole cycles and +reset_lane picks the lane.
+  task automatic test_restart_drop();
+    int         shift;
+    int         reset_lane;
+    int         late_lane;
+    int         tagged_lanes;
+    int         known_index;
+    int         known_address;
+    int         marker_address;
+    int         trigger_address;
+    int         hold_cycles;
+    longint     trigger_cycle;
+    longint     pin_cycle;
+    longint     tag_cycle;
+    longint     reset_seen;
+    logic [3:0] restart_terms;
+    bit         reset_at_tag;
+    if (!$value$plusargs("reset_shift=%d", shift)) begin
+      shift = 0;
+    end
+    if (!$value$plusargs("reset_lane=%d", reset_lane)) begin
+      reset_lane = 1;
+    end
+    hold_cycles = 400;
+
+    // Hold the realignment to this test's own alignment latency, half a cycle up, unless the run
+    // sets a limit. These phases align at 8.91 cycles with the reset a cycle early or late, and a
+    // reader left a word behind adds a whole cycle.
+    if (!$test$plusargs("latency_limit=")) begin
+      latency_limit = 9.4;
+    end
+    span_lanes();
+    next_alignment = FOURTH_MARKER;
+    $display("lane %0d reset %0d cycles from the cycle of the fourth tag read, held for %0d cycles", reset_lane, shift,
+             hold_cycles);
+    start_up();
+
+    // The lane still without a tag once three have tagged is the latest
+    tagged_lanes = 0;
+    while (tagged_lanes < 3 && cycle < longint'(SECOND_MARKER + 200)) begin
+      wait_cycles(1);
+      tagged_lanes = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        tagged_lanes += lane_tags[lane].size() > 0 ? 1 : 0;
+      end
+    end
+    late_lane = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_tags[lane].size() == 0) begin
+        late_lane = lane;
+      end
+    end
+    if (tagged_lanes != 3 || late_lane < 0 || late_lane == reset_lane) begin
+      fail($sformatf("%0d lanes tagged before the latest, latest lane %0d, lane %0d to reset", tagged_lanes, late_lane,
+                     reset_lane));
+      finish_run();
+    end
+
+    // Marker address of the latest lane, counted on from the word it wrote last
+    known_index = last_written[late_lane];
+    known_address = -1;
+    for (int address = 0; address < 256; address++) begin
+      if (written[late_lane][address] && word_at_address[late_lane][address] == known_index) begin
+        known_address = address;
+      end
+    end
+    marker_address = ((known_address + SECOND_MARKER - known_index) % 256 + 256) % 256;
+    trigger_address = ((marker_address + (shift < 0 ? shift : 0)) % 256 + 256) % 256;
+    $display("%t  lane %0d is the latest, its marker word %0d goes to address %0d, lane %0d has written word %0d",
+             $realtime, late_lane, SECOND_MARKER, marker_address, late_lane, known_index);
+
+    // Reset when the latest lane's reader issues the read of its marker, whose tag it reads two
+    // cycles later, so that the reset passes the two synchronizer flops in the same two cycles
+    trigger_cycle = cycle + 200;
+    while (!(read_enable[late_lane] && int'(read_address[late_lane]) == trigger_address) && cycle < trigger_cycle) begin
+      @(negedge core_clk);
+    end
+    if (cycle >= trigger_cycle) begin
+      fail($sformatf("lane %0d reader did not read address %0d", late_lane, trigger_address));
+      finish_run();
+    end
+    if (shift > 0) begin
+      wait_cycles(shift);
+    end
+    #(2.9 * time_scale);
+    lane_rst_pin_n[reset_lane] = 1'b0;
+    pin_cycle = cycle;
+    $display("%t  lane %0d reset in cycle %0d, lane %0d reader has issued address %0d", $realtime, reset_lane, pin_cycle,
+             late_lane, trigger_address);
+
+    // Find the cycle of the latest tag read and the cycle in which deskew sees the reset
+    tag_cycle = -1;
+    reset_seen = -1;
+    reset_at_tag = 1'b0;
+    restart_terms = 4'd0;
+    while ((tag_cycle < 0 || reset_seen < 0) && cycle < pin_cycle + 10) begin
+      @(negedge core_clk);
+      if (reset_seen < 0 && lane_reset[reset_lane]) begin
+        reset_seen = cycle;
+      end
+      if (tag_cycle < 0 && u_deskew.tag[late_lane]) begin
+        tag_cycle = cycle;
+        reset_at_tag = lane_reset[reset_lane];
+        restart_terms = u_deskew.marked | u_deskew.tag;
+      end
+    end
+    wait_cycles(1);
+    $display("%t  lane %0d tag read in cycle %0d, lane_reset[%0d] high from cycle %0d, marked or tag %b in that cycle",
+             $realtime, late_lane, tag_cycle, reset_lane, reset_seen, restart_terms);
+    if (tag_cycle < 0 || reset_seen < 0) begin
+      fail("no tag read on the latest lane or no lane reset seen within ten cycles of the reset");
+      finish_run();
+    end
+    if (last_tag_cycle[late_lane] != tag_cycle) begin
+      fail($sformatf("the bench saw lane %0d's tag in cycle %0d, deskew in cycle %0d", late_lane, last_tag_cycle[late_lane],
+                     tag_cycle));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != late_lane && (last_tag_cycle[lane] == 0 || last_tag_cycle[lane] >= tag_cycle
+          || tag_cycle - last_tag_cycle[lane] > longint'(window_last))) begin
+        fail($sformatf("lane %0d tag read in cycle %0d, not within the window before the latest in cycle %0d", lane,
+                       last_tag_cycle[lane], tag_cycle));
+      end
+    end
+    if (reset_seen - tag_cycle != longint'(shift)) begin
+      fail($sformatf("lane_reset[%0d] rose %0d cycles from the fourth tag read, the case needs %0d", reset_lane,
+                     reset_seen - tag_cycle, shift));
+    end
+    if (shift == 0 && (!reset_at_tag || restart_terms !== 4'b1111)) begin
+      fail($sformatf("in the cycle of the fourth tag read lane_reset[%0d] was %b and marked or tag %b", reset_lane,
+                     reset_at_tag, restart_terms));
+    end
+
+    // Every reader follows its own writer while the lane is in reset. The occupancy settles from
+    // the fourth cycle after lane_reset rises, one edge to drop and reload and two to the output.
+    clear_range();
+    while (cycle < pin_cycle + hold_cycles) begin
+      @(negedge core_clk);
+      if (cycle >= reset_seen + 4) begin
+        note_range();
+      end
+    end
+    #(1.3 * time_scale);
+    lane_rst_pin_n[reset_lane] = 1'b1;
+    $display("%t  lane %0d reset released", $realtime, reset_lane);
+    while (lane_reset[reset_lane]) begin
+      @(negedge core_clk);
+      note_range();
+    end
+    $display("%t  occupancy while lane %0d was in reset: lane 0 %0d-%0d, lane 1 %0d-%0d, lane 2 %0d-%0d, lane 3 %0d-%0d",
+             $realtime, reset_lane, range_low[0], range_high[0], range_low[1], range_high[1], range_low[2], range_high[2],
+             range_low[3], range_high[3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (range_high[lane] > 4) begin
+        fail($sformatf("lane %0d occupancy reached %0d while lane %0d was in reset", lane, range_high[lane], reset_lane));
+      end
+    end
+
+    // The latest lane's occupancy in the first cycles of the alignment
+    wait_aligned(FOURTH_MARKER + 600);
+    clear_range();
+    repeat (16) begin
+      note_range();
+      @(negedge core_clk);
+    end
+    $display("%t  occupancy after the alignment: lane 0 %0d-%0d, lane 1 %0d-%0d, lane 2 %0d-%0d, lane 3 %0d-%0d",
+             $realtime, range_low[0], range_high[0], range_low[1], range_high[1], range_low[2], range_high[2],
+             range_low[3], range_high[3]);
+    if (range_low[late_lane] != 3 || range_high[late_lane] != 3) begin
+      fail($sformatf("latest lane %0d occupancy %0d-%0d after the alignment, expected 3", late_lane,
+                     range_low[late_lane], range_high[late_lane]));
+    end
+    while (sample_index < FOURTH_MARKER + 400) begin
+      wait_cycles(1);
+    end
+    if (lane_tags[reset_lane].size() != 2 || lane_tags[reset_lane][1] != FOURTH_MARKER) begin
+      fail($sformatf("lane %0d did not lock again at the second marker after its reset", reset_lane));
+    end
+    expect_clean(0, 1);
+  endtask
+
   // Run one test, with a watchdog
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1990,6 +2193,7 @@ module lanes_tb;
       "core_reset_after_restart": test_core_reset_after_restart();
       "window_last_cycle": test_window_last_cycle();
       "lp11_rewind_error": test_lp11_rewind_error();
+      "restart_drop": test_restart_drop();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
