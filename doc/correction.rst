@@ -232,9 +232,10 @@ the totals at zero, counts no sets and takes no step. A clear starts
 * after every core reset, where cycle 0 (the first with ``rst_n`` high) is idle and the clear
   writes in cycles 1 to 512,
 * after every change of ``window_log2``, where a change seen in cycle t clears in cycles t + 2
-  to t + 513,
-* after every fall of ``aligned`` with the same timing, because the estimator starts from its
-  initial state with every new alignment.
+  to t + 513 and t is the first cycle in which CONTROL holds the new value,
+* after every fall of ``aligned`` with the same timing, where t is the first cycle in which
+  ``aligned`` (``STATUS.aligned``) is low, because the estimator starts from its initial state
+  with every new alignment.
 
 A new request restarts a clear in progress from entry 0 and abandons a step in progress, as
 given under Update interface. ``ring_clearing`` (``STATUS.ring_clearing``) is high from

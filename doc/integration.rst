@@ -213,9 +213,9 @@ no longer costs a whole sequence in most cases: the readers read the last 128 wo
 first aligned samples are then the 130th words after the marker instead of the second.
 
 A lane reset alone leaves the ring and every register unchanged. The block drops alignment, so
-``STATUS.aligned`` falls and the output stream stops. After the release the lane locks again
-after two markers one sequence apart, and the block aligns again at the marker that confirms the
-lock. :doc:`interface` gives the outputs in reset and the steps in detail.
+``STATUS.aligned`` falls and the output stream stops. After the release the lane locks again one
+sequence after the first marker it finds, and the block aligns again at the marker that confirms
+the lock. :doc:`interface` gives the outputs in reset and the steps in detail.
 
 At power-up, hold all five resets low until the clocks run. Release each lane reset once its clock
 recovery is locked and its lane clock runs at frequency, and release ``rst_n`` once ``core_clk``
@@ -231,7 +231,11 @@ discards the null packet does not pass it on. If several ring nodes that follow 
 leave reset together, send one null packet for each of them.
 
 After the resets, configure the block over the ring and send the training pattern on all four
-lanes until ``STATUS.aligned`` reads 1. The lanes can then switch to data.
+lanes until ``STATUS.aligned`` reads 1. The lanes can then switch to data. Set
+``CONTROL.adapt_enable`` a full ring turnover after the switch, or write ``CONTROL.window_log2``
+at the switch, which clears the ring. During training all four lanes carry the same word in a
+cycle, so the even and odd sub-streams are equal, and a step taken from training windows moves
+the skew the wrong way.
 
 Lane skew and latency
 ---------------------

@@ -285,7 +285,8 @@ sent while ``ctrl_out_tvalid`` is low.
 
 While a response is sent, the node takes no word from its input buffer. A packet that arrives in
 that time waits. Up to two of its words are taken into the buffer, then ``ctrl_in_tready`` stays
-low until the response has been sent, and the packet is forwarded after it, whole.
+low until the last word of the response has entered the output stage, and the packet is forwarded
+after it, whole.
 
 Registers
 ---------
@@ -392,7 +393,9 @@ as zero, and a write ignores them. The access types are RW (read and write), RO 
      -
      -
      - 13:10
-     - lane-control handshake of lane k is busy
+     - a transfer to lane k is running or due: from a lane or core reset until the resend after
+       it ends, and from a change of ``check_enable`` or ``marker_position`` or a LANE_ARM write
+       until that transfer ends
      - live
    * - ``0x04``
      - FLAGS
@@ -560,7 +563,8 @@ The table gives the outcome wherever two requests can meet on one register or re
        or executed after the response.
    * - a FLAGS write that clears a bit in the cycle in which its event arrives
      - The event wins and the bit stays set. The other bits are cleared as written.
-   * - a LANE_ARM write while lane k's control handshake is busy (``STATUS`` bit 10 + k)
+   * - a LANE_ARM write while lane k's control handshake is busy (``STATUS`` bit 10 + k) and
+       lane k is out of reset
      - The arm is held and sent when the running handshake ends. Several arm writes in that
        time re-arm the lane once.
    * - a LANE_ARM write while lane k is in reset
@@ -630,8 +634,9 @@ A reset of lane k leaves the ring and every register unchanged. ``lane_data<k>``
 the lane is in reset. ``STATUS.lane_reset[k]`` is high while the core sees the reset, and the
 pointer-based flags of lane k are masked in that time. The block drops alignment, so
 ``STATUS.aligned`` falls and the output stream stops until all four lanes are aligned again. After
-the release the core resends the lane's control fields, and ``STATUS`` bit 10 + k is high while
-that handshake runs. The timing of these steps is given in :doc:`specification`.
+the release the core resends the lane's control fields. ``STATUS`` bit 10 + k reads 1 from the
+cycle after ``STATUS.lane_reset[k]`` rises, for the whole reset, and falls when that resend has
+ended. The timing of these steps is given in :doc:`specification`.
 
 Scan
 ----

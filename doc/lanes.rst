@@ -129,14 +129,24 @@ The first marker found becomes a candidate. The front end takes its slip and the
 position at once and counts words to the next marker. Exactly 32,767 words after the candidate's
 marker word, the aligned checker must show an error at bit P of the aligned word. If it does, the
 lane locks and tags that word, the marker word that confirmed the lock. If it does not, the
-candidate is dropped and the search goes on. Markers found while a candidate is waiting are
-ignored.
+candidate is dropped and the search goes on. Markers found while a candidate is waiting, up to
+and including the lane cycle that checks it, are ignored. A bit error on the line that the search
+takes for a marker therefore delays the lock by a sequence. A word lost between the first two
+markers brings the second a word early, so the candidate is dropped and the lane locks at the
+third marker. For j below P the early marker is found in the very cycle that checks the candidate
+and is ignored, so the lane locks at the fourth.
 
 A locked lane keeps its slip and marker position and tags every later word at the expected
 sequence position whose aligned checker shows the error at bit P. The tag sits on the marker
 word itself, the word that carries the inverted bit. Lock holds through data mode and through
-changes of the fields, until an arm or a lane reset. A lane therefore tags for the first time at
-the second complete marker after it was armed or reset.
+changes of the fields, until an arm or a lane reset.
+
+The search sees a marker four lane edges after the raw word that carries its inverted bit is
+captured. A marker therefore counts when that word is captured at the third lane edge before the
+lane takes its fields or later, or at the second lane edge before it takes an arm or later. The
+lane takes its fields, and an arm, on the third lane edge after ``request`` rises, or on the
+fourth when its first synchronizer stage resolves late. On a clean line it tags for the first time
+at the marker one sequence after the first marker that counts.
 
 The search and the tags need ``check_enable`` set and fields received since the last lane reset.
 Marker positions 10 to 15 stop the search. An arm clears the candidate and the lock, and the
@@ -657,7 +667,8 @@ figure                                                         value
 sequence length                                                32,767 words
 first aligned sample set                                       words at the common marker plus two,
                                                                plus 130 after a rewind
-first tag of a lane after an arm or a lane reset               second complete marker
+first tag of a lane after its fields or an arm, clean line     one sequence after the first marker
+                                                               that counts
 acceptance window, last accepted tag after the first           70 cycles
 latest tag read to restart                                     1 cycle
 restart to ``aligned`` and ``sample_valid`` high               2 cycles

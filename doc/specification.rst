@@ -191,8 +191,11 @@ sequence repeats every 32,767 words (273 us at 120 MHz and 242.7 us at 135 MHz).
 the transmitter inverts the bit at a configured marker position (0 to 9, default 0) of one word, as
 in Bit Synchronization and Lane Alignment with PRBS Patterns, section II.C. The lane's
 self-synchronizing checker sees this bit as an error pattern, and its position gives the lane's
-bit-slip offset. After two markers at the same slip exactly one sequence apart, the lane locks its
-slip and tags the marker word that confirmed the lock and every later marker word. Lock holds
+bit-slip offset. The first marker found becomes a candidate, and the lane locks its slip when the
+word exactly one sequence later carries the marker at the same slip. A marker found while a
+candidate waits, up to and including the lane cycle that checks it, is ignored, so a line bit error
+or a lost word before the lock can delay the lock by a sequence. The lane tags the marker word that
+confirmed the lock and every later marker word. Lock holds
 through data mode until the lane is re-armed (``LANE_ARM``) or reset. The bit order, the slip rule
 and the word that carries the tag are defined in :doc:`lanes`.
 
@@ -571,8 +574,8 @@ synchronized pointer a fixed number of core cycles later, long enough for the ju
 pointer synchronizer. There is no test of the pointer's stability (SR-3). The number of cycles is
 given in :doc:`lanes`. The core then resends the current lane-control fields (SR-4). The lane keeps
 its marker search off until they arrive, so it never locks with the fields it had after reset. It
-locks after two markers one sequence apart, 32,767 to 65,534 words after the fields arrive, and the
-block aligns again at the marker that confirms the lock.
+locks by the rule under Training pattern and marker, on a clean line 32,767 to 65,534 words after
+the fields arrive, and the block aligns again at the marker that confirms the lock.
 
 Clock gating and power
 ----------------------

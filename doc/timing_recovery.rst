@@ -61,7 +61,8 @@ Ports
    * - ``in_valid``, ``in_sample``
      - in
      - 1, 4 x 16
-     - corrected samples in Q11.5, in the order I even, I odd, Q even, Q odd
+     - the correction's ``out_valid`` and ``out_sample``, corrected samples in Q11.5, in the
+       order I even, I odd, Q even, Q odd
    * - ``loop_enable``
      - in
      - 1
@@ -375,25 +376,34 @@ which advances both positions, closes in one cycle.
 Loop performance
 ----------------
 
-The unit cases drive QPSK with a roll-off of 0.2 at 2.4 samples per symbol (100 Mbaud at
-120 MHz, 112.5 Mbaud at 135 MHz) and a rail RMS 12 dB below full scale, with the register reset
-values. The model and the cases count samples and cycles, so the figures below hold at both
-grades. The loop counts as locked once the mean timing error of
-the centre interpolants over 64 symbols stays within 0.03 symbol. The RMS error is taken over the
-last 1,000 symbols of each case.
+The unit cases of ``model/gen_timing_recovery_cases.py`` drive random QPSK symbols through a
+root-raised-cosine pulse of roll-off 0.2 and a span of 16 symbols, at 2.4 samples per symbol
+(100 Mbaud at 120 MHz, 112.5 Mbaud at 135 MHz), with a rail RMS 12 dB below full scale, a
+signal-to-noise ratio of 30 dB, 10-bit quantization and the register reset values. The NCO starts
+at phase 0. The model and the cases count samples and cycles, so the figures below hold at both
+grades. The loop counts as locked once the mean timing error of the centre interpolants over 64
+symbols stays within 0.03 symbol. The RMS error is taken over the last 1,000 symbols of each case.
+The lock time depends on the signal's phase at the start, so the figures are those of the two
+cases and are not bounds.
 
 .. list-table::
    :header-rows: 1
 
    * - case
+     - signal phase at the first rail sample (symbol)
+     - symbols and noise
      - order
      - locked after (symbols)
      - RMS timing error (symbol)
    * - +200 ppm
+     - 0.1286
+     - NumPy generator seed 11, samples scaled by 32
      - 1, 2, 3
      - 910, 771, 822
      - 0.0042, 0.0079, 0.0052
    * - -200 ppm, gain 1.0625
+     - 0.2508
+     - NumPy generator seed 12, samples scaled by 34 with an offset of -7 (Q11.5)
      - 1, 2, 3
      - 786, 215, 247
      - 0.0046, 0.0063, 0.0054
