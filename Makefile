@@ -46,7 +46,7 @@ $(BASE_RTL_DIR)/stamp: $(RTL) $(LANES_FIX_PATCH)
 base-rtl: $(BASE_RTL_DIR)/stamp
 
 .PHONY: all synth floorplan spares global-place place cts global-route detail-route eco final views power-sources picture \
-  picture-placed check-floorplan check-floorplan-case check-spares-final clock-report clock-report-case clock-report-gate-case \
+  picture-placed check-floorplan check-floorplan-case check-spares-final clock-report clock-report-case clock-report-gate-case clock-report-derate-case \
   flow-guards-case ci-flow \
   clean-flow
 
@@ -270,6 +270,15 @@ clock-report-gate-case: final
 	  if [ $$status -eq 0 ]; then echo "clock-report passed a stopped clock gate"; exit 1; fi
 	@grep -q 'the timer reaches [0-9]* of the [0-9]* clock pins behind its clock gates' \
 	  build/checks/clock_report_gate_case.log && echo "clock-report failed the stopped clock gate, as it must"
+
+# The report with the on-chip variation derates taken out, which must fail on every clock
+clock-report-derate-case: final
+	@mkdir -p build/checks
+	@CLOCK_DATABASE=$(RELEASE)/final.odb CLOCK_CASE=tests/cases/clock_report/no_derates.tcl CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl \
+	  > build/checks/clock_report_derate_case.log 2>&1; status=$$?; cat build/checks/clock_report_derate_case.log; \
+	  if [ $$status -eq 0 ]; then echo "clock-report passed a tree timed without derates"; exit 1; fi
+	@test "$$(grep -c 'the on-chip variation derates are missing' build/checks/clock_report_derate_case.log)" = 5 \
+	  && echo "clock-report failed every clock timed without derates, as it must"
 
 # The flow's guards on bad inputs, each of which must stop the flow
 flow-guards-case: global-place
@@ -789,7 +798,7 @@ signoff: all
 	  [ "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory four-state four-state-gate-case || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-case clock-report-case clock-report-gate-case || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-case clock-report-case clock-report-gate-case clock-report-derate-case || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(RELEASE)/final.odb || status=1; \
 	$(MAKE) --no-print-directory gray-bus GRAY_DATABASE=$(RELEASE)/final.odb \
 	  GRAY_SPEF_SLOW=$(SIGNOFF_135)/parasitics/slow_1p08V_125C.spef \

@@ -124,9 +124,11 @@ Clocks
 ------
 
 The five clock roots are ports of the block, and the block builds its own trees. You balance the
-chip's clocks against their insertion delays. Insertion is the latest arrival at a register or
-SRAM clock pin and skew the spread of arrivals, from the clock report without derates. The limits
-are the same at both grades, and the trees do not depend on the grade.
+chip's clocks against their insertion delays. The clock report measures them at the slow corner
+with maximum RC and the constraints' 5% on-chip variation derates. Insertion is the latest late
+arrival at a register or SRAM clock pin, and skew the latest late arrival less the earliest early
+arrival, with no common-path pessimism removed. The limits are the same at both grades, and the
+trees do not depend on the grade.
 
 .. list-table::
    :header-rows: 1

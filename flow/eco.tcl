@@ -102,6 +102,21 @@ proc measure {stage} {
   return $result
 }
 
+# Net at which a clock net's buffers begin, at the clock port or a gate or inverter output
+proc clock_source_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
 proc needs_change {result} {
   return [expr {[dict get $result setup] < $::eco_setup_margin
     || [dict get $result hold] < $::eco_hold_margin
@@ -159,6 +174,110 @@ if {[info exists ::env(ECO_CHANGE)]} {
     replace_cell [get_cells $name] [dict get $clock_buffer_upsizes $master]
     puts "upsized clock buffer $name from $master to [dict get $clock_buffer_upsizes $master]"
   }
+
+  # Move the clock pins of late-launching registers to an earlier net of their own tree
+  # Sizing finds no move on a carry chain whose launch clock is later than its capture clock. A
+  # register that starts a missed path, and whose own input has slack to spare, takes its clock
+  # from a net nearby with the same source (the clock port or gate behind the buffers), the
+  # source's own net included, that arrives earlier by at least the shortfall, within the fanout
+  # limit of 8. Hold repair below covers the paths that it now launches early.
+  set move_reach [to_dbu 120.0]
+  set move_fanout 8
+  set moves 0
+
+  # Read the start pins and slacks first, since path objects do not outlive further queries
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    lappend misses [list [get_property $path startpoint] [get_property $path slack]]
+  }
+  set starts [dict create]
+  foreach miss $misses {
+    lassign $miss start_pin slack
+    set cell [get_cells -quiet -of_objects $start_pin]
+    if {$cell eq "" || [dict exists $starts [get_full_name $cell]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      dict set starts [get_full_name $cell] [list $clock_pin $slack]
+    }
+  }
+  dict for {name entry} $starts {
+    lassign $entry start slack
+    set needed [expr {$setup_margin - $slack}]
+    set iterm [sta::sta_to_db_pin $start]
+    set register [$iterm getInst]
+    set data [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name == D"]
+    if {[[$register getMaster] isBlock] || [llength $data] != 1} {
+      continue
+    }
+    set spare inf
+    set into [find_timing_paths -to $data -path_delay max]
+    if {$into ne ""} {
+      set spare [expr {[get_property $into slack] - $setup_margin}]
+    }
+    set arrival [get_property $start arrival_max_rise]
+    set source [clock_source_net [$iterm getNet]]
+    lassign [$register getLocation] x0 y0
+    set best ""
+    foreach net [$block getNets] {
+      if {$net eq [$iterm getNet] || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ($net ne $source
+          && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]])} {
+        continue
+      }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads >= $move_fanout} {
+        continue
+      }
+
+      # Judge the net by its sink nearest the register
+      set distance inf
+      set near ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          continue
+        }
+        lassign [[$other getInst] getLocation] x y
+        set length [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$length < $distance} {
+          set distance $length
+          set near $other
+        }
+      }
+      if {$near eq "" || $distance > $move_reach} {
+        continue
+      }
+      set near_pin [get_pins -quiet [string map {\\ {}} "[[$near getInst] getName]/[[$near getMTerm] getName]"]]
+      if {$near_pin eq ""} {
+        continue
+      }
+      set gain [expr {$arrival - [get_property $near_pin arrival_max_rise]}]
+      if {$gain < $needed || $gain > $spare || [clock_source_net $net] ne $source} {
+        continue
+      }
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance $gain]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "no earlier clock net for %s (%.3f ns needed, %.3f ns spare at its input)" \
+        $name $needed $spare]
+      continue
+    }
+    lassign $best net distance gain
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    incr moves
+    puts [format "moved %s from %s to %s, %.0f um away, %.3f ns earlier (%.3f ns needed)" \
+      $name [$old getName] [$net getName] [to_microns $distance] $gain $needed]
+  }
+  puts "moved $moves register clock pins"
 
   # Repair on the extracted wires
   # Fill comes out so that new and resized cells find room; unchanged cells stay where they are.

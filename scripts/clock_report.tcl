@@ -34,10 +34,6 @@ read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
 puts "clock report on $database at the $corner corner"
 
-# Take the tree's own arrivals, without the on-chip variation derates
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-
 # Parasitics from the routed wires, or from placement before routing
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -49,9 +45,11 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/clock_report_$corner.spef
+  write_spef $build_dir/clock_report_extracted.spef
+  scale_spef $build_dir/clock_report_extracted.spef $build_dir/clock_report_$corner.spef $corner
   read_spef $build_dir/clock_report_$corner.spef
-  puts "parasitics extracted from the routed wires"
+  puts "parasitics extracted from the routed wires, capacitance scaled by\
+    [dict get $capacitance_scales $corner] for the $corner corner"
 } else {
   estimate_parasitics -placement
   puts "parasitics estimated from placement"
@@ -164,8 +162,9 @@ if {[info exists ::env(CLOCK_CASE)]} {
 # Sinks behind clock gates count with the delay through their gate, and the gates' own clock
 # pins are no sinks.
 puts "sinks are register and SRAM clock pins (the SRAM pins also counted under macros), and gated"
-puts "counts the sinks behind a clock gate, timed through it; insertion is the latest arrival and"
-puts "skew the spread of arrivals, without derates"
+puts "counts the sinks behind a clock gate, timed through it. Arrivals carry the constraints' on-chip"
+puts "variation derates. Insertion is the latest late arrival, and skew the latest late arrival less"
+puts "the earliest early arrival, with no common-path pessimism removed."
 set failures 0
 puts [format "%-10s %-6s %6s %6s %5s %6s %10s %6s %6s %6s %6s  %s" clock corner sinks macros \
   gates gated insertion limit skew limit earliest verdict]
@@ -178,6 +177,7 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
   set gated 0
   set earliest inf
   set latest -inf
+  set latest_early 0
 
   # Keep the clock pins that this clock reaches, since a two-port SRAM lists both its clocks
   foreach pin [all_registers -clock_pins -clock $clock] {
@@ -195,9 +195,20 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     if {[lindex [clock_source [$iterm getNet]] 1]} {
       incr gated
     }
-    set arrival [get_property $pin arrival_max_rise]
-    set earliest [expr {min($earliest, $arrival)}]
-    set latest [expr {max($latest, $arrival)}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set earliest [expr {min($earliest, $early)}]
+    if {$late > $latest} {
+      set latest $late
+      set latest_early $early
+    }
+  }
+
+  # Fail a clock timed without the late and early derates, seen at its latest sink
+  set derated [expr {[llength $sinks] > 0 && $latest >= 1.05 * $latest_early}]
+  if {!$derated} {
+    puts "$clock: the latest sink's late arrival is within 5% of its early arrival, so the\
+      on-chip variation derates are missing"
   }
 
   # Fail a clock whose gated registers the timer does not reach
@@ -207,7 +218,7 @@ foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
     puts "$clock: the timer reaches $gated of the $expected clock pins behind its clock gates"
   }
   set skew [expr {$latest - $earliest}]
-  set ok [expr {[llength $sinks] > 0 && $gated == $expected && $latest <= $insertion_limit \
+  set ok [expr {[llength $sinks] > 0 && $derated && $gated == $expected && $latest <= $insertion_limit \
     && $skew <= $skew_limit}]
   if {!$ok} {
     incr failures
