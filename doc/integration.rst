@@ -8,13 +8,15 @@ scan ports sit in the middle of its south edge. Signals use Metal1 to Metal5, th
 grid ends on TopMetal1, and TopMetal2 is left to the chip. The block itself is described in
 :doc:`specification` and its ports and registers in :doc:`interface`.
 
-This is release 2.0, which adds a speed grade of 135 MHz to that of 120 MHz. The block is
+This is release 2.1. Release 2.0 added a speed grade of 135 MHz to that of 120 MHz, and release
+2.1 mends the deskew's restart when a lane reset meets the fourth tag read. The block is
 synthesized and laid out anew, closed at 135 MHz, and every mask changes. Its outline, ports, pin
-places, pin orders and power feed points are those of release 1.4, so the block drops into the
-same place in the chip floorplan. The ports and registers behave as in release 1.4. The fix of
-LP-7 and LP-11, which release 1.4 made in metal on spare cells, is now synthesized with the rest
-of the logic (run record Release 1.4 for the metal change). The run record of release 2.0 gives
-the figures of this layout.
+places, pin orders and power feed points are those of releases 1.4 and 2.0, so the block drops
+into the same place in the chip floorplan. The ports and registers behave as in release 2.0,
+except that a lane reset in the cycle of the fourth tag read no longer leaves the readers a word
+behind after the next alignment. The fix of LP-7 and LP-11, which release 1.4 made in metal on
+spare cells, is synthesized with the rest of the logic (run record Release 1.4 for the metal
+change). The run record of release 2.1 gives the figures of this layout.
 
 Speed grades
 ------------
@@ -144,10 +146,20 @@ trees do not depend on the grade.
      - the lane's front end, port A of its buffer, its clock gate and its spare flops
      - 1.5 ns, 0.5 ns
 
-The run record of release 2.0 gives the sink counts and the insertion and skew of each tree at the
-slow, typical and fast corners, from the clock report, which times every register through its
-clock gate. The Liberty models give the insertion of the delivered layout in their arcs at each
-corner.
+The clock report of the delivered layout times every register through its clock gate. At the
+slow corner it gives the figures below (release 2.1, the clock report in ``make`` of the release
+build at commit 09110ab). The run record of release 2.1 gives the typical and fast corners as
+well, and the Liberty models give the insertion in their arcs at each corner.
+
+=============  =====  ====================  ===============
+clock          sinks  insertion (ns)        skew (ns)
+=============  =====  ====================  ===============
+``core_clk``   4,507  2.303                 0.569
+``lane_clk0``    141  1.015                 0.252
+``lane_clk1``    141  0.905                 0.196
+``lane_clk2``    142  0.961                 0.225
+``lane_clk3``    140  0.990                 0.253
+=============  =====  ====================  ===============
 
 ``core_clk`` runs at the grade's frequency from the chip PLL and must match the equalizer and
 carrier-recovery blocks on the same spine. The lane clocks run at the same frequency from the
@@ -272,7 +284,7 @@ Scan
 
 The block has twelve scan chains, each within one clock domain, and the chains are the same at
 both grades. The stitched netlist's report (``build/flow/reports/scan_chains.txt``) gives their
-lengths, and the run record of release 2.0 gives those of this layout. The core chains are
+lengths, and the run record of release 2.1 gives those of this layout. The core chains are
 balanced by flop count, and the spare flops stay off the chains. Every chain starts and ends on a
 register that no clock gate drives.
 
@@ -312,7 +324,7 @@ and one ``VSS`` strap every 75.6 um. The chip team must confirm this pitch or re
 gives 513 feed points on ``VDD`` and 504 on ``VSS``, which ``scripts/power_sources.tcl`` writes to
 ``signoff/power_sources.toml``. The feed points are those of release 1.4. With the grid fed at
 these points, release 1.3 had a static IR drop of 0.050% on the worst rail, ``VDD``, at 56.4 mW on
-the sustained workload, and the run record of release 2.0 gives the drop of this layout at both
+the sustained workload, and the run record of release 2.1 gives the drop of this layout at both
 grades. A sparser chip grid is tolerated well. With each strap fed only at the block's north and
 south edges, the worst drop was 0.339% at release 1.0's power (run record ECO stage and supply
 feed points).
@@ -338,8 +350,8 @@ From release 1.3 the block carries groups of spare cells (see the spare cells se
 may change Metal1 to Metal5 and the vias between them (Via1 to Via4) and nothing else. Every cell
 keeps its master, place and orientation, the fill stays, and TopVia1, TopMetal1 and the pins are
 not touched, so the block's LEF, pin orders and feed points stay as they are. Release 1.4 used 73
-spare cells for the fixes of LP-7 and LP-11. In release 2.0 those fixes are synthesized logic, the
-spare groups are placed by the same plan on the new layout, and no spare is used.
+spare cells for the fixes of LP-7 and LP-11. From release 2.0 those fixes are synthesized logic,
+the spare groups are placed by the same plan on each new layout, and no spare is used.
 
 ``views/daisy_rxfe_spares.txt`` lists every spare cell with its master, lower left corner,
 orientation and clock domain. Each group holds two ``inv_2``, two ``nand2_1``, two ``nor2_1``, an

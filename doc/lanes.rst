@@ -521,7 +521,7 @@ the layout is closed.
 The aligned sample register must therefore be placed near its SRAM's pins, and ``B_DOUT`` may
 carry at most 64 fF. In the release 1.2 layout the path has 1.39 ns of slack with three buffers on
 its wire, and the lane registers reach ``A_DIN`` with 3.18 ns at 8.333 ns (``make lane-paths``, run
-record of release 1.2). The run record of release 2.0 gives both paths on its layout at both
+record of release 1.2). The run record of release 2.1 gives both paths on its layout at both
 grades.
 
 Write-to-read distance

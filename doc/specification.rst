@@ -228,8 +228,8 @@ bits of skew, up to one word of capture phase, one word of wander between two la
 cycles of synchronizer uncertainty (the phase and a first stage that resolves late) and a
 difference in pointer flight of up to the 4.0 ns bound, which is 0.48 cycle at 120 MHz and 0.54
 cycle at 135 MHz. That is 69.4 cycles in all at either grade (DR-2, LP-3). If all four lanes report
-a tag within the window, every reader restarts one cycle after the latest tag at its own marker
-address plus two, all in the same cycle (SR-5). The reads still in flight are dropped, and from
+a tag within the window while all four are live, every reader restarts one cycle after the latest
+tag at its own marker address plus two, all in the same cycle (SR-5). The reads still in flight are dropped, and from
 then on the four readers advance together every cycle. The restart at plus two keeps the latest
 lane's reader two words behind its writer, because the two-port SRAM has no collision logic and the
 reader must never read the address being written. If the window closes with a lane missing, the
@@ -451,7 +451,7 @@ design differs between the grades.
      - 2.963 ns
 
 The 135 MHz power goal is the 120 MHz goal scaled by 135/120, which keeps the energy per sample.
-Both goals are sign-off goals, each at its own grade, and the run record of release 2.0 gives the
+Both goals are sign-off goals, each at its own grade, and the run record of release 2.1 gives the
 measured figures. The time left at a port is the period less the setup uncertainty of 0.25 ns
 and the port's delay outside the block (see `Constraints`_).
 
@@ -491,8 +491,8 @@ defaults. The first built tree had 2.053 ns of insertion and 0.295 ns of skew at
 (run record Sign-off from a clean checkout). Release 1.1 puts 79 clock gates into the trees (71
 after synthesis), as described in the clock gating section below, and through the gates the tree
 had 2.360 ns of insertion and 0.474 ns of skew at the slow corner (run record Release 1.1). The
-trees of release 2.0 are built anew on the layout closed at 135 MHz, and its run record gives
-their figures.
+trees are built anew on each layout closed at 135 MHz, and the run record of release 2.1 gives
+the figures of the current one.
 Each lane tree is small, since its sinks lie in the lane's own region and the channel of its
 buffer pair.
 
@@ -1064,8 +1064,8 @@ the placement blockages of the stats gaps     the ring and clock entry
 The stage reads the rows, the macros and their pin edges, the blockages, the straps and the
 trunk's pin from the database, so no coordinate is typed in. The figures below are from the
 spare stage and from the floorplan check of the routed database of the release 1.3 build (run
-record Release 1.3). The plan carries over to the new placement of release 2.0, whose figures are
-in its run record.
+record Release 1.3). The plan carries over to each new placement, and the run record of release
+2.1 gives the figures of the current one.
 
 ==============  ======  ==================================================
 clock domain    groups  largest distance, register to nearest own group

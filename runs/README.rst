@@ -261,3 +261,35 @@ area is their synthesized area. A record of each run that decided something foll
      - 0 (sign-off)
      - 48,058 (synthesized)
      - 1,629,107 (routed)
+   * - :doc:`16_release_2_1` (deskew change)
+     - clean clone of 172e52b
+     - global route; stopped on GRT-0229 in the incremental route after repair
+     - -0.700 (start of the stage's repair, global-route parasitics)
+     - -65.120
+     - not read
+     - 0 (global route, before repair)
+     - not run
+     - 47,890 (synthesized)
+     - 1,619,297 (clock tree stage)
+   * - :doc:`16_release_2_1` (full reroute after GRT-0229, sizing only after routing)
+     - clean clone of f71b2ce
+     - change stage, stopped by hand in round 2 (sizing found no move)
+     - -0.061 (change stage, slow corner, maximum RC); -0.762 at global route
+     - -0.3 (change stage); -22.444 at global route
+     - +0.051
+     - 0 (global route)
+     - 0 (router)
+     - 47,890 (synthesized)
+     - 1,628,991 (routed)
+   * - :doc:`16_release_2_1` (release)
+     - clean clone of 09110ab, moved to 504a2ae for the record runs and to d024f1e for the release
+       runs
+     - GDS; SIGNOFF PASS at 135 and 120 MHz with the release bars, record runs and own checks
+     - +0.050 (135 MHz), +0.976 (120 MHz)
+     - 0.000
+     - +0.025
+     - 0 (global route)
+     - 0 (sign-off)
+     - 47,890 (synthesized)
+     - 1,629,055 (routed, after the change stage)
+
