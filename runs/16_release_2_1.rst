@@ -30,8 +30,8 @@ term it fails at both periods::
 
 On ``rtl/`` the occupancies in reset are 2, 0, 3 and 2, lane 3's occupancy after the realignment
 is 3, and the latency is 8.90 to 8.91 cycles, the same as with the reset one cycle earlier or
-later. ``make unit`` passed with the three new runs and the case (development tree at commit
-01363d4's inputs).
+later. ``make unit`` passed with the three new runs and the case on the development tree at
+commit 09110ab, and CI ran it again on 7a47e43.
 
 Clock report
 ------------
