@@ -271,6 +271,16 @@ area is their synthesized area. A record of each run that decided something foll
      - not run
      - 47,890 (synthesized)
      - 1,619,297 (clock tree stage)
+   * - :doc:`16_release_2_1` (trial of two ways past GRT-0229, 7 threads)
+     - copies of the 172e52b build, global route stage only
+     - global route; both ways ended the stage, the full reroute after the error kept
+     - -0.762 (reroute after the error), -0.764 (repair without the incremental route)
+     - -22.444, -22.558
+     - +0.049, +0.043
+     - 0 (global route)
+     - not run
+     - 47,890 (synthesized)
+     - 1,628,948 and 1,628,929 (global route)
    * - :doc:`16_release_2_1` (full reroute after GRT-0229, sizing only after routing)
      - clean clone of f71b2ce
      - change stage, stopped by hand in round 2 (sizing found no move)
