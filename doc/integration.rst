@@ -227,9 +227,9 @@ no longer costs a whole sequence in most cases: the readers read the last 128 wo
 first aligned samples are then the 130th words after the marker instead of the second.
 
 A lane reset alone leaves the ring and every register unchanged. The block drops alignment, so
-``STATUS.aligned`` falls and the output stream stops. After the release the lane locks again one
-sequence after the first marker it finds, and the block aligns again at the marker that confirms
-the lock. :doc:`interface` gives the outputs in reset and the steps in detail.
+``STATUS.aligned`` falls and the output stream stops. After the release the lane locks again, on
+a clean line one sequence after the first marker it finds, and the block aligns again at the
+marker that confirms the lock. :doc:`interface` gives the outputs in reset and the steps in detail.
 
 At power-up, hold all five resets low until the clocks run. Release each lane reset once its clock
 recovery is locked and its lane clock runs at frequency, and release ``rst_n`` once ``core_clk``

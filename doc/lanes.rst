@@ -581,8 +581,8 @@ the pin and no core logic sees the reset any other way (SR-2). From then on the 
 is masked, alignment is dropped and the other readers follow their writers. ``lane_reset`` falls
 four or five cycles after the pin is released. The reader reloads from the synchronized write
 pointer three cycles later, a fixed time with no stability test (SR-3), and ``lane_control``
-resends the fields on the first edge after ``lane_reset`` falls (SR-4). The lane then locks at
-the second complete marker after its release, and the lanes align again at that marker.
+resends the fields on the first edge after ``lane_reset`` falls (SR-4). The lane then locks by
+the rule under Lock and tag, and the lanes align again at the marker that confirms the lock.
 
 A core reset alone clears the readers, the window, the flags and the handshake state, while the
 lanes keep writing and keep their lock. ``aligned``, ``sample_valid`` and every flag are low
