@@ -229,8 +229,8 @@ cycles of synchronizer uncertainty (the phase and a first stage that resolves la
 difference in pointer flight of up to the 4.0 ns bound, which is 0.48 cycle at 120 MHz and 0.54
 cycle at 135 MHz. That is 69.4 cycles in all at either grade (DR-2, LP-3). If all four lanes report
 a tag within the window while all four are live, every reader restarts one cycle after the latest
-tag at its own marker address plus two, all in the same cycle (SR-5). The reads still in flight are dropped, and from
-then on the four readers advance together every cycle. The restart at plus two keeps the latest
+tag at its own marker address plus two, all in the same cycle (SR-5). The reads still in flight
+are dropped, and from then on the four readers advance together every cycle. The restart at plus two keeps the latest
 lane's reader two words behind its writer, because the two-port SRAM has no collision logic and the
 reader must never read the address being written. If the window closes with a lane missing, the
 recorded addresses are discarded, every reader keeps following its writer and acquisition retries
